@@ -1,0 +1,73 @@
+=========================
+ARRAS-AMQ design review
+=========================
+
+1 Result
+========
+
+The plan was reviewed before design work by working concrete cases through it. Findings R1 to R12 come from that
+review, and R13 to R17 are cases found while the specification was written. Each finding is listed with its failing
+case, severity, fix and the run that covers it. Testbench runs are named by their plusarg (test=NAME), flow runs by
+their stage, and the protocol models by make model. Section numbers refer to the ARRAS-AMQ specification.
+
+The findings and their state are listed below.
+
+===  ========  ===========================================================  ==========================================  ================================
+ID   Severity  Failing case                                                 Fix                                         Covered by
+===  ========  ===========================================================  ==========================================  ================================
+R1   high      A 4-word commit moves the port FIFO's write pointer from 3   The committed-message count crosses in      tb test=workload and
+               to 7 at once (Gray 000010 to 000100). The core side can      Gray code and steps by one. Word counts     test=reset_min, FIFO assertion
+               sample 000000 and read 61 stale words as messages.           come from the descriptor (section 5).       of one-bit Gray steps
+R2   high      Ring 5 has 2 free words. Port 0 sends A (4 words) and then   Two assembly buffers per port, each freed   tb test=ring_full, order checked
+               B (1 word) to it. With one buffer, A is refused at I3        by its I3 verdict, and no new grant to a    by the scoreboard, and
+               after B was granted, so B commits first or A is lost.        port before that verdict (section 7).       test=saturate for 460 Gb/s
+R3   high      Count limit 1, db_ready low, messages A and B to ring 7 one  Slot flag set at the end of I3, descriptor  tb test=ring_full, pipeline
+               cycle apart. B reads the slot empty in I3 while A fills it   written at I4, seals only for empty slots   model (double-close)
+               at I4, and A's doorbell is overwritten.                      (section 8.3).
+R4   high      About 1,262 macro input pins at 50 ps hold and 524 word      Macro clock pins clocked about 40 ps ahead  hold-buffer report of the clock
+               interface bits at up to 100 ps skew need 284 to 505 um2      of their drivers, word interface registers  tree and route stages per level
+               of delay cells against about 278 um2 at the top.             balanced within 30 ps (section 21).         and interface, flat timing
+R5   high      After a core reset alone, ring 3's tail stays 40 in the      Initialization walk after every core        tb test=resets (core reset in
+               macro while its head resets to 0, so the ring reads 40       reset, word_ready low until done, macro     traffic, then every ring), and
+               words full. An unknown address makes a bank unknown.         enables from reset flops (section 8.6).     the four-state simulation
+R6   medium    With a clock mux in each level, partition flops take         One clock mux per functional clock at the   sign-off shift mode at both
+               scan_clk through their own mux, unbalanced against the       top's entry. The partition has no scan_clk  levels and flat shift timing
+               top, and word interface paths are still timed in shift.      and no mux (section 17.2).
+R7   medium    The kit's memory models OR each write into the old word,     The project's own overwrite models of all   tb test=ring_full (wrap twice,
+               so the 17th message to ring 0 reads back new OR old, and     three macros with the kit's pin names.      every word read back)
+               the two-port model does not compile.
+R8   medium    Four ports at line rate offer 200 Gb/s, about 0.29           A run with 1.25 ns port clocks measures     tb test=saturate (ingest_gbps)
+               messages per cycle, so ingest capacity cannot be measured    ingest, a line-rate run measures the line   and test=workload (line_gbps)
+               at the specified clocks.                                     (section 19).
+R9   medium    Cells in a 10 um channel beside a macro get no well tap,     Every row segment is tapped, channels       floorplan check, sign-off early
+               because the flow skips rows under 14 um.                     included (section 20.3).                    placement check of the top
+R10  medium    With the handler map in its own band, 61 um partitions,      Handler map and ring state macros move      top floorplan stage, floorplan
+               84 um banks and the 42 um handler map leave about 8 um for   into the macro row (section 20.2).          check of bands and channels
+               the north band.
+R11  low       At 48 rings a ring has 42 words, and a message at offset 40  Each ring owns the largest power of two of  lint at NUM_RINGS 16, 48 and 64,
+               puts two of its words in banks 0 and 1 in one cycle.         words not above 2048 / NUM_RINGS.           tb test=ring_full built at 48
+                                                                                                                        outside sign-off
+R12  low       A one-word message is one beat holding the header and its    The half-beat tkeep rule applies only to a  tb test=errors and
+               word, so the half-beat tkeep rule would reject it.           last beat after beat 0 (section 3.1).       test=workload (one-word
+                                                                                                                        messages on every port)
+R13  high      Ring 3 is full with an open batch whose age has expired.     Slot priority: handler map access, then     tb test=ring_full
+               Four ports retry refused messages to it in every cycle.      age seal, then message. A seal fills the    (seal-starvation), pipeline
+               If messages take the op slot ahead of seals, the seal that   doorbell slot, so seals cannot starve       model with priority on and off
+               would free the ring never runs.                              messages in turn (section 7.2).
+R14  high      The partition sends 16 credits just after port reset while   port_rst_n also resets the MAC's credit     tb test=resets and
+               the MAC still holds its old ones (32 beats in flight), or    count, the MAC samples credits from cycle   test=reset_min, credit sum
+               the MAC clears its count after the credits arrive (the       16 after release, and the partition waits   checked by the bench
+               port stalls).                                                16 cycles before the first (section 4.3).
+R15  medium    In capture every clock is scan_clk through trees of 350 to   List of cross-domain capture endpoints,     open: no run until the list
+               595 ps insertion. A capture path from a core_clk flop into   generated from the netlist, handed off for  exists
+               a port_clk flop sees up to 245 ps of skew, and no timed      masking. Capture is not a timed mode
+               mode checks it.                                              (section 17.4). Open until it exists.
+R16  high      During a core-only reset the port side kept taking beats     Flush the FIFO once at the start of the     tb test=resets and
+               and returning credits but discarded the messages, which      core reset, withhold credits until it       test=reset_min, credit sum
+               the MAC then took as delivered.                              ends, store and later deliver messages      and delivery checked
+                                                                            sent on credits already held (section 16).
+R17  medium    Ring 2 has count limit 4. Its age expires as the fourth      A seal of a batch with no messages does     tb test=ring_full (late-seal),
+               message commits. The seal op reaches I3 one cycle after the  nothing (section 8.4).                      pipeline model
+               commit closed the batch and sends a doorbell for an empty
+               batch.
+===  ========  ===========================================================  ==========================================  ================================

@@ -1,0 +1,150 @@
+=============================
+ARRAS-AMQ integration notes
+=============================
+
+1 Hand-off
+==========
+
+ARRAS-AMQ is handed to chip integration as one hardened top level, arras_amq, which contains four placed copies of the
+hardened partition amq_port. Both levels are built from a clean checkout by the Makefile. Corners are SS (0.63 V,
+100 C), TT and FF, and modes are func and shift.
+
+The hand-off contains the items below.
+
+===========================  ===========  ====================================================================
+Item                         Levels       Form
+===========================  ===========  ====================================================================
+database                     both         final layout database and DEF
+GDS                          both         merged with the kit's cells and macros
+LEF                          both         abstract of the outline, pins and obstructions
+Liberty                      both         one timing view per corner, each written in a session of its own
+netlist                      both         final Verilog netlist, scan stitched
+SPEF                         both         extracted parasitics per corner
+SDC                          both         one per mode (func, shift)
+hold reports                 both         per corner and mode, from the extracted layout
+hold-buffer reports          both         area per level and per interface, against the 8% and 10% budgets
+capture mask list            top          cross-domain capture endpoints for the patterns (open, see 5)
+pin order                    both         section 2 below
+register map                 top          the ARRAS-AMQ interface document, section 4
+===========================  ===========  ====================================================================
+
+Figures that rest on the typical-only SRAM views (macro timing, macro power and the IR drop) are estimates in every
+report.
+
+2 Pins
+======
+
+2.1 Top
+-------
+
+Pins sit on three edges, in the order below. Each group's first pin is at the west or south end of the group.
+
+=====  ================================================================================================================
+Edge   Order
+=====  ================================================================================================================
+south  per port N, west to east, under u_portN: portN_axis_tdata[0..127], portN_axis_tkeep[0..15], port_clkN,
+       portN_axis_tkeep[16..31], portN_axis_tdata[128..255], portN_axis_tlast, portN_axis_tvalid, portN_credit,
+       port_rst_nN. Port 0 is the westmost.
+north  west to east: cons_valid, cons_data[0..31], cons_ready, db_valid, db_data[0..63], db_ready, axi_arvalid,
+       axi_arready, axi_arid[0..3], axi_araddr[0..14], axi_arlen[0..7], axi_arsize[0..2], axi_arburst[0..1],
+       axi_rvalid, axi_rready, axi_rlast, axi_rid[0..3], axi_rresp[0..1], axi_rdata[0..255]
+west   south to north, above the partition row: core_rst_n, core_clk, ring_rst_n, ring_clk, ring_in_valid,
+       ring_in_data[0..7], ring_out_valid, ring_out_data[0..7], test_mode, scan_en, scan_clk, scan_in[0..7],
+       scan_out[0..7]
+=====  ================================================================================================================
+
+2.2 Partition
+-------------
+
+The partition's pins are ordered as below, so that each stream pin lies above the top pin that feeds it.
+
+=====  ================================================================================================================
+Edge   Order
+=====  ================================================================================================================
+south  west to east: axis_tdata[0..127], axis_tkeep[0..15], port_clk, axis_tkeep[16..31], axis_tdata[128..255],
+       axis_tlast, axis_tvalid, axis_credit
+north  west to east: word_valid, word_ready, word_first, word_last, word_desc[0..17], word_data[0..63], core_clk,
+       word_data[64..127]
+west   south to north: port_rst_n, core_rst_n, ring_rst_n, ring_clk, test_mode, scan_en, scan_in[0..7],
+       scan_out[0..7], ring_in_valid, ring_in_data[0..7]
+east   south to north: ring_out_valid, ring_out_data[0..7]
+=====  ================================================================================================================
+
+3 MAC and core rules
+====================
+
+Each port MAC must follow the MAC rules of the ARRAS-AMQ specification, section 4.3. In short, port_rst_nN also resets
+the MAC's credit count, the MAC takes credits from the 16th port_clkN cycle after release, and the line rate needs the
+MAC to send within 4 cycles of a credit.
+
+The handler cores must follow the rules below.
+
+1. A core reads a batch only after its doorbell, at the AXI address that the specification's section 12.2 gives, and
+   splits a batch that runs past its ring's end into two bursts.
+2. A core returns a head only up to the end of batches it has been sent. A head beyond that is ignored and counted in
+   CONS_ERR.
+3. db_ready may be held low for any time. Batches then wait in their rings' doorbell slots, and further messages to a
+   ring whose slot is full are refused once its next batch is due, so a core that stops taking doorbells stops its
+   rings.
+
+The register ring host keeps one frame outstanding and waits up to 128 ring_clk cycles for the response, as the
+interface document's section 3.6 says.
+
+4 Reset sequencing
+==================
+
+Each reset must be asserted for at least 100 ns with its clock running. At power-up all resets are asserted together
+and may be released in any order. The configuration then follows this order.
+
+1. Wait for STATUS bit 0 (initialization done), which is set within 300 core cycles of the release of core_rst_n.
+2. Write CONTROL if a tick period other than 1 us is wanted.
+3. Write RING_LIMITS and RING_AGE of every ring in use. A ring needs at least one non-zero limit, or its batches never
+   close.
+4. Write the handler map through HMAP_INDEX and HMAP_DATA.
+
+A port reset may be applied alone at any time, and the other ports and the top keep running. A core reset alone
+clears the handler map and every ring, so steps 1 to 4 are repeated after it. Messages that the MACs sent during a core
+reset on credits they held are delivered after the initialization walk, to the handlers mapped by then.
+
+5 Scan
+======
+
+Each level has 8 chains. At the top, chain i runs from scan_in[i] through the top's own flops and then through u_port0
+to u_port3 to scan_out[i], and holds about 4,100 flops. A lockup latch follows each change of clock tree, so the
+chains shift safely at 100 MHz on scan_clk. Shift needs test_mode and scan_en high, and test_mode selects scan_clk at
+every clock entry. In func mode both must be low.
+
+Capture runs with test_mode high and scan_en low, and is not a timed mode. The paths between domains that are
+asynchronous in func mode have about 245 ps of skew in capture, so their endpoints must be masked in the patterns. The
+list of those endpoints is generated from the netlist and is still open.
+
+6 Clocks
+========
+
+The block's port budgets count from the mean clock arrival at its registers. The chip's timing must therefore add the
+block's own insertion, reported per corner in the hand-off, to the clock's arrival at the block's pin. The insertion
+and skew that the block meets are listed below.
+
+=============  ============================  ========================================================
+Clock          Insertion, most               Skew, most
+=============  ============================  ========================================================
+core_clk       595 ps, pin to any flop or    80 ps in a partition, 100 ps across the levels, word
+               macro                         interface registers within 30 ps
+port_clk0..3   350 ps                        80 ps in a partition
+ring_clk       not limited                   not limited
+scan_clk       not limited                   not limited
+=============  ============================  ========================================================
+
+Register clock pins at ports lie within 30 ps of their clock's mean arrival. The four clock kinds are asynchronous to
+each other, and the block has no path that needs a phase relation between them.
+
+7 Power
+=======
+
+The block has one supply, VDD, and ground, VSS. It is fed on M9 at feed points 40 um apart in both directions for each
+rail, VDD at x = 16 + 40i and VSS at x = 36 + 40i, both at y = 15 + 40j (section 22.1 of the specification). The chip's
+bumps or grid connect there. M8 and M9 over the block carry only power.
+
+The estimated load is 76 mW at the typical corner, about 110 mA at 0.7 V, of which the macros draw 54 mW. The block's
+static IR drop is at most 3% of the supply from its feed points, shared as 2% at the top and 1% in each partition. The
+chip's own drop up to the feed points is outside this budget.

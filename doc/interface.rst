@@ -1,0 +1,369 @@
+=====================
+ARRAS-AMQ interface
+=====================
+
+The top level arras_amq connects to four port MACs, the handler cores and a register ring host, and contains four
+copies of the port partition amq_port. Field layouts of messages, doorbells, head returns and handler map entries are
+given in the ARRAS-AMQ specification, which is cited below by section number.
+
+All budgets are in func mode, in ps, and count from the mean clock arrival at the registers behind the port. The
+figure is the maximum input or output delay. The minimum is 0 unless a second figure follows after a slash. The reset
+value of an output is the value it takes at the first edge of its clock after its domain's reset is asserted, and holds
+until that reset has been released through its synchronizer.
+
+1 Top-level ports
+=================
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below. Resets are active low, asserted asynchronously and released through a
+two-stage synchronizer of their own domain. Section 16 of the specification gives each reset's minimum length.
+
+==============  =====  ===  ========  ======  =====  ==========================================================
+Port            Width  Dir  Clock     Budget  Reset  Meaning
+==============  =====  ===  ========  ======  =====  ==========================================================
+core_clk        1      in   -         -       -      core clock, 900 MHz (1,111 ps)
+core_rst_n      1      in   async     -       -      reset of the top's logic and of every partition's core side
+port_clk0..3    1      in   -         -       -      clock of port N's MAC, 195.3125 MHz (5,120 ps)
+port_rst_n0..3  1      in   async     -       -      reset of port N's stream side, shared with port N's MAC
+ring_clk        1      in   -         -       -      register ring clock, 100 MHz (10,000 ps)
+ring_rst_n      1      in   async     -       -      reset of every register ring node
+scan_clk        1      in   -         -       -      shift clock, 100 MHz, selected for every clock when test_mode is 1
+scan_en         1      in   scan_clk  5000    -      1 selects the scan path of every flop and forces every clock gate open
+test_mode       1      in   static    -       -      1 selects scan_clk at every clock mux and passes the raw resets
+scan_in[7:0]    8      in   scan_clk  5000    -      head of scan chain i
+scan_out[7:0]   8      out  scan_clk  5000    0      tail of scan chain i (low in the RTL, chain data after stitching)
+==============  =====  ===  ========  ======  =====  ==========================================================
+
+The scan budgets apply in shift mode. In func mode, test_mode and scan_en must be low. Both are held by case analysis in
+every timed mode, so a change of either must settle one scan_clk period before the next active clock edge.
+
+1.2 Port streams and credits
+----------------------------
+
+Each of the four ports (N = 0 to 3) has the stream and credit ports below. The stream has no ready signal, because flow
+control is by credit (section 3.1).
+
+====================  =====  ===  =========  ======  =====  ===================================================
+Port                  Width  Dir  Clock      Budget  Reset  Meaning
+====================  =====  ===  =========  ======  =====  ===================================================
+portN_axis_tdata      256    in   port_clkN  2300    -      beat data
+portN_axis_tkeep      32     in   port_clkN  2300    -      byte enables, bit b for tdata[8b+7:8b]
+portN_axis_tlast      1      in   port_clkN  2300    -      last beat of a message
+portN_axis_tvalid     1      in   port_clkN  2300    -      beat present, ignored while port_rst_nN is low
+portN_credit          1      out  port_clkN  2050    0      one credit returned in each cycle in which it is high
+====================  =====  ===  =========  ======  =====  ===================================================
+
+1.3 Doorbell
+------------
+
+The doorbell port sends one 64-bit descriptor per closed batch to the handler cores.
+
+==========  =====  ===  ========  ======  =====  ===============================================================
+Port        Width  Dir  Clock     Budget  Reset  Meaning
+==========  =====  ===  ========  ======  =====  ===============================================================
+db_valid    1      out  core_clk  610     0      db_data holds a doorbell
+db_data     64     out  core_clk  610     0      doorbell (specification, section 12.2)
+db_ready    1      in   core_clk  610     -      the cores take the doorbell, transfer when db_valid and db_ready are high
+==========  =====  ===  ========  ======  =====  ===============================================================
+
+1.4 AXI4 read
+-------------
+
+The AXI4 read port gives the cores the payload space. The write channels do not exist. Signals not listed (arlock,
+arcache, arprot, arqos, arregion, aruser) are not ports and are taken as their AXI4 defaults.
+
+===========  =====  ===  ========  ======  =====  ==============================================================
+Port         Width  Dir  Clock     Budget  Reset  Meaning
+===========  =====  ===  ========  ======  =====  ==============================================================
+axi_arid     4      in   core_clk  450     -      burst ID, returned on axi_rid
+axi_araddr   15     in   core_clk  450     -      byte address in the 32 KiB payload space
+axi_arlen    8      in   core_clk  450     -      beats minus one
+axi_arsize   3      in   core_clk  450     -      beat size, only 5 (32 bytes) is supported
+axi_arburst  2      in   core_clk  450     -      0 FIXED, 1 INCR are supported
+axi_arvalid  1      in   core_clk  450     -      address valid
+axi_arready  1      out  core_clk  555     0      address accepted
+axi_rid      4      out  core_clk  555     0      ID of the burst
+axi_rdata    256    out  core_clk  555     0      words 2k (bits 127:0) and 2k+1 (bits 255:128)
+axi_rresp    2      out  core_clk  555     0      0 OKAY, 2 SLVERR
+axi_rlast    1      out  core_clk  555     0      last beat of the burst
+axi_rvalid   1      out  core_clk  555     0      read data valid
+axi_rready   1      in   core_clk  450     -      read data accepted
+===========  =====  ===  ========  ======  =====  ==============================================================
+
+1.5 Consume
+-----------
+
+The consume port takes head returns from the cores.
+
+===========  =====  ===  ========  ======  =====  ==============================================================
+Port         Width  Dir  Clock     Budget  Reset  Meaning
+===========  =====  ===  ========  ======  =====  ==============================================================
+cons_valid   1      in   core_clk  450     -      head return valid
+cons_data    32     in   core_clk  450     -      head return (specification, section 14.1)
+cons_ready   1      out  core_clk  555     0      0 during core reset and the initialization walk, else 1
+===========  =====  ===  ========  ======  =====  ==============================================================
+
+1.6 Register ring
+-----------------
+
+The register ring enters and leaves on the west edge.
+
+===============  =====  ===  ========  ======  =====  ==========================================================
+Port             Width  Dir  Clock     Budget  Reset  Meaning
+===============  =====  ===  ========  ======  =====  ==========================================================
+ring_in_valid    1      in   ring_clk  5000    -      ring_in_data holds a frame byte
+ring_in_data     8      in   ring_clk  5000    -      frame byte
+ring_out_valid   1      out  ring_clk  5000    0      ring_out_data holds a frame byte
+ring_out_data    8      out  ring_clk  5000    0      frame byte
+===============  =====  ===  ========  ======  =====  ==========================================================
+
+2 Partition ports
+=================
+
+The partition amq_port has the ports below. It has no scan_clk port, because the top's clock muxes feed its clock pins.
+Stream, credit, ring and scan ports carry the budgets of the matching top-level ports. The word interface budgets are
+derived in section 6.3 of the specification.
+
+==================  =====  ===  ========  ==========  =====  ==================================================
+Port                Width  Dir  Clock     Budget      Reset  Meaning
+==================  =====  ===  ========  ==========  =====  ==================================================
+core_clk            1      in   -         -           -      core clock, muxed at the top
+core_rst_n          1      in   async     -           -      core reset
+port_clk            1      in   -         -           -      port clock, muxed at the top
+port_rst_n          1      in   async     -           -      port reset
+ring_clk            1      in   -         -           -      register ring clock, muxed at the top
+ring_rst_n          1      in   async     -           -      register ring reset
+scan_en             1      in   scan_clk  5000        -      scan path select and clock gate override
+test_mode           1      in   static    -           -      passes the raw resets
+scan_in[7:0]        8      in   scan_clk  5000        -      head of the partition's segment of chain i
+scan_out[7:0]       8      out  scan_clk  5000        0      tail of the partition's segment of chain i
+axis_tdata          256    in   port_clk  2300        -      beat data
+axis_tkeep          32     in   port_clk  2300        -      byte enables
+axis_tlast          1      in   port_clk  2300        -      last beat
+axis_tvalid         1      in   port_clk  2300        -      beat present
+axis_credit         1      out  port_clk  2050        0      credit return
+word_valid          1      out  core_clk  631 / -30   0      a word is offered
+word_ready          1      in   core_clk  600         -      the top takes the word, transfer when both are high
+word_data           128    out  core_clk  631 / -30   0      payload word
+word_first          1      out  core_clk  631 / -30   0      first word of a message, word_desc valid
+word_last           1      out  core_clk  631 / -30   0      last word of a message
+word_desc           18     out  core_clk  631 / -30   0      [7:0] handler ID, [10:8] word count, [17:11] byte count
+ring_in_valid       1      in   ring_clk  5000        -      frame byte valid from the previous node
+ring_in_data        8      in   ring_clk  5000        -      frame byte
+ring_out_valid      1      out  ring_clk  5000        0      frame byte valid to the next node
+ring_out_data       8      out  ring_clk  5000        0      frame byte
+==================  =====  ===  ========  ==========  =====  ==================================================
+
+Every word interface output comes straight from a flop, and word_ready is driven from a flop at the top. word_desc is
+valid with word_first and its value is don't-care on other words. word_first and word_last are both high on the word
+of a one-word message.
+
+3 Port rules
+============
+
+3.1 Stream and credits
+----------------------
+
+One credit allows one beat. The MAC may send a beat only while it holds a credit, and a beat it sends uses one.
+tvalid may be low between the beats of a message. The framing and the header are checked as section 3 of the
+specification says, and a message that fails is dropped and counted (section 4.2).
+
+The credit rules below bind the MAC and the partition alike.
+
+1. port_rst_nN resets the MAC's credit count to zero as well as the partition, and the MAC keeps tvalid low while it is
+   asserted.
+2. After port_rst_nN is released, the MAC samples portN_credit from the 16th port_clkN cycle on. The partition's first
+   credit comes no earlier than that, and the 16 initial credits have all been sent within 40 cycles of the release.
+3. At every port_clkN edge outside port reset, the credits held by the MAC, the beats stored or in flight in the
+   partition, and the credits the partition owes add up to exactly 16. A flush returns every credit it frees.
+4. While core_rst_n is asserted or the core side is flushing, the partition sends no credit. Beats sent on credits
+   the MAC already holds are stored and delivered after the core reset.
+
+3.2 Word interface
+------------------
+
+A word is transferred at a core_clk edge at which word_valid and word_ready are both high. The partition may change
+word_valid and the word only after a transfer or while word_valid is low. The partition sends the words of one message
+in order and without another message's words between them. The top may hold word_ready low for any number of cycles.
+
+3.3 Doorbell
+------------
+
+A doorbell is transferred at a core_clk edge at which db_valid and db_ready are high. db_valid, once high, stays high
+with db_data unchanged until the transfer. At most one doorbell is transferred per cycle. Each closed batch gives
+exactly one doorbell, and the doorbells of one ring leave in the order of their batch sequence numbers.
+
+3.4 AXI4 read
+-------------
+
+A burst is supported when axi_arsize is 5, axi_arburst is FIXED (0) or INCR (1) and axi_araddr[4:0] is zero. Any
+axi_arlen from 0 to 255 is supported. An INCR burst adds 32 to the address after each beat and wraps from 0x7FE0 to
+0x0000. A FIXED burst reads the same address on every beat. Beat data holds word 2k in axi_rdata[127:0] and word 2k+1
+in axi_rdata[255:128], where 2k is the byte address divided by 16.
+
+A burst that is not supported (another axi_arsize, axi_arburst WRAP or 3, or an unaligned address) is answered with
+axi_arlen + 1 beats of zero data and axi_rresp 2 (SLVERR), and counts once in AXI_ERR.
+
+One burst is served at a time, so the beats of one burst are never interleaved with another and bursts complete in
+the order they were accepted. axi_arready is high when, and only when, no burst is in progress and core reset and the
+initialization walk are over. Every accepted burst returns exactly axi_arlen + 1 beats, axi_rlast is high on the last,
+and axi_rid equals the burst's axi_arid. axi_rvalid, once high, stays high with the beat unchanged until axi_rready
+takes it. The read does not check which ring owns the words.
+
+3.5 Consume
+-----------
+
+A head return is transferred at a core_clk edge at which cons_valid and cons_ready are high. It is checked as section
+14.2 of the specification says, and is either applied or ignored and counted in CONS_ERR. An applied head is seen by
+the space check of every message whose I3 stage is in the cycle after the transfer or later.
+
+3.6 Register ring
+-----------------
+
+A frame is 7 bytes on consecutive ring_clk cycles with the valid signal high in each. The host keeps one frame
+outstanding and sends the next only after the previous one's response has left ring_out. A node forwards every byte
+that is not part of a request addressed to it with one ring_clk cycle of delay.
+
+The bytes of a frame are listed below.
+
+====  =====================================================================================================
+Byte  Content
+====  =====================================================================================================
+0     command: [7] write, [6] read, [5] response, [4] error, [3:0] node
+1     address[15:8]
+2     address[7:0]
+3     data[7:0]
+4     data[15:8]
+5     data[23:16]
+6     data[31:24]
+====  =====================================================================================================
+
+The node field is a hop count. A node that receives a request (response bit 0) with node field 0 consumes it. A
+request with a non-zero node field is forwarded with the field less one, and a response is forwarded unchanged. The top
+is therefore node 0 and u_port0 to u_port3 are nodes 1 to 4. A request to node 5 or above leaves ring_out as a request
+with its node field reduced by 5.
+
+The consuming node performs the access in the register's own clock domain and then sends a response frame: the command
+byte with the response bit set, the read and write bits copied, the error bit as below and node field 0, the address
+copied, and the data, which is the read value or the written value. The error bit is set, and nothing is written, when
+the address is unmapped, the register is read-only and the request writes, both or neither of the read and write bits
+are set, or the register's domain is in reset. Data is zero in a response with the error bit set after a read.
+
+A response leaves ring_out within 128 ring_clk cycles of the request's last byte entering ring_in, unless a reset
+intervenes. A node that is consuming a request and sees the valid signal fall before the seventh byte discards the
+frame and sends no response.
+
+4 Registers
+===========
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved bits read as zero and ignore writes.
+Counters are 16 bits, saturate at 0xFFFF and are cleared only by the reset of their domain. A register whose domain is
+given as ring is answered by the node itself and is always available while ring_rst_n is released.
+
+4.1 Top (node 0)
+----------------
+
+The top's registers are listed below. r is a ring number from 0 to NUM_RINGS - 1 (31 at the planned 32 rings).
+Addresses of rings at or above NUM_RINGS are unmapped.
+
+===============  =============  ======  ======  ==========  ==================================================
+Address          Name           Access  Domain  Reset       Content
+===============  =============  ======  ======  ==========  ==================================================
+0x0000           ID             RO      ring    0x414D5101  block identifier
+0x0004           CONTROL        RW      core    0x00000384  [15:0] age tick period in core cycles, 0 stops the time base
+0x0008           STATUS         RO      core    0x00000000  [0] initialization walk done
+0x000C           HMAP_INDEX     RW      core    0x00000000  [7:0] handler ID used by HMAP_DATA
+0x0010           HMAP_DATA      RW      core    -           handler map entry at HMAP_INDEX, read and written through the op slot
+0x0014           DROP_HANDLER   RO      core    0x00000000  [15:0] messages dropped for an invalid handler or a port not allowed
+0x0018           DROP_LENGTH    RO      core    0x00000000  [15:0] messages dropped for a byte count over the handler's limit
+0x001C           CONS_ERR       RO      core    0x00000000  [15:0] head returns ignored
+0x0020           AXI_ERR        RO      core    0x00000000  [15:0] bursts answered with SLVERR
+0x0100 + 16*r    RING_LIMITS    RW      core    0x00000000  [7:0] count limit, [19:8] byte limit, 0 meaning none
+0x0104 + 16*r    RING_AGE       RW      core    0x00000000  [15:0] age limit in ticks, 0 meaning no age seal
+0x0108 + 16*r    RING_HEAD      RO      core    0x00000000  [10:0] head pointer of ring r
+===============  =============  ======  ======  ==========  ==================================================
+
+The handler map has no reset. The initialization walk writes every entry to zero after each core reset, and an entry
+of zero allows no port. The entry format is given in section 8.1 of the specification.
+
+A write to CONTROL restarts the tick count of the time base. A write to RING_LIMITS applies from the next commit's
+limit compare to that ring, so a batch that is already over a lowered limit closes at its next commit or seal. A write
+to RING_AGE applies to batches that open after it. Note that a ring with no count, byte or age limit never closes a
+batch and fills, so software must set at least one limit on every ring that a handler maps to.
+
+An HMAP_DATA access waits for the op slot. During the initialization walk it waits until the walk ends, and its
+response then follows within the bound of section 3.6.
+
+4.2 Partition (nodes 1 to 4)
+----------------------------
+
+Every partition has the registers below. All are read-only, so a write is answered with the error bit.
+
+=======  ===========  ======  ======  ==========  ========================================================
+Address  Name         Access  Domain  Reset       Content
+=======  ===========  ======  ======  ==========  ========================================================
+0x0000   ID           RO      ring    0x414D5001  partition identifier
+0x0004   MSG_COUNT    RO      port    0x00000000  [15:0] messages committed to the port FIFO
+0x0008   CRC_ERR      RO      port    0x00000000  [15:0] messages dropped for a CRC mismatch
+0x000C   HDR_ERR      RO      port    0x00000000  [15:0] messages dropped for a header, framing or tkeep error
+0x0010   CREDIT_ERR   RO      port    0x00000000  [15:0] beats received without a credit
+0x0014   WORDS_OUT    RO      core    0x00000000  [15:0] words transferred on the word interface
+=======  ===========  ======  ======  ==========  ========================================================
+
+A message with both a header error and a CRC mismatch counts in HDR_ERR only. Each message counts in at most one of
+MSG_COUNT, CRC_ERR and HDR_ERR. A message that loses a beat to a credit overrun is rolled back and counts in none of
+them.
+
+5 Concurrent requests
+=====================
+
+The outcome of every pair of requests that can meet on one address or resource is given below. Where the order is
+free, a test must accept either order.
+
+==============================================  ===================================================================
+Requests                                        Outcome
+==============================================  ===================================================================
+AXI read and commit write to one bank           The commit write wins the bank. The AXI beat that needs the bank
+                                                waits one cycle for each conflicting commit. Whether a read of words
+                                                that no doorbell has announced yet returns old or new data is free.
+                                                A batch's words are written before its doorbell can leave, so a read
+                                                issued after the doorbell always returns the committed words.
+Two ports to one ring                           The ingest arbiter grants one message per cycle, round robin over
+                                                ports. The order between ports is free. Messages from one port to
+                                                one ring commit in the order they were sent, refused ones included.
+Head return and commit on one ring              A head applied at edge E is seen by the space check of the op whose
+                                                I3 is in the cycle after E. An op in I3 in the same cycle uses the
+                                                old head and may be refused, in which case it is offered again.
+Head return and batch close on one ring         The closed end is updated at the close's I4. A head return checked in
+                                                the same cycle uses the old closed end. Cores never see this, since
+                                                the doorbell leaves after that I4.
+Register write to the handler map in traffic    The write takes the op slot and writes the macro in its I1 stage.
+                                                Messages granted before the write's grant use the old entry, and
+                                                messages granted after it use the new one.
+Handler map read through the ring in traffic    The read takes the op slot and returns the entry as it is in its I1
+                                                stage. Messages use the slot in other cycles, so no message waits
+                                                for a read beyond one cycle of slot priority.
+Age seal and commit on one ring                 The ops pass I3 in grant order and each sees the other's ring state.
+                                                A seal after a closing commit finds an empty batch and does nothing.
+                                                A seal after a commit that did not close seals the batch with that
+                                                message in it. A seal that finds the doorbell slot full marks the
+                                                batch due. A commit after a seal opens the next batch.
+Two commits one cycle apart, slot full          The second commit sees the slot flag set by the first at the end of
+                                                its I3, so it marks the batch due. No doorbell is lost.
+CONTROL, RING_LIMITS or RING_AGE write          The write is applied in one core cycle. Ops in I3 in that cycle use
+in traffic                                      either value, and the order is free.
+Ring reset during a frame                       Every node drops the frame it holds, and ring_out_valid is low from
+                                                the first ring_clk edge of the reset. The host discards a frame of
+                                                fewer than 7 bytes. An access already handed to a register domain
+                                                completes there, but its response is lost.
+Register access to a domain in reset            The access is not performed and the response carries the error bit.
+                                                This also holds when the domain enters reset while the access waits
+                                                in its handshake.
+Core reset with a burst in progress             The burst is abandoned. axi_rvalid is low from the first core_clk
+                                                edge of the reset, and no further beat of that burst is sent.
+Port reset with a message on the word           The partition flushes its FIFO and the top discards the port's
+interface                                       partly assembled message. Complete messages in the top's assembly
+                                                buffers are kept and committed.
+==============================================  ===================================================================

@@ -1,0 +1,915 @@
+=======================
+ARRAS-AMQ specification
+=======================
+
+1 Design
+========
+
+ARRAS-AMQ is the target-side active-message dispatcher of a four-port NIC, built in ASAP7 at 900 MHz. It takes
+messages from four port MACs, checks them, stores their payload in per-ring buffers and tells the handler cores by
+doorbell when a batch of messages is ready. The cores read the payload over AXI4 and return ring heads. The ports,
+budgets and registers seen from outside are given in the ARRAS-AMQ interface document.
+
+The design has two levels. The top arras_amq holds the shared logic and all 11 SRAM macros, and places four copies of
+one hardened port partition amq_port (u_port0 to u_port3), each with no parameter override.
+
+The levels are listed below with their planned sizes.
+
+=========  ==========  ===========================  ====================  ============================
+Level      Module      Instances                    Own cells (estimate)  Macros
+=========  ==========  ===========================  ====================  ============================
+top        arras_amq   1                            18,000                11
+partition  amq_port    u_port0, u_port1, u_port2,   24,000 each           none
+                       u_port3
+=========  ==========  ===========================  ====================  ============================
+
+1.1 Data flow
+~~~~~~~~~~~~~
+
+A message passes through the block in the following order.
+
+1. The partition registers the beats at its south edge, checks the header and the CRC-32, and packs the payload into
+   128-bit words.
+2. The words are written into the port FIFO as they arrive. A failed message is rolled back and counted. A committed
+   message crosses to core_clk as a step of a Gray-coded message count.
+3. The partition's core side sends one word per core cycle to the top on the word interface.
+4. The top assembles each port's message in one of two assembly buffers, and the ingest arbiter grants one whole
+   message per core cycle into the update pipeline.
+5. The update pipeline looks the handler up, checks the ring's space, reserves the message's words at the ring's tail,
+   updates the batch counts and writes all its words in one cycle into the payload banks.
+6. A batch closes on count or bytes in the commit that reaches the limit, or on age through the seal arbiter. The
+   closed batch waits in its ring's doorbell slot until the doorbell arbiter sends it.
+7. The cores read the batch over AXI4 and return the new head on the consume port.
+
+1.2 Units
+~~~~~~~~~
+
+The partition's units are listed below.
+
+================  ==================  ==============================================================================
+Unit              Clock               Function
+================  ==================  ==============================================================================
+stream input      port_clk            input registers, beat framing, credit count and credit return
+header and CRC    port_clk            header fields, CRC-32 over a full beat and over a half beat, compare at tlast
+packer            port_clk            payload into 128-bit words, descriptor with the first word
+port FIFO         port_clk, core_clk  32 words, commit and roll-back, Gray-coded counts across the clocks
+word interface    core_clk            FIFO read, two-entry skid, registered outputs
+ring node         ring_clk            ring stage, partition registers, bridges to port_clk and core_clk
+================  ==================  ==============================================================================
+
+The top's units are listed below. All run on core_clk except the ring node.
+
+================  ==============================================================================================
+Unit              Function
+================  ==============================================================================================
+word receive      input register, two assembly buffers per port, flush on port reset (four copies)
+ingest arbiter    one op per cycle into I0, slot priority, round robin over ports
+handler map       256 x 32 macro, one entry per handler ID
+update pipeline   stages I0 to I4, two ring state macros, one-deep bypass, initialization walk
+payload store     4-to-8 crossbar, eight 256 x 128 banks, bank arbitration
+seal timers       time base, per-ring deadline, open and due flags
+seal arbiter      round robin over rings that request a seal, one grant per cycle
+doorbell          per-ring doorbell slot, round robin doorbell arbiter, output register
+AXI4 read         AR and R channels, bank pair reads, output FIFO
+consume           head returns, per-ring head and closed-end registers
+ring node         top registers and per-ring limits, bridge to core_clk
+================  ==============================================================================================
+
+1.3 Sizing parameter
+~~~~~~~~~~~~~~~~~~~~
+
+The ring count NUM_RINGS is a parameter of the top, planned at 32 and legal from 16 to 64. Each ring owns RING_WORDS
+words of payload, the largest power of two not above 2048 / NUM_RINGS (64 words, 1 KiB, at 32 rings). Ring sizes are
+therefore multiples of 8 words, a message never puts two words into one bank, and ring pointers wrap as bit fields.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+~~~~~~~~~~
+
+The four kinds of clock are asynchronous to each other. No clock is divided or generated, and the time base of the seal
+timers is an enable, never a clock. The clocks are listed below, with times in ps.
+
+============  ===========  ======  ========================  ============================  ===========================
+Clock         Levels       Period  Uncertainty, hold/setup   Insertion, most               Skew, most
+============  ===========  ======  ========================  ============================  ===========================
+core_clk      both         1111    10 / 30                   595, port to any flop or      80 in a partition, 100
+                                                             macro through the partition   across levels
+port_clk0..3  both         5120    10 / 120                  350                           80 in a partition
+ring_clk      both         10000   10 / 120                  not limited                   not limited
+scan_clk      both         10000   10 / 120                  not limited                   not limited
+============  ===========  ======  ========================  ============================  ===========================
+
+2.2 Resets
+~~~~~~~~~~
+
+Each domain has an active-low reset port (core_rst_n, port_rst_n0 to port_rst_n3, ring_rst_n). It is asserted
+asynchronously and released through a two-flop reset synchronizer of its own domain. Every other flop takes the
+synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. In test_mode the raw reset
+passes through the synchronizer so that scan controls it. Section 16 gives what each reset does and its minimum length.
+
+2.3 Modes
+~~~~~~~~~
+
+The two timing modes below are closed on one layout.
+
+======  =========  =======  ================================================
+Mode    test_mode  scan_en  Clocks timed
+======  =========  =======  ================================================
+func    0          0        core_clk, port_clk0..3, ring_clk
+shift   1          1        scan_clk alone, on every flop
+======  =========  =======  ================================================
+
+Capture runs with test_mode 1 and scan_en 0 on scan_clk and is not a timed mode (section 17.4).
+
+3 Message format
+================
+
+3.1 Beats
+~~~~~~~~~
+
+A message is 1 to 3 beats of 256 bits on the port stream. Beat 0 carries the header in tdata[127:0] and payload word 0
+in tdata[255:128]. Each later beat carries two payload words, the lower-numbered in tdata[127:0]. The beats of each
+word count are listed below.
+
+==========  =====  ====================  ================================  ================================
+Word count  Beats  Beat 0                Beat 1                            Beat 2
+==========  =====  ====================  ================================  ================================
+1           1      header, word 0, keep  -                                 -
+                   all ones, tlast
+2           2      header, word 0, keep  word 1, keep 0x0000FFFF, tlast    -
+                   all ones
+3           2      header, word 0, keep  words 1 and 2, keep all ones,     -
+                   all ones              tlast
+4           3      header, word 0, keep  words 1 and 2, keep all ones      word 3, keep 0x0000FFFF, tlast
+                   all ones
+==========  =====  ====================  ================================  ================================
+
+3.2 Header
+~~~~~~~~~~
+
+The header occupies tdata[127:0] of beat 0, with byte 0 in tdata[7:0] and multi-byte fields little-endian. Its fields
+are listed below.
+
+=========  ===============  ===================================================================================
+Bits       Field            Rule
+=========  ===============  ===================================================================================
+[7:0]      handler ID       any value, looked up in the handler map
+[11:8]     version          must be 1
+[14:12]    word count       1 to 4
+[15]       reserved         must be 0
+[22:16]    byte count       16 x (word count - 1) + 1 to 16 x word count
+[31:23]    reserved         must be 0
+[63:32]    sequence number  port-local, informational, not checked
+[95:64]    reserved         must be 0
+[127:96]   CRC-32           IEEE 802.3 CRC-32 (reflected, initial value and final XOR 0xFFFFFFFF) over the 16
+                            header bytes with this field zero, then all 16 x word count payload bytes, byte 0 first
+=========  ===============  ===================================================================================
+
+Note that the CRC covers every payload byte of the last word, including bytes beyond the byte count.
+
+3.3 Errors
+~~~~~~~~~~
+
+A message that fails a check is dropped and counted, and the partition drops beats until the next tlast. Each message
+counts once, in the first counter of the list below that applies.
+
+===========  ==============================================================================================
+Counter      Cause
+===========  ==============================================================================================
+CREDIT_ERR   a beat arrives while the MAC holds no credit. The beat is dropped and its message rolled back.
+             Every such beat counts.
+HDR_ERR      version, word count 0 or above 4, byte count out of range, a reserved bit set, tlast on another
+             beat than the last, or a tkeep value other than those of section 3.1
+CRC_ERR      CRC-32 mismatch at the last beat
+===========  ==============================================================================================
+
+A beat dropped after an error returns its credit as a stored beat would. The handler checks are made later, at the top
+(section 8.4).
+
+4 Credits
+=========
+
+4.1 Credit return
+~~~~~~~~~~~~~~~~~
+
+One credit allows one beat. The partition pulses axis_credit for one port_clk cycle per credit, at most one per cycle.
+When it grants a credit it reserves two words of FIFO space, and a beat that turns out to carry one word frees the
+unused word at once. Credits are returned as FIFO space is freed, so the partition keeps at most 16 credits out.
+
+4.2 Credit loop and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To run at line rate the MAC must never wait for a credit, so the credit count must cover the loop from a credit's
+pulse to the pulse that returns the same FIFO space. The MAC is assumed to send a beat within 4 port_clk cycles of
+sampling its credit. The loop is counted below in port_clk cycles for the worst case, the first beat of a 3-beat
+message.
+
+=====================================================================  ======
+Step                                                                   Cycles
+=====================================================================  ======
+credit register to the MAC's sample                                    1
+MAC turnaround, assumed                                                4
+input register                                                         1
+header check, CRC and packer to the FIFO write                         2
+wait for the message's two later beats                                 2
+commit after the CRC compare                                           1
+message count to core_clk and read of 4 words (about 7 core cycles)    2
+read pointer back to port_clk through two flops                        2
+free space to the credit register                                      1
+total                                                                  16
+=====================================================================  ======
+
+The partition therefore grants 16 credits, and its own share of the loop, from the input register to the credit
+register, must not exceed 11 cycles. A MAC that needs k cycles more than the assumed turnaround reaches 16 / (16 + k)
+of the line rate. Each credit reserves two words, so the port FIFO holds 2 x 16 = 32 words. The same depth holds the
+16 beats that the MAC may send during a core-only reset (section 16.2).
+
+4.3 MAC rules
+~~~~~~~~~~~~~
+
+The MAC connected to a port must follow the rules below, which the testbench's MAC models.
+
+1. port_rst_n also resets the MAC's credit count to zero, and the MAC keeps tvalid low while it is asserted.
+2. The MAC takes credit pulses from the 16th port_clk cycle after port_rst_n is released. The partition waits 16 cycles
+   after its synchronized reset is released and then returns 16 credits, one per cycle.
+3. The MAC sends a beat only while it holds a credit, and within the assumed turnaround of section 4.2 to reach the
+   line rate.
+
+5 Port FIFO
+===========
+
+The port FIFO holds 32 entries of a 128-bit word and its sideband (first, last, descriptor) in flops. The port side
+writes words as they arrive, at a write pointer that is private to port_clk. At the last beat of a good message the
+message is committed, which moves the committed write pointer by its word count. A failed message is rolled back by
+restoring the write pointer to the committed one.
+
+A commit moves the write pointer by up to 4 entries at once, so that pointer cannot cross as a Gray code. What crosses
+to core_clk instead is a 6-bit Gray-coded count of committed messages, which steps by one, because at most one message
+ends per port_clk cycle. The core side takes each message's word count from the descriptor on its first word. Its word
+read pointer, which steps by one per core cycle, crosses back to port_clk in Gray code and frees space for credits.
+Both crossings use two-flop synchronizers, and every synchronized Gray value differs from the previous one in at most
+one bit. An assertion in the FIFO checks this.
+
+A reset of either side flushes the FIFO (section 16).
+
+6 Word interface
+================
+
+6.1 Transfer
+~~~~~~~~~~~~
+
+The partition's core side reads one word per core cycle into its output register and offers it on word_valid. The top
+drives word_ready from a flop, so the partition keeps a two-entry skid that lets one word per cycle flow with a
+registered ready. The descriptor travels with the first word of each message, with the fields below.
+
+=======  ============  ======================
+Bits     Field         Meaning
+=======  ============  ======================
+[7:0]    handler ID    from the header
+[10:8]   word count    1 to 4
+[17:11]  byte count    1 to 64
+=======  ============  ======================
+
+6.2 Receive at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers every word interface input before use. A word_first while the top holds a partly assembled message
+from that port discards the partial message, and so does the port's reset.
+
+6.3 Timing budget at the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ends of every word interface net are flops, and the registers on the two levels are balanced within 30 ps. The
+period of 1,111 ps is split as follows, counted from the mean clock arrival at each level's registers.
+
+=================================================  ======  =================================================
+Item                                               ps      Applies to
+=================================================  ======  =================================================
+period                                             1111
+setup uncertainty                                  30      both levels
+skew between the levels' registers                 30      both levels
+partition share, register to pin                   450     word_valid, word_data, word_first, word_last,
+                                                           word_desc
+top share, pin to register setup                   601     same
+partition output delay, maximum                    631     1111 - 30 - 450
+partition output delay, minimum                    -30     hold, top register up to 30 ps late
+top share, register to partition pin               570     word_ready
+partition share, pin to register setup             481     word_ready
+partition input delay, maximum                     600     570 + 30
+partition input delay, minimum                     0       hold, top clock-to-output covers the skew
+=================================================  ======  =================================================
+
+The top is timed through the partition's timing view, and the flat timing across both levels checks the sum.
+
+7 Assembly buffers and ingest arbiter
+=====================================
+
+7.1 Assembly buffers
+~~~~~~~~~~~~~~~~~~~~
+
+Each port has two assembly buffers of 4 words and a descriptor. Words fill the free buffer, and a buffer that holds a
+whole message requests the ingest arbiter. A buffer is freed only by a commit or drop verdict at I3. A refused message
+keeps its buffer and is offered again, so messages from one port to one ring keep their order. A port gets no new grant before its previous message's I3 verdict, so a port is granted
+at most every fourth cycle. With two buffers, four ports that each deliver one word per cycle keep the ingest full.
+word_ready is low while both buffers of the port are full or in use, and during core reset and the initialization walk.
+
+7.2 Slot priority
+~~~~~~~~~~~~~~~~~
+
+The update pipeline has one op slot per cycle, and the ingest arbiter fills it in the priority order below. Each row
+gives the bound on the wait of a request of that kind, counted in core cycles from the cycle its request reaches the
+arbiter.
+
+========================  ========  ===========================================================================
+Op                        Priority  Wait, most
+========================  ========  ===========================================================================
+handler map access        1         1 cycle, except during the initialization walk, which it waits out
+age seal                  2         NUM_RINGS cycles (32), one cycle per other ring's seal ahead of it in
+                                    the round robin, plus 1 cycle per handler map access. Accesses come at most
+                                    once per register frame (63 core cycles).
+message                   3         NUM_RINGS + 8 cycles (40), three other ports' messages, one seal per ring,
+                                    up to three seals caused by those messages, and one handler map access
+========================  ========  ===========================================================================
+
+Seals cannot starve messages, because a ring can be sealed only while its doorbell slot is empty and a seal that closes
+a batch fills the slot. A refusal is not a wait: the refused message is offered again and its order is kept. Without
+this priority, retried refused messages to a full ring could take every slot and lock out the age seal that would free
+the ring.
+
+8 Update pipeline
+=================
+
+8.1 Handler map entry
+~~~~~~~~~~~~~~~~~~~~~
+
+The handler map holds one 32-bit entry per handler ID, at the address equal to the ID. The fields are listed below.
+
+=======  ==============  ================================================================================
+Bits     Field           Meaning
+=======  ==============  ================================================================================
+[5:0]    ring            ring number, below NUM_RINGS
+[7:6]    reserved        0
+[11:8]   allowed ports   bit p allows port p
+[18:12]  length limit    largest byte count accepted, 1 to 64
+[30:19]  reserved        0
+[31]     valid           1 for a mapped handler
+=======  ==============  ================================================================================
+
+8.2 Ring state row
+~~~~~~~~~~~~~~~~~~
+
+Ring state is held in two fakeregfile_32x46 macros, ring r in macro r[0] at row r[5:1], so up to 64 rings fit. Pointers
+are 11-bit word counts that run free modulo 2048. The row's fields are listed below.
+
+=======  ===============  ===========================================================
+Bits     Field            Meaning
+=======  ===============  ===========================================================
+[10:0]   tail             pointer one past the last reserved word
+[21:11]  batch start      pointer to the first word of the open batch
+[29:22]  batch messages   messages in the open batch
+[41:30]  batch bytes      sum of their byte counts
+[45:42]  batch sequence   sequence number of the open batch, 0 after initialization
+=======  ===============  ===========================================================
+
+The physical word address of ring pointer p of ring r is r x RING_WORDS + (p mod RING_WORDS).
+
+8.3 Stages
+~~~~~~~~~~
+
+The stages and the work of each are listed below.
+
+=====  ==================================================================================================
+Stage  Work
+=====  ==================================================================================================
+I0     grant, the message leaves its assembly buffer, or a seal or handler map access takes the slot
+I1     handler map read at the handler ID (or the handler map access reads or writes its entry)
+I2     entry checked (valid, ring below NUM_RINGS, port allowed, byte count within the limit), ring known,
+       ring state read issued at the end of I2. Seal ops carry their ring and skip the check.
+I3     ring state from the macro or the bypass, space check against the ring's head, due flag, new tail and
+       batch counts, limit compare, ring state and doorbell-slot flag written at the end of I3, verdict
+       to the assembly buffer. The committed words are copied into the I4 write register.
+I4     payload written through the crossbar, closed batch's descriptor written into its doorbell slot,
+       closed end to the consume unit, seal timers updated
+=====  ==================================================================================================
+
+The ring state macro is read at the end of I2 and written at the end of I3. The next op to the same ring reads at the
+same edge as that write, so I3 takes the state from a one-deep bypass register whenever its ring equals the ring that
+the previous op wrote. The doorbell-slot flag of each ring is a flop set at the end of I3 by the op that closes a batch,
+so the next op to that ring sees the slot full in its own I3.
+
+8.4 Verdicts
+~~~~~~~~~~~~
+
+A message gets one verdict at I3, the first of the list below that applies.
+
+1. Dropped and counted in DROP_HANDLER if the entry is not valid, its ring is not below NUM_RINGS, or the entry does
+   not allow the message's port.
+2. Dropped and counted in DROP_LENGTH if the byte count is above the entry's length limit.
+3. Refused if the ring's due flag is set, or if the message does not fit. It fits when its word count is at most
+   RING_WORDS - ((tail - head) mod 2048).
+4. Committed otherwise. The tail advances by the word count, and the batch messages and bytes grow by one and by the
+   byte count.
+
+A commit then compares the batch against the ring's limits. The count limit is reached when it is non-zero and the
+batch messages are at least the limit, and the byte limit likewise. If either is reached and the doorbell slot is
+empty, the batch closes at I3 with reason count (1) or, if only the byte limit is reached, bytes (2). If the slot is
+full the batch is marked due with that reason instead.
+
+A seal op at I3 does nothing if the batch has no messages. Otherwise, if the slot is full, it marks the batch due with
+reason age (3) unless it is already due. Otherwise it closes the batch with the due reason if one is set, or age.
+
+A close sets the slot flag, clears the due flag, and leaves the ring with batch start equal to the new tail, zero
+messages and bytes, and the sequence number plus one modulo 16. The doorbell takes the closed batch's start, word
+count (tail minus start), messages, bytes, sequence and reason.
+
+8.5 Handler map access
+~~~~~~~~~~~~~~~~~~~~~~
+
+A handler map access from the register ring takes the op slot with the highest priority and reads or writes the macro
+in its I1 stage. The access is acknowledged to the register block in the cycle after I1 with the read data. No other op
+uses the macro in that cycle.
+
+8.6 Initialization walk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No reset clears a macro. After core_rst_n is released, the walk uses the op slot to write zero into all 32 rows of both
+ring state macros and all 256 handler map entries, which takes 256 core cycles. STATUS bit 0 is set within 300 core
+cycles of the release of core_rst_n. Until then word_ready, cons_ready and axi_arready are low, and register accesses
+to HMAP_DATA wait. Every macro enable and address comes from a flop that is reset, so no unknown address reaches a
+macro.
+
+9 Payload store
+===============
+
+The payload space holds 2,048 words of 16 bytes (32 KiB). Word w lies in bank w mod 8 at row w div 8. A commit writes
+its 1 to 4 words in one cycle at I4. Word i of a message whose first word is at ring pointer p of ring r goes to the
+physical address r x RING_WORDS + ((p + i) mod RING_WORDS), so the words fall into distinct banks even where the ring
+wraps. The 4-to-8 crossbar gives bank b the word whose address is b modulo 8.
+
+An AXI beat reads bank pair (2k, 2k+1) at one row. The commit write always wins a bank. An AXI read whose pair
+includes a bank written in that cycle waits one cycle and tries again. The banks are single-port, so a read and a write
+never meet on one location in one cycle. A batch's words are written at its I4, before its doorbell can leave, so a
+core that reads after the doorbell always reads the committed data.
+
+Note that a commit stream that writes one bank pair in every cycle can hold an AXI read back for as long as it lasts.
+At the line rate of 200 Gb/s fewer than half the cycles carry a commit, so the read always proceeds.
+
+10 Seal timers
+==============
+
+A free-running 16-bit time base advances one tick every CONTROL[15:0] core cycles (900 after reset, 1 us), and stops
+while that field is zero. Each ring has a deadline, an open flag, a due flag with its reason, and a registered seal
+request.
+
+When a commit adds the first message of a batch, its I4 sets the ring's deadline to the time base plus the ring's age
+limit and sets the open flag. A close clears the open and due flags. A ring requests an age seal when it is open, its
+age limit is non-zero, the time base minus the deadline is non-negative as a signed 16-bit value, and its doorbell slot
+is empty. It also requests a seal when its due flag is set and its slot is empty. A ring whose seal op is in I0 to I4
+does not request again. The requests are registered, so the compare over all rings stays off the arbiter's path.
+
+An age seal therefore closes a batch between (A - 1) x P and A x P + 8 core cycles after the commit that opened it,
+where A is the age limit and P the tick period, when no other op contends. Age limits above 32,767 ticks are not
+supported.
+
+11 Seal arbiter
+===============
+
+The seal arbiter grants one ring per cycle, round robin over the rings that request a seal. The grant enters the ingest
+arbiter as an age seal op with priority 2 and the ring's number. A grant that the ingest arbiter does not take in that
+cycle is held until it is taken.
+
+12 Doorbells
+============
+
+12.1 Doorbell arbiter
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ring has one doorbell slot, whose flag is set at the end of the I3 that closes a batch and whose descriptor is
+written at the following I4. The doorbell arbiter picks one full slot per cycle, round robin over rings, and moves its
+descriptor into the db_data output register when that register is empty or is being taken by db_ready. The slot flag
+is cleared then. A slot takes part in the arbitration from the cycle after its I4, when its descriptor is in place.
+One doorbell leaves per cycle while db_ready is high.
+
+12.2 Doorbell format
+~~~~~~~~~~~~~~~~~~~~
+
+The 64-bit doorbell has the fields below.
+
+=======  ===============  ==================================================================================
+Bits     Field            Meaning
+=======  ===============  ==================================================================================
+[7:0]    ring             ring number
+[18:8]   batch start      ring pointer of the batch's first word
+[26:19]  word count       words in the batch, 1 to RING_WORDS
+[34:27]  message count    messages in the batch
+[46:35]  byte count       sum of the messages' byte counts
+[50:47]  sequence         batch sequence number of the ring, modulo 16
+[52:51]  close reason     1 count limit, 2 byte limit, 3 age
+[63:53]  reserved         0
+=======  ===============  ==================================================================================
+
+The AXI byte address of the batch start is 16 x (ring x RING_WORDS + (start mod RING_WORDS)). A batch that runs past
+the ring's end continues at the ring's first word, so the core reads it in two bursts.
+
+13 AXI4 read
+============
+
+The read slave accepts one burst at a time and produces one address per cycle from it. Each address reads bank pair
+(2k, 2k+1) at one row, subject to the bank arbitration of section 9. The macros' registered outputs feed a small output
+FIFO that holds every beat in flight, so axi_rready may stall at any time without a beat being lost or repeated. With
+axi_rready high and no bank conflict, the slave returns one beat per cycle. An unsupported burst reads no bank and
+returns beats of zero data with SLVERR. The rules seen at the port are given in section 3.4 of the ARRAS-AMQ interface
+document.
+
+14 Consume
+==========
+
+14.1 Consume format
+~~~~~~~~~~~~~~~~~~~
+
+A head return on cons_data has the fields below.
+
+=======  ==========  ===========================================
+Bits     Field       Meaning
+=======  ==========  ===========================================
+[7:0]    ring        ring number
+[18:8]   new head    ring pointer one past the last word consumed
+[31:19]  reserved    ignored
+=======  ==========  ===========================================
+
+14.2 Head check
+~~~~~~~~~~~~~~~
+
+Each ring has a head register and a closed-end register, both zero after core reset. The closed end is the tail after
+the ring's last close, updated at that close's I4 whether or not its doorbell has left. A head return is applied when
+its ring is below NUM_RINGS and (new head - head) mod 2048 is at most (closed end - head) mod 2048. Otherwise it is
+ignored and counted in CONS_ERR. A head may end inside a batch, and one return may cover several batches.
+
+15 Register ring
+================
+
+The register ring is an 8-bit daisy chain on ring_clk that passes through one node per level: ring_in, the top (node
+0), u_port0 to u_port3 (nodes 1 to 4) and ring_out. Each node delays a byte by one ring_clk cycle. Frames are 7 bytes
+and the node field is a hop count, because the four partitions are one module with no parameter.
+
+A node that consumes a request passes it to the register's domain through a four-phase handshake bridge. The bridge
+holds the request, address and data stable until the target domain acknowledges with the read data and an error flag,
+and it waits for the acknowledge to fall before it starts another access. A bridge whose target domain is in reset
+answers with the error flag. Frames, responses and the register map are given in sections 3.6 and 4 of the ARRAS-AMQ
+interface document.
+
+16 Resets
+=========
+
+16.1 Reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other domains running, and no port accepts a transfer while the logic behind it is in
+reset. Every crossing (port FIFO, credit return, register bridge) is flushed by a reset of either side, and a flush
+returns every credit that it frees. Each reset alone does what the table below says.
+
+================  ==================================================================================================
+Reset             Effect
+================  ==================================================================================================
+port_rst_nN       The port side of partition N is flushed: FIFO empty, partial message dropped, no credits, counters
+                  MSG_COUNT, CRC_ERR, HDR_ERR and CREDIT_ERR cleared. The core side of that FIFO is flushed, and the
+                  top discards the port's partly assembled message. Complete messages in the top's assembly buffers
+                  are kept and committed. Credits restart as section 4.3 says.
+core_rst_n        The top and every partition's core side are reset, and WORDS_OUT is cleared. Each port side
+                  flushes its FIFO once at the start of the reset, drops the rest of a message that was being
+                  received, and withholds credits until the reset ends. Messages sent on credits the MAC already
+                  holds are stored and delivered after the initialization walk. The walk runs after release.
+ring_rst_n        Every node drops the frame it holds. An access already handed into a register domain completes
+                  there, and its response is lost.
+================  ==================================================================================================
+
+16.2 Credits across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush at the start of a core reset frees the space of every stored beat, and the partition returns those credits
+after the reset ends, so the sum of section 3.1 of the ARRAS-AMQ interface document stays 16. The MAC can send at most
+16 beats on the credits it holds, which fit the 32 words of the flushed FIFO.
+
+16.3 Minimum reset length
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until every domain that has to see it has taken it through a synchronizer, and until a register
+handshake that it breaks has returned to idle. A synchronizer takes up to three periods of its clock. The requirement
+of each reset is derived below.
+
+===========  =================================  ============================================  ======
+Reset        Seen by                            Handshake to return to idle                   ns
+===========  =================================  ============================================  ======
+core_rst_n   core, port (x4), ring: 3 x 10,000  request fall in core, acknowledge fall in     63.3
+             ps = 30 ns                         ring: 3 x 1.111 + 3 x 10 = 33.3 ns
+port_rst_nN  port, core, ring: 30 ns            request fall in port, acknowledge fall in     75.4
+                                                ring: 3 x 5.12 + 3 x 10 = 45.4 ns
+ring_rst_n   ring, core, port: 30 ns            request fall seen in port: 3 x 5.12 =         45.4
+                                                15.4 ns
+===========  =================================  ============================================  ======
+
+The longest is 75.4 ns. Every reset must therefore be asserted for at least 100 ns (90 core_clk, 19.5 port_clk or 10
+ring_clk periods), which leaves margin for the phases of three asynchronous clocks. The testbench applies each reset
+at this length.
+
+17 Scan and clock structure
+===========================
+
+17.1 Scan chains
+~~~~~~~~~~~~~~~~
+
+Each level has 8 scan chains (scan_in[7:0], scan_out[7:0]), stitched by location after a first global placement.
+Within a partition a chain runs through one clock domain after another, port_clk first, then core_clk, then ring_clk,
+so it changes tree at most twice. At the top, chain i threads the segments listed below in order, so every chain
+crosses every domain.
+
+=====  ===============================================================================
+Step   Segment
+=====  ===============================================================================
+1      top scan_in[i] to the top's own segment i
+2      u_port0 scan_in[i] to scan_out[i]
+3      u_port1 scan_in[i] to scan_out[i]
+4      u_port2 scan_in[i] to scan_out[i]
+5      u_port3 scan_in[i] to scan_out[i], then top scan_out[i]
+=====  ===============================================================================
+
+A lockup latch (DLLx1, transparent while its clock is low) follows each change of clock tree along a chain. It takes
+the clock of the flop before it, so each segment's last element, including the partitions' scan_out, is a lockup
+latch. No chain ends on a synchronizer's first stage. The reset synchronizers' flops have an asynchronous reset, so
+they have no scan twin and stay off the chains. With about 11,000 flops at the top and 5,500 in each partition a chain
+holds about 4,100 flops, so one shift takes about 41 us at 100 MHz.
+
+17.2 Clock muxes
+~~~~~~~~~~~~~~~~
+
+The top has one clock mux for each functional clock (core_clk, port_clk0 to port_clk3, ring_clk), behind a wrapper
+at the clock's entry, that selects scan_clk while test_mode is 1. The muxed clock feeds the top's tree and the
+partitions' clock pins alike, so shift mode keeps the balance that the functional trees have across levels. The
+partition therefore has no scan_clk port and no clock mux, and its shift-mode constraints create scan_clk on its
+core_clk, port_clk and ring_clk ports.
+
+17.3 Clock gates
+~~~~~~~~~~~~~~~~
+
+Clock gates are ICG cells behind a wrapper. Their SE pin is driven by scan_en, so every gate is open during shift.
+
+17.4 Capture
+~~~~~~~~~~~~
+
+Capture runs on scan_clk through trees whose insertion ranges from about 350 ps (port clocks) to 595 ps (core_clk).
+A capture path between two domains that are asynchronous in func mode can therefore see about 245 ps of skew, and no
+timed mode checks it. The hand-off includes a list of these cross-domain capture endpoints, generated from the netlist,
+which the patterns must mask. Until that list exists this item is open.
+
+17.5 Clock trees
+~~~~~~~~~~~~~~~~
+
+The top's core_clk tree reaches each partition's core_clk pin early by that partition's own insertion, so that flops on
+both levels see the same arrival. The word interface registers on both levels are balanced within 30 ps. The macros'
+clock pins hang on the register tree and arrive 20 to 60 ps (40 ps nominal) ahead of the flops that drive their
+inputs. Their write and address paths keep at least 1111 - 30 - 50 - 60 = 971 ps of the period before the macro's
+setup, which a registered address or a four-way crossbar needs only a fraction of. Register clock pins at ports lie
+within 30 ps of their clock's mean arrival.
+
+18 Latency
+==========
+
+Without contention (no other op in the slot, the ring has space, its doorbell slot is empty and db_ready is high) a
+message is stored and counted within 8 core cycles of its last word leaving the port FIFO. The edges are counted below.
+
+====  ======================================================================================
+Edge  Event
+====  ======================================================================================
+0     last word read from the port FIFO into the partition's output register
+1     word taken into the top's input register
+2     word written into the assembly buffer, request raised
+3     grant, end of I0
+4     end of I1, handler map address taken
+5     end of I2, ring state address taken
+6     end of I3, ring state written: the message is counted
+7     end of I4, words written into the banks: the message is stored
+====  ======================================================================================
+
+This leaves one cycle of the bound spare. A closed batch's doorbell leaves within 4 core cycles of the seal, counted
+below from the end of the I3 that closes it.
+
+====  ======================================================================================
+Edge  Event
+====  ======================================================================================
+0     end of the closing I3, slot flag set
+1     end of I4, descriptor written into the slot
+2     doorbell arbiter moves it into the output register, db_valid high
+====  ======================================================================================
+
+19 Throughput
+=============
+
+The ingest takes one 64-byte message per core cycle, 4 x 128 bits x 900 MHz = 460.8 Gb/s. Four ports at line rate
+offer 4 x 256 bits x 195.3125 MHz = 200 Gb/s of beats. The two figures are measured in separate testbench runs.
+
+1. The saturation run (test=saturate) drives the port clocks at 1.25 ns, so the FIFOs never run dry, and sends
+   64-byte messages spread over at least 8 rings with count limit 1. The cores take every doorbell and return heads at
+   once. ingest_gbps is the payload bits of the doorbells that leave in a window of at least 2,000 core cycles,
+   divided by the window's length. Its goal is at least 460.
+2. The workload run (test=workload) runs the port clocks at 5,120 ps with MACs that send whenever they hold a credit.
+   line_gbps is 256 bits times the beats of committed messages in a window of at least 2,000 port_clk cycles, divided
+   by the window's length. 200 is expected, and a figure below 198 shows that the credit loop stalls the MAC.
+
+20 Floorplan
+============
+
+20.1 Partition
+~~~~~~~~~~~~~~
+
+The partition is a 1.6:1 rectangle, wide side horizontal, sized for 62% starting utilization. The present estimate is
+3,700 um2 of cells (about 5,500 scan flops and 18,500 other cells), and the figure is updated from the first
+synthesis. The outline is derived below.
+
+=================================  ================  ============================================
+Item                               Value             Derivation
+=================================  ================  ============================================
+cell area                          3,700 um2         estimate
+core area                          5,968 um2         3,700 / 0.62
+core height                        61.02 um          sqrt(5,968 / 1.6), rounded to 226 rows of 0.27
+core width                         97.63 um          1.6 x height, rounded to 1,808 sites of 0.054
+utilization                        62.1%             3,700 / (97.63 x 61.02)
+margin, each side                  1.08 um           four rows, for pins and boundary taps
+outline                            99.79 x 63.18 um  core plus margins
+=================================  ================  ============================================
+
+Port stream and credit pins are on the south edge in bit order, with port_clk at their centre. The word interface and
+core_clk are on the north edge. The register ring enters on the west and leaves on the east, and scan, ring_clk,
+the resets, scan_en and test_mode are on the west. Data flows north from the input registers through the check, CRC
+and packer to the FIFO, whose core side sits at the north edge. The partition routes on M1 to M6, and its supply pins
+are its M6 straps.
+
+20.2 Top
+~~~~~~~~
+
+The four partitions sit in a row along the top's south edge, u_port0 in the west, with channels of at most 10 um
+between them. Above them lie, from south to north, a logic band with the word receive units and the ingest arbiter over
+their partitions, one macro row, and a north band with the AXI4, doorbell and consume logic under their pins. The macro
+row holds the handler map and the two ring state macros at its centre, flanked by the update pipeline, and the eight
+banks in four mirrored pairs. Every kit macro has its pins on its west edge on M4, so the west bank of each pair is
+placed MY and the east one R0, and both pin edges face a shared channel. Pair k holds banks 2k and 2k+1, which form one
+AXI beat. Macros keep their M4 supply stripes horizontal (R0 or MY only).
+
+The macro sizes are those of the kit's abstracts, listed below.
+
+=================  ===================  =====  ========
+Macro              Size, um             Count  Use
+=================  ===================  =====  ========
+fakeram_256x128    16.72 x 84.0         8      payload banks
+fakeram7_256x32    8.36 x 42.0          1      handler map
+fakeregfile_32x46  6.08 x 16.8          2      ring state
+=================  ===================  =====  ========
+
+The die's width is set by the partition row and its height by the bands, as derived below.
+
+============================================  ==========  ==============================================
+Item                                          um          Derivation
+============================================  ==========  ==============================================
+partition row                                 426.16      4 x 99.79 + 3 x 9.0 (channels)
+west and east margins                         2.92 each   (432 - 426.16) / 2
+die width                                     432.0
+south margin                                  2.0         wiring from the die's pins to partition pins
+partition                                     63.18
+logic band                                    12.0        word receive (about 2,400 um2) at 50% over 426 um
+macro halo                                    2.0
+macro row                                     84.0        bank height
+macro halo                                    2.0
+north band                                    22.82       remainder, about 1,700 um2 of logic at 18%
+north margin                                  2.0
+die height                                    190.0
+macro row width used by macros and channels   190.2       4 x (2 x 16.72 + 10) + 8.36 + 2 + 6.08
+============================================  ==========  ==============================================
+
+The plan's estimate of 432 x 190 um holds with 9 um channels. At the 10 um limit the side margins shrink to 1.42 um,
+so with 9 um channels and 1 um margins a partition wider than 100.75 um widens the die. The macro row leaves about 212 um of its width for the update
+pipeline and per-ring logic. The handler map (42 um tall) lies in the macro row, so it costs no band of its own.
+
+Pins are placed as follows: the doorbell, AXI4 and consume pins on the north edge; the register ring, core_clk,
+ring_clk, scan_clk, scan_en, test_mode, scan and the core and ring resets on the west edge, above the partition row;
+and each port's stream, credit, clock and reset pins on the south edge under its partition, in the partition's pin
+order.
+
+20.3 Rows, taps and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row segment gets well taps, those in channels narrower than 14 um included, because the flow leaves such rows
+without them and a cell there would be more than 30 um from a tap. Macros get a 2 um halo. The top routes signals on
+M1 to M7, and M8 and M9 carry power only.
+
+21 Hold-buffer budget
+=====================
+
+21.1 Budget
+~~~~~~~~~~~
+
+Hold buffers must stay under 8% of standard-cell area in each partition and 10% at the top. The partition's estimate
+gives 0.08 x 3,700 = 296 um2. The top's own cells are better estimated from its flops than from its cell count: about
+11,000 scan flops (the assembly buffers alone hold 4,300) and 7,000 other cells give about 4,650 um2, so its budget is
+about 465 um2 rather than the 278 um2 that the plan's cell count gave. Both figures are updated from the first
+synthesis.
+
+21.2 Unit figures
+~~~~~~~~~~~~~~~~~
+
+The need of each interface is derived at the fast corner from the figures below, with the 5% early derate applied to
+cell delays. The macro figures rest on the typical-only views and are estimates.
+
+==================================================  ===========  =======================================
+Figure                                              Value        Source
+==================================================  ===========  =======================================
+scan flop clock to output (SDFHx1, FF, derated)     33 ps        Liberty
+scan flop hold                                      0 ps         Liberty gives -3 to -9 ps, rounded up
+macro input hold                                    50 ps        typical-only view, estimate
+hold uncertainty                                    10 ps        clock table
+delay cell HB1xp67 (FF)                             13 ps        0.058 um2
+delay cells HB4xp67 and HB1xp67 in series (FF)      48 ps        0.160 um2
+==================================================  ===========  =======================================
+
+21.3 Need per interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the fix, the plan's review found about 1,262 macro input pins needing 50 ps of hold and 524 word interface bits
+seeing up to 100 ps of skew, which needed 284 to 505 um2 against 278 um2. The fix clocks the macros' clock pins 40 ps
+ahead of their drivers (20 ps at worst) and balances the word interface registers within 30 ps across levels. The
+need that remains is derived below, taking every endpoint of an interface as needing the worst case.
+
+=========================  =====================  ========  ===================================  ========
+Interface                  Endpoints              Need, ps  Cells each                           um2
+=========================  =====================  ========  ===================================  ========
+top: macro inputs          1,262                  7         one HB1 (50 + 10 - 20 - 33)          73.6
+top: word interface in     596 (4 x 149)          7         one HB1 (30 + 10 - 33)               34.8
+top: core and ring inputs  77                     40        HB4 + HB1 (30 ps port register       12.3
+                                                            window + 10)
+top: scan_in               8                      40        HB4 + HB1                            1.3
+top: scan shift pairs      2,750 (a quarter of    7         one HB1                              160
+                           11,000)
+top: total                                                                                       282
+partition: stream inputs   290                    40        HB4 + HB1                            46.4
+partition: word_ready,     18                     40        HB4 + HB1                            2.9
+ring_in, scan_in
+partition: scan shift      1,375 (a quarter of    7         one HB1                              80
+pairs                      5,500)
+partition: total                                                                                 129
+=========================  =====================  ========  ===================================  ========
+
+The 1,262 macro inputs are the address, data, write and enable pins of the eight banks (8 x 138), the handler map (42)
+and the two ring state macros (2 x 58). Their 92 write-mask pins are tied high and need none. The review counted 524
+word interface bits, and the interface carries 149 into the top per port. The quarter of the shift pairs is an
+estimate from a placed ASAP7 block in which about a quarter of the flops took a hold buffer.
+
+The top's 282 um2 leave 183 um2 (39%) of its 465 um2 for internal paths, and the partition's 129 um2 leave 167 um2
+(56%) of 296 um2. Outputs need none, since the output hold bound of 0 is met by the clock to output and the output
+buffer. Crossings between clocks have no hold check and need none. The hold-buffer report of each level is split by
+these interfaces so that an overrun can be traced.
+
+22 Power grid and IR drop
+=========================
+
+22.1 Grid
+~~~~~~~~~
+
+Each level has M1 and M2 rails with M5 and M6 straps, and M5 straps over every macro's M4 supply stripes. The top adds
+an M8 and M9 mesh, joined to the partitions' M6 supply pins through M7. The top is fed from a bump grid on M9: each
+rail's feed points lie 40 um apart in both directions, VDD at x = 16 + 40i and VSS at x = 36 + 40i, both at
+y = 15 + 40j, which gives 55 VDD and 50 VSS points on the 432 x 190 um die. Each point spreads over the M9 straps
+under a 16 um pad.
+
+22.2 IR budget
+~~~~~~~~~~~~~~
+
+Static IR drop is at most 3% per rail, shared as 2% at the top and 1% in a partition, because the two levels' drops
+add. The power behind the figures is estimated below at the typical corner.
+
+=====================================  ========  =============================================
+Load                                   mW        Basis
+=====================================  ========  =============================================
+payload banks                          48        8 x 6 mW, estimate from the typical-only views
+handler map and ring state macros      6         3 x 2 mW, estimate
+top logic                              10        about 18,000 cells at 900 MHz, estimate
+partitions                             12        4 x 3 mW, mostly at 195 MHz, estimate
+total                                  76        about 0.93 W/mm2 over 0.082 mm2
+=====================================  ========  =============================================
+
+The budget per level is listed below at the 0.7 V typical supply.
+
+=========  ======  =====  =====================================================================
+Level      Share   mV     Estimate
+=========  ======  =====  =====================================================================
+top        2%      14     about 0.5%, scaled from a 1.3% drop at 1.6 W/mm2 with 50 um pitch
+partition  1%      7      about 0.2%
+total      3%      21
+=========  ======  =====  =====================================================================
+
+At 76 mW each VDD point carries about 2 mA. A bank draws 8.6 mA through its own M5 straps, so the straps over the
+banks carry the largest local drop at the top. The power check replaces these estimates with the workload's figure.
+
+23 Protocol models
+==================
+
+.. include:: protocol_models.rst
