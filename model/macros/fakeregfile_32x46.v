@@ -1,0 +1,48 @@
+// ============================================================================
+// fakeregfile_32x46.v  Overwrite model of the 32x46 kit register file
+// ============================================================================
+
+module fakeregfile_32x46 (
+  output reg  [45:0] rdata_out,
+  input  wire [4:0]  raddr_in,
+  input  wire        ren_in,
+  input  wire [45:0] wdata_in,
+  input  wire [4:0]  waddr_in,
+  input  wire        wen_in,
+  input  wire [45:0] wmask_in,
+  input  wire        rclk,
+  input  wire        wclk
+);
+
+  reg [45:0] mem [0:31];
+
+  // Masked write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Registered read, old contents on a same-edge write
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // Control known while enabled
+  always @(posedge wclk) begin
+    if (wen_in !== 1'b0) begin
+      assert (!$isunknown({wen_in, waddr_in}))
+        else $error("fakeregfile_32x46: unknown write control, wen_in=%b waddr_in=%h", wen_in, waddr_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b0) begin
+      assert (!$isunknown({ren_in, raddr_in}))
+        else $error("fakeregfile_32x46: unknown read control, ren_in=%b raddr_in=%h", ren_in, raddr_in);
+    end
+  end
+
+endmodule

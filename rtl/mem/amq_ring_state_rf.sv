@@ -1,0 +1,27 @@
+// ============================================================================
+// amq_ring_state_rf.sv  Ring state register file wrapper
+// ============================================================================
+
+module amq_ring_state_rf (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [4:0]  raddr,
+  output logic [45:0] rdata,
+  input  logic        wen,
+  input  logic [4:0]  waddr,
+  input  logic [45:0] wdata
+);
+
+  fakeregfile_32x46 u_regfile (
+    .rdata_out (rdata),
+    .raddr_in  (raddr),
+    .ren_in    (ren),
+    .wdata_in  (wdata),
+    .waddr_in  (waddr),
+    .wen_in    (wen),
+    .wmask_in  ({46{1'b1}}),
+    .rclk      (clk),
+    .wclk      (clk)
+  );
+
+endmodule
