@@ -5,10 +5,11 @@ ARRAS-AMQ design review
 1 Result
 ========
 
-The plan was reviewed before design work by working concrete cases through it. Findings R1 to R12 come from that
-review, and R13 to R17 are cases found while the specification was written. Each finding is listed with its failing
-case, severity, fix and the run that covers it. Testbench runs are named by their plusarg (test=NAME), flow runs by
-their stage, and the protocol models by make model. Section numbers refer to the ARRAS-AMQ specification.
+The plan was reviewed before design work by working concrete cases through it. Findings R1 to R12 come from that review,
+R13 to R17 are cases found while the specification was written, and R18 and R19 were found while the RTL was written.
+Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
+their plusarg (test=NAME), flow runs by their stage, and the protocol models by make model. Section numbers refer to the
+ARRAS-AMQ specification.
 
 The findings and their state are listed below.
 
@@ -16,8 +17,9 @@ The findings and their state are listed below.
 ID   Severity  Failing case                                                 Fix                                         Covered by
 ===  ========  ===========================================================  ==========================================  ================================
 R1   high      A 4-word commit moves the port FIFO's write pointer from 3   The committed-message count crosses in      tb test=workload and
-               to 7 at once (Gray 000010 to 000100). The core side can      Gray code and steps by one. Word counts     test=reset_min, FIFO assertion
-               sample 000000 and read 61 stale words as messages.           come from the descriptor (section 5).       of one-bit Gray steps
+               to 7 at once (Gray 000010 to 000100). The core side can      Gray code and steps by one. Message ends    test=reset_min, FIFO assertion
+               sample 000000 and read 61 stale words as messages.           come from a last-word flag in each FIFO     of one-bit Gray steps
+                                                                            entry (section 5).
 R2   high      Ring 5 has 2 free words. Port 0 sends A (4 words) and then   Two assembly buffers per port, each freed   tb test=ring_full, order checked
                B (1 word) to it. With one buffer, A is refused at I3        by its I3 verdict, and no new grant to a    by the scoreboard, and
                after B was granted, so B commits first or A is lost.        port before that verdict (section 7).       test=saturate for 460 Gb/s
@@ -70,4 +72,13 @@ R17  medium    Ring 2 has count limit 4. Its age expires as the fourth      A se
                message commits. The seal op reaches I3 one cycle after the  nothing (section 8.4).                      pipeline model
                commit closed the batch and sends a doorbell for an empty
                batch.
+R18  high      Ring 4 has no count limit, a byte limit that its traffic     Software rule: every ring that a valid      open: no run checks the rule yet
+               never reaches and age 0. Its batch never closes and the      handler names has a non-zero age limit or
+               ring fills. The refused messages then hold their ports'      a count limit of at most RING_WORDS / 4
+               assembly buffers, so every later message from those ports    (interface document, section 4.1).
+               stops, whatever its ring.
+R19  medium    RING_AGE is 40,000. The signed 16-bit deadline compare sees  Age limits restricted to 1 to 32,767 (0     open: no run sets an age limit
+               the time base minus the deadline as +25,536 when the batch   for none), and the effect of larger values  above 32,767
+               opens, so the batch is sealed at once instead of after       stated (section 10).
+               40,000 ticks.
 ===  ========  ===========================================================  ==========================================  ================================

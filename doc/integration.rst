@@ -88,7 +88,8 @@ The handler cores must follow the rules below.
    rings.
 
 The register ring host keeps one frame outstanding and waits up to 128 ring_clk cycles for the response, as the
-interface document's section 3.6 says.
+interface document's section 3.6 says. A frame sent before the previous response has arrived can be dropped without a
+response.
 
 4 Reset sequencing
 ==================
@@ -98,13 +99,15 @@ and may be released in any order. The configuration then follows this order.
 
 1. Wait for STATUS bit 0 (initialization done), which is set within 300 core cycles of the release of core_rst_n.
 2. Write CONTROL if a tick period other than 1 us is wanted.
-3. Write RING_LIMITS and RING_AGE of every ring in use. A ring needs at least one non-zero limit, or its batches never
-   close.
+3. Write RING_LIMITS and RING_AGE of every ring in use. Every ring that a handler will name needs a non-zero age
+   limit or a small enough count limit, as section 4.1 of the interface document states, or a full ring stops the
+   ports that send to it.
 4. Write the handler map through HMAP_INDEX and HMAP_DATA.
 
 A port reset may be applied alone at any time, and the other ports and the top keep running. A core reset alone
 clears the handler map and every ring, so steps 1 to 4 are repeated after it. Messages that the MACs sent during a core
-reset on credits they held are delivered after the initialization walk, to the handlers mapped by then.
+reset on credits they held are delivered as soon as the initialization walk ends. The handler map is then all zero,
+so these messages, and any others that arrive before step 4 is done, are dropped and counted in DROP_HANDLER.
 
 5 Scan
 ======

@@ -9,7 +9,8 @@ given in the ARRAS-AMQ specification, which is cited below by section number.
 All budgets are in func mode, in ps, and count from the mean clock arrival at the registers behind the port. The
 figure is the maximum input or output delay. The minimum is 0 unless a second figure follows after a slash. The reset
 value of an output is the value it takes at the first edge of its clock after its domain's reset is asserted, and holds
-until that reset has been released through its synchronizer.
+until that reset has been released through its synchronizer. A data output whose reset value is given as - is not
+reset, and its value counts only while its valid signal is high.
 
 1 Top-level ports
 =================
@@ -64,7 +65,7 @@ The doorbell port sends one 64-bit descriptor per closed batch to the handler co
 Port        Width  Dir  Clock     Budget  Reset  Meaning
 ==========  =====  ===  ========  ======  =====  ===============================================================
 db_valid    1      out  core_clk  610     0      db_data holds a doorbell
-db_data     64     out  core_clk  610     0      doorbell (specification, section 12.2)
+db_data     64     out  core_clk  610     -      doorbell (specification, section 12.2)
 db_ready    1      in   core_clk  610     -      the cores take the doorbell, transfer when db_valid and db_ready are high
 ==========  =====  ===  ========  ======  =====  ===============================================================
 
@@ -85,7 +86,7 @@ axi_arburst  2      in   core_clk  450     -      0 FIXED, 1 INCR are supported
 axi_arvalid  1      in   core_clk  450     -      address valid
 axi_arready  1      out  core_clk  555     0      address accepted
 axi_rid      4      out  core_clk  555     0      ID of the burst
-axi_rdata    256    out  core_clk  555     0      words 2k (bits 127:0) and 2k+1 (bits 255:128)
+axi_rdata    256    out  core_clk  555     -      words 2k (bits 127:0) and 2k+1 (bits 255:128)
 axi_rresp    2      out  core_clk  555     0      0 OKAY, 2 SLVERR
 axi_rlast    1      out  core_clk  555     0      last beat of the burst
 axi_rvalid   1      out  core_clk  555     0      read data valid
@@ -146,10 +147,10 @@ axis_tvalid         1      in   port_clk  2300        -      beat present
 axis_credit         1      out  port_clk  2050        0      credit return
 word_valid          1      out  core_clk  631 / -30   0      a word is offered
 word_ready          1      in   core_clk  600         -      the top takes the word, transfer when both are high
-word_data           128    out  core_clk  631 / -30   0      payload word
+word_data           128    out  core_clk  631 / -30   -      payload word
 word_first          1      out  core_clk  631 / -30   0      first word of a message, word_desc valid
 word_last           1      out  core_clk  631 / -30   0      last word of a message
-word_desc           18     out  core_clk  631 / -30   0      [7:0] handler ID, [10:8] word count, [17:11] byte count
+word_desc           18     out  core_clk  631 / -30   -      [7:0] handler ID, [10:8] word count, [17:11] byte count
 ring_in_valid       1      in   ring_clk  5000        -      frame byte valid from the previous node
 ring_in_data        8      in   ring_clk  5000        -      frame byte
 ring_out_valid      1      out  ring_clk  5000        0      frame byte valid to the next node
@@ -178,8 +179,9 @@ The credit rules below bind the MAC and the partition alike.
    credit comes no earlier than that, and the 16 initial credits have all been sent within 40 cycles of the release.
 3. At every port_clkN edge outside port reset, the credits held by the MAC, the beats stored or in flight in the
    partition, and the credits the partition owes add up to exactly 16. A flush returns every credit it frees.
-4. While core_rst_n is asserted or the core side is flushing, the partition sends no credit. Beats sent on credits
-   the MAC already holds are stored and delivered after the core reset.
+4. The port side takes core_rst_n through a two-flop synchronizer, so it sees each edge of a core reset two to three
+   port_clkN cycles late. From the start of the reset as it sees it until it sees the end, the partition sends no
+   credit. Beats sent on credits the MAC already holds are stored and delivered after the core reset.
 
 3.2 Word interface
 ------------------
@@ -200,31 +202,40 @@ exactly one doorbell, and the doorbells of one ring leave in the order of their 
 
 A burst is supported when axi_arsize is 5, axi_arburst is FIXED (0) or INCR (1) and axi_araddr[4:0] is zero. Any
 axi_arlen from 0 to 255 is supported. An INCR burst adds 32 to the address after each beat and wraps from 0x7FE0 to
-0x0000. A FIXED burst reads the same address on every beat. Beat data holds word 2k in axi_rdata[127:0] and word 2k+1
-in axi_rdata[255:128], where 2k is the byte address divided by 16.
+0x0000. A FIXED burst reads the same address on every beat, and it is served at any length up to 256 beats, although
+AXI4 allows a FIXED burst at most 16. Beat data holds word 2k in axi_rdata[127:0] and word 2k+1 in axi_rdata[255:128],
+where 2k is the byte address divided by 16.
 
 A burst that is not supported (another axi_arsize, axi_arburst WRAP or 3, or an unaligned address) is answered with
 axi_arlen + 1 beats of zero data and axi_rresp 2 (SLVERR), and counts once in AXI_ERR.
 
-One burst is served at a time, so the beats of one burst are never interleaved with another and bursts complete in
-the order they were accepted. axi_arready is high when, and only when, no burst is in progress and core reset and the
-initialization walk are over. Every accepted burst returns exactly axi_arlen + 1 beats, axi_rlast is high on the last,
-and axi_rid equals the burst's axi_arid. axi_rvalid, once high, stays high with the beat unchanged until axi_rready
-takes it. The read does not check which ring owns the words.
+Bursts are served one after another in the order they were accepted, and the beats of one burst are never interleaved
+with another's. axi_arready is low during core reset and the initialization walk, and from each accept until the cycle
+after the accepted burst's last beat has been issued to the banks. It is high otherwise, also while beats of the
+previous burst still wait on the R channel. No beat is issued in a cycle in which axi_arready is high, so consecutive
+bursts are at least one cycle apart at the banks. The slave uses the AR fields present at the accept.
+
+Every accepted burst returns exactly axi_arlen + 1 beats, axi_rlast is high on the last, and axi_rid equals the burst's
+axi_arid. Without a bank conflict, axi_rvalid of the first beat rises at the second core_clk edge after the AR
+handshake, and later beats follow one per cycle while axi_rready is high. Every R output comes from a flop.
+axi_rvalid, once high, stays high with the beat unchanged until axi_rready takes it. The read does not check which ring
+owns the words.
 
 3.5 Consume
 -----------
 
 A head return is transferred at a core_clk edge at which cons_valid and cons_ready are high. It is checked as section
-14.2 of the specification says, and is either applied or ignored and counted in CONS_ERR. An applied head is seen by
-the space check of every message whose I3 stage is in the cycle after the transfer or later.
+14.2 of the specification says, and is either applied or ignored and counted in CONS_ERR. A head return transferred at
+edge E is applied to the ring's head register at edge E + 1, and RING_HEAD reads it from then on. The space check reads
+the head in I2, so it uses the new head for every op whose I3 begins at edge E + 2 or later.
 
 3.6 Register ring
 -----------------
 
 A frame is 7 bytes on consecutive ring_clk cycles with the valid signal high in each. The host keeps one frame
 outstanding and sends the next only after the previous one's response has left ring_out. A node forwards every byte
-that is not part of a request addressed to it with one ring_clk cycle of delay.
+that is not part of a request addressed to it with one ring_clk cycle of delay, except the frames it drops as described
+at the end of this section.
 
 The bytes of a frame are listed below.
 
@@ -245,15 +256,28 @@ request with a non-zero node field is forwarded with the field less one, and a r
 is therefore node 0 and u_port0 to u_port3 are nodes 1 to 4. A request to node 5 or above leaves ring_out as a request
 with its node field reduced by 5.
 
-The consuming node performs the access in the register's own clock domain and then sends a response frame: the command
-byte with the response bit set, the read and write bits copied, the error bit as below and node field 0, the address
-copied, and the data, which is the read value or the written value. The error bit is set, and nothing is written, when
-the address is unmapped, the register is read-only and the request writes, both or neither of the read and write bits
-are set, or the register's domain is in reset. Data is zero in a response with the error bit set after a read.
+The consuming node performs the access in the register's own clock domain and then sends a response frame, which
+holds the items below.
+
+==============  ======================================================================================================
+Item            Content
+==============  ======================================================================================================
+command         response bit set, read and write bits copied from the request, error bit as below, node field 0
+address         copied from the request
+data            the read value after a read, zero after a read with the error bit set, and the request's own data
+                after a write or a request with both or neither of the read and write bits
+==============  ======================================================================================================
+
+The error bit is set, and nothing is written, when the address is unmapped, the register is read-only and the request
+writes, both or neither of the read and write bits are set, or the register's domain is in reset. The node waits until
+no frame is passing through it before it sends the response.
 
 A response leaves ring_out within 128 ring_clk cycles of the request's last byte entering ring_in, unless a reset
-intervenes. A node that is consuming a request and sees the valid signal fall before the seventh byte discards the
-frame and sends no response.
+intervenes. A gap in the valid signal ends a frame at every node, and the next valid byte is taken as the command byte
+of a new frame. A node that is consuming a request and sees such a gap before the seventh byte discards the request and
+sends no response. A request that reaches its node while the node is still handling an earlier access is dropped
+without a response, and so is every frame whose command byte reaches a node while that node is sending a response.
+The host's one-frame rule keeps both cases from arising.
 
 4 Registers
 ===========
@@ -266,12 +290,13 @@ given as ring is answered by the node itself and is always available while ring_
 ----------------
 
 The top's registers are listed below. r is a ring number from 0 to NUM_RINGS - 1 (31 at the planned 32 rings).
-Addresses of rings at or above NUM_RINGS are unmapped.
+Addresses of rings at or above NUM_RINGS and the addresses 0x010C + 16*r are unmapped. The top answers every register,
+ID included, in the core domain, so each access during a core reset returns the error bit.
 
 ===============  =============  ======  ======  ==========  ==================================================
 Address          Name           Access  Domain  Reset       Content
 ===============  =============  ======  ======  ==========  ==================================================
-0x0000           ID             RO      ring    0x414D5101  block identifier
+0x0000           ID             RO      core    0x414D5101  block identifier
 0x0004           CONTROL        RW      core    0x00000384  [15:0] age tick period in core cycles, 0 stops the time base
 0x0008           STATUS         RO      core    0x00000000  [0] initialization walk done
 0x000C           HMAP_INDEX     RW      core    0x00000000  [7:0] handler ID used by HMAP_DATA
@@ -281,17 +306,24 @@ Address          Name           Access  Domain  Reset       Content
 0x001C           CONS_ERR       RO      core    0x00000000  [15:0] head returns ignored
 0x0020           AXI_ERR        RO      core    0x00000000  [15:0] bursts answered with SLVERR
 0x0100 + 16*r    RING_LIMITS    RW      core    0x00000000  [7:0] count limit, [19:8] byte limit, 0 meaning none
-0x0104 + 16*r    RING_AGE       RW      core    0x00000000  [15:0] age limit in ticks, 0 meaning no age seal
+0x0104 + 16*r    RING_AGE       RW      core    0x00000000  [15:0] age in ticks, 1 to 32,767, 0 meaning no age seal
 0x0108 + 16*r    RING_HEAD      RO      core    0x00000000  [10:0] head pointer of ring r
 ===============  =============  ======  ======  ==========  ==================================================
 
 The handler map has no reset. The initialization walk writes every entry to zero after each core reset, and an entry
 of zero allows no port. The entry format is given in section 8.1 of the specification.
 
-A write to CONTROL restarts the tick count of the time base. A write to RING_LIMITS applies from the next commit's
-limit compare to that ring, so a batch that is already over a lowered limit closes at its next commit or seal. A write
-to RING_AGE applies to batches that open after it. Note that a ring with no count, byte or age limit never closes a
-batch and fills, so software must set at least one limit on every ring that a handler maps to.
+A period written to CONTROL takes effect from the next tick of the time base. A write to RING_LIMITS applies from the
+next commit's limit compare to that ring, so a batch that is already over a lowered limit closes at its next commit or
+seal. A write to RING_AGE sets the deadline of batches that open after it, and its effect on an open batch is given in
+section 10 of the specification, together with what an age limit above 32,767 does.
+
+Software must give every ring that a valid handler map entry names a non-zero RING_AGE, or a count limit from 1 to
+RING_WORDS / 4 (16 at 32 rings), which every mix of message sizes reaches before the open batch fills the ring. A larger
+count limit or a byte limit is reached only for some message sizes. A ring whose batch never reaches a limit and has no
+age seal never closes it, so its words are never announced and the cores cannot free them. Once the ring is full, every
+message to it is refused and kept in its port's assembly buffer, and later messages from those ports to any ring wait
+behind it. Those ports then stop taking words, and their MACs run out of credits.
 
 An HMAP_DATA access waits for the op slot. During the initialization walk it waits until the walk ends, and its
 response then follows within the bound of section 3.6.
@@ -308,13 +340,14 @@ Address  Name         Access  Domain  Reset       Content
 0x0004   MSG_COUNT    RO      port    0x00000000  [15:0] messages committed to the port FIFO
 0x0008   CRC_ERR      RO      port    0x00000000  [15:0] messages dropped for a CRC mismatch
 0x000C   HDR_ERR      RO      port    0x00000000  [15:0] messages dropped for a header, framing or tkeep error
-0x0010   CREDIT_ERR   RO      port    0x00000000  [15:0] beats received without a credit
+0x0010   CREDIT_ERR   RO      port    0x00000000  [15:0] messages dropped for a beat received without a credit
 0x0014   WORDS_OUT    RO      core    0x00000000  [15:0] words transferred on the word interface
 =======  ===========  ======  ======  ==========  ========================================================
 
-A message with both a header error and a CRC mismatch counts in HDR_ERR only. Each message counts in at most one of
-MSG_COUNT, CRC_ERR and HDR_ERR. A message that loses a beat to a credit overrun is rolled back and counts in none of
-them.
+Each message counts in at most one of MSG_COUNT, CREDIT_ERR, HDR_ERR and CRC_ERR. A failed message counts once, by
+its first fault, taken beat by beat and within a beat in the order credit, header, CRC (section 3.3 of the
+specification). A message with both a header error and a CRC mismatch therefore counts in HDR_ERR only. A message cut
+off by the flush at the start of a core reset counts in none of them.
 
 5 Concurrent requests
 =====================
@@ -333,13 +366,14 @@ AXI read and commit write to one bank           The commit write wins the bank. 
 Two ports to one ring                           The ingest arbiter grants one message per cycle, round robin over
                                                 ports. The order between ports is free. Messages from one port to
                                                 one ring commit in the order they were sent, refused ones included.
-Head return and commit on one ring              A head applied at edge E is seen by the space check of the op whose
-                                                I3 is in the cycle after E. An op in I3 in the same cycle uses the
-                                                old head and may be refused, in which case it is offered again.
+Head return and commit on one ring              A head return transferred at edge E is used by the space check of
+                                                every op whose I3 begins at edge E + 2 or later (section 3.5).
+                                                Earlier ops use the old head and may be refused, in which case they
+                                                are offered again.
 Head return and batch close on one ring         The closed end is updated at the close's I4. A head return checked in
                                                 the same cycle uses the old closed end. Cores never see this, since
                                                 the doorbell leaves after that I4.
-Register write to the handler map in traffic    The write takes the op slot and writes the macro in its I1 stage.
+Register write to the handler map in traffic    The write takes the op slot and writes the macro at the end of I1.
                                                 Messages granted before the write's grant use the old entry, and
                                                 messages granted after it use the new one.
 Handler map read through the ring in traffic    The read takes the op slot and returns the entry as it is in its I1
@@ -352,8 +386,9 @@ Age seal and commit on one ring                 The ops pass I3 in grant order a
                                                 batch due. A commit after a seal opens the next batch.
 Two commits one cycle apart, slot full          The second commit sees the slot flag set by the first at the end of
                                                 its I3, so it marks the batch due. No doorbell is lost.
-CONTROL, RING_LIMITS or RING_AGE write          The write is applied in one core cycle. Ops in I3 in that cycle use
-in traffic                                      either value, and the order is free.
+CONTROL, RING_LIMITS or RING_AGE write          The write is applied at one core_clk edge. Limits are read in I2, so
+in traffic                                      an op in I2 or I3 at that edge may use either value, and the order
+                                                is free.
 Ring reset during a frame                       Every node drops the frame it holds, and ring_out_valid is low from
                                                 the first ring_clk edge of the reset. The host discards a frame of
                                                 fewer than 7 bytes. An access already handed to a register domain
@@ -364,6 +399,7 @@ Register access to a domain in reset            The access is not performed and 
 Core reset with a burst in progress             The burst is abandoned. axi_rvalid is low from the first core_clk
                                                 edge of the reset, and no further beat of that burst is sent.
 Port reset with a message on the word           The partition flushes its FIFO and the top discards the port's
-interface                                       partly assembled message. Complete messages in the top's assembly
-                                                buffers are kept and committed.
+interface                                       partly assembled message and the word in its input register. A last
+                                                word in the input register still completes its message. Complete
+                                                messages in the top's assembly buffers are kept and committed.
 ==============================================  ===================================================================

@@ -53,7 +53,7 @@ stream input      port_clk            input registers, beat framing, credit coun
 header and CRC    port_clk            header fields, CRC-32 over a full beat and over a half beat, compare at tlast
 packer            port_clk            payload into 128-bit words, descriptor with the first word
 port FIFO         port_clk, core_clk  32 words, commit and roll-back, Gray-coded counts across the clocks
-word interface    core_clk            FIFO read, two-entry skid, registered outputs
+word interface    core_clk            FIFO read, output register with one skid entry
 ring node         ring_clk            ring stage, partition registers, bridges to port_clk and core_clk
 ================  ==================  ==============================================================================
 
@@ -70,7 +70,7 @@ payload store     4-to-8 crossbar, eight 256 x 128 banks, bank arbitration
 seal timers       time base, per-ring deadline, open and due flags
 seal arbiter      round robin over rings that request a seal, one grant per cycle
 doorbell          per-ring doorbell slot, round robin doorbell arbiter, output register
-AXI4 read         AR and R channels, bank pair reads, output FIFO
+AXI4 read         AR and R channels, bank pair reads, R register with a two-entry skid
 consume           head returns, per-ring head and closed-end registers
 ring node         top registers and per-ring limits, bridge to core_clk
 ================  ==============================================================================================
@@ -172,20 +172,22 @@ Note that the CRC covers every payload byte of the last word, including bytes be
 3.3 Errors
 ~~~~~~~~~~
 
-A message that fails a check is dropped and counted, and the partition drops beats until the next tlast. Each message
-counts once, in the first counter of the list below that applies.
+A message that fails a check is dropped and counted, and the partition drops beats until the next tlast. Each failed
+message counts once, by its first fault. Faults are taken beat by beat, and within one beat in the order of the table
+below, so a message whose first faulty beat has no credit and a bad header counts in CREDIT_ERR. Beats dropped after the
+first fault are not checked and count nowhere.
 
 ===========  ==============================================================================================
 Counter      Cause
 ===========  ==============================================================================================
 CREDIT_ERR   a beat arrives while the MAC holds no credit. The beat is dropped and its message rolled back.
-             Every such beat counts.
 HDR_ERR      version, word count 0 or above 4, byte count out of range, a reserved bit set, tlast on another
              beat than the last, or a tkeep value other than those of section 3.1
 CRC_ERR      CRC-32 mismatch at the last beat
 ===========  ==============================================================================================
 
-A beat dropped after an error returns its credit as a stored beat would. The handler checks are made later, at the top
+A beat dropped after an error returns its credit as a stored beat would. A message cut off by the flush at the start of
+a core reset (section 16.1) is dropped without being counted. The handler checks are made later, at the top
 (section 8.4).
 
 4 Credits
@@ -240,19 +242,22 @@ The MAC connected to a port must follow the rules below, which the testbench's M
 5 Port FIFO
 ===========
 
-The port FIFO holds 32 entries of a 128-bit word and its sideband (first, last, descriptor) in flops. The port side
+The port FIFO holds 32 entries of a 128-bit word, a last-word flag and the message descriptor, in flops. The port side
 writes words as they arrive, at a write pointer that is private to port_clk. At the last beat of a good message the
 message is committed, which moves the committed write pointer by its word count. A failed message is rolled back by
 restoring the write pointer to the committed one.
 
 A commit moves the write pointer by up to 4 entries at once, so that pointer cannot cross as a Gray code. What crosses
-to core_clk instead is a 6-bit Gray-coded count of committed messages, which steps by one, because at most one message
-ends per port_clk cycle. The core side takes each message's word count from the descriptor on its first word. Its word
-read pointer, which steps by one per core cycle, crosses back to port_clk in Gray code and frees space for credits.
+to core_clk instead is a 6-bit Gray-coded count of published messages. The port side publishes at most one committed
+message per port_clk cycle, so the count steps by one. The core side starts a message when the count is ahead of the
+messages it has started, and ends it at the entry whose last-word flag is set. Its word read pointer, which steps by one
+per core cycle, crosses back to port_clk in Gray code and frees space for credits.
 Both crossings use two-flop synchronizers, and every synchronized Gray value differs from the previous one in at most
 one bit. An assertion in the FIFO checks this.
 
-A reset of either side flushes the FIFO (section 16).
+A reset of either side flushes the FIFO (section 16). The port side sees core_rst_n through a two-flop synchronizer
+used as a data input. While it sees the core in reset it still commits messages but publishes none of them, and once it
+sees the reset end it publishes them one per port_clk cycle.
 
 6 Word interface
 ================
@@ -261,8 +266,8 @@ A reset of either side flushes the FIFO (section 16).
 ~~~~~~~~~~~~
 
 The partition's core side reads one word per core cycle into its output register and offers it on word_valid. The top
-drives word_ready from a flop, so the partition keeps a two-entry skid that lets one word per cycle flow with a
-registered ready. The descriptor travels with the first word of each message, with the fields below.
+drives word_ready from a flop, so the partition keeps one skid entry behind its output register, which lets one word per
+cycle flow with a registered ready. The descriptor travels with the first word of each message, with the fields below.
 
 =======  ============  ======================
 Bits     Field         Meaning
@@ -276,7 +281,9 @@ Bits     Field         Meaning
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top registers every word interface input before use. A word_first while the top holds a partly assembled message
-from that port discards the partial message, and so does the port's reset.
+from that port discards the partial message. The port's reset, as the top sees it through its own synchronizer,
+discards the partial message and the word in the input register. The exception is a last word already in the input
+register, which completes its message. Complete messages in the assembly buffers are kept.
 
 6.3 Timing budget at the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,9 +318,10 @@ The top is timed through the partition's timing view, and the flat timing across
 
 Each port has two assembly buffers of 4 words and a descriptor. Words fill the free buffer, and a buffer that holds a
 whole message requests the ingest arbiter. A buffer is freed only by a commit or drop verdict at I3. A refused message
-keeps its buffer and is offered again, so messages from one port to one ring keep their order. A port gets no new grant before its previous message's I3 verdict, so a port is granted
-at most every fourth cycle. With two buffers, four ports that each deliver one word per cycle keep the ingest full.
-word_ready is low while both buffers of the port are full or in use, and during core reset and the initialization walk.
+keeps its buffer and is offered again, so messages from one port to one ring keep their order. A port gets no new grant
+before its previous message's I3 verdict, so a port is granted at most every fourth cycle. With two buffers, four ports
+that each deliver one word per cycle keep the ingest full. word_ready is low during core reset, the initialization walk
+and the port's reset, and while the input register holds a first word whose assembly buffer is still occupied.
 
 7.2 Slot priority
 ~~~~~~~~~~~~~~~~~
@@ -325,7 +333,8 @@ arbiter.
 ========================  ========  ===========================================================================
 Op                        Priority  Wait, most
 ========================  ========  ===========================================================================
-handler map access        1         1 cycle, except during the initialization walk, which it waits out
+handler map access        1         none, granted in the cycle its request is seen, except during the
+                                    initialization walk, which it waits out
 age seal                  2         NUM_RINGS cycles (32), one cycle per other ring's seal ahead of it in
                                     the round robin, plus 1 cycle per handler map access. Accesses come at most
                                     once per register frame (63 core cycles).
@@ -349,7 +358,7 @@ The handler map holds one 32-bit entry per handler ID, at the address equal to t
 =======  ==============  ================================================================================
 Bits     Field           Meaning
 =======  ==============  ================================================================================
-[5:0]    ring            ring number, below NUM_RINGS
+[5:0]    ring            ring number. An entry naming a ring at or above NUM_RINGS counts as invalid.
 [7:6]    reserved        0
 [11:8]   allowed ports   bit p allows port p
 [18:12]  length limit    largest byte count accepted, 1 to 64
@@ -386,18 +395,21 @@ Stage  Work
 I0     grant, the message leaves its assembly buffer, or a seal or handler map access takes the slot
 I1     handler map read at the handler ID (or the handler map access reads or writes its entry)
 I2     entry checked (valid, ring below NUM_RINGS, port allowed, byte count within the limit), ring known,
-       ring state read issued at the end of I2. Seal ops carry their ring and skip the check.
-I3     ring state from the macro or the bypass, space check against the ring's head, due flag, new tail and
-       batch counts, limit compare, ring state and doorbell-slot flag written at the end of I3, verdict
-       to the assembly buffer. The committed words are copied into the I4 write register.
+       ring's head and limits read, ring state read of both macros issued at the end of I2. Seal ops carry
+       their ring and skip the check.
+I3     ring state from the ring's macro or the bypass, space check, due flag, new tail and batch counts,
+       limit compare, ring state, doorbell-slot flag and due flag written at the end of I3, verdict to the
+       assembly buffer. The committed words are copied into the I4 write register.
 I4     payload written through the crossbar, closed batch's descriptor written into its doorbell slot,
        closed end to the consume unit, seal timers updated
 =====  ==================================================================================================
 
-The ring state macro is read at the end of I2 and written at the end of I3. The next op to the same ring reads at the
-same edge as that write, so I3 takes the state from a one-deep bypass register whenever its ring equals the ring that
-the previous op wrote. The doorbell-slot flag of each ring is a flop set at the end of I3 by the op that closes a batch,
-so the next op to that ring sees the slot full in its own I3.
+Both ring state macros are read at the end of I2 for every ring op, and I3 takes the row from the macro that its
+ring's parity selects. Every ring op writes its row back at the end of I3, even when the row is unchanged. Ring ops are
+seals and messages that passed the handler checks, committed or refused. The next op reads at the same edge as that
+write, so I3 takes the state from a one-deep bypass register whenever the previous op was a ring op on the same ring.
+The doorbell-slot flag and the due flag of each ring are flops set at the end of I3, so the next op to that ring sees
+them in its own I3.
 
 8.4 Verdicts
 ~~~~~~~~~~~~
@@ -408,7 +420,8 @@ A message gets one verdict at I3, the first of the list below that applies.
    not allow the message's port.
 2. Dropped and counted in DROP_LENGTH if the byte count is above the entry's length limit.
 3. Refused if the ring's due flag is set, or if the message does not fit. It fits when its word count is at most
-   RING_WORDS - ((tail - head) mod 2048).
+   RING_WORDS - ((tail - head) mod 2048). The head is read in I2, so it can be one cycle old. That can only refuse a
+   message that would just have fitted, and the message is then offered again.
 4. Committed otherwise. The tail advances by the word count, and the batch messages and bytes grow by one and by the
    byte count.
 
@@ -427,9 +440,9 @@ count (tail minus start), messages, bytes, sequence and reason.
 8.5 Handler map access
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A handler map access from the register ring takes the op slot with the highest priority and reads or writes the macro
-in its I1 stage. The access is acknowledged to the register block in the cycle after I1 with the read data. No other op
-uses the macro in that cycle.
+A handler map access from the register ring takes the op slot with the highest priority, in the cycle in which its
+request is seen. It reads or writes the macro at the end of its I1 stage, and no other op uses the macro at that edge.
+The acknowledge, with the read data, reaches the register block 3 cycles after the grant.
 
 8.6 Initialization walk
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,7 +464,8 @@ wraps. The 4-to-8 crossbar gives bank b the word whose address is b modulo 8.
 An AXI beat reads bank pair (2k, 2k+1) at one row. The commit write always wins a bank. An AXI read whose pair
 includes a bank written in that cycle waits one cycle and tries again. The banks are single-port, so a read and a write
 never meet on one location in one cycle. A batch's words are written at its I4, before its doorbell can leave, so a
-core that reads after the doorbell always reads the committed data.
+core that reads after the doorbell always reads the committed data. A macro's read output keeps the last word read
+through write and idle cycles, and the project's own macro models behave the same way.
 
 Note that a commit stream that writes one bank pair in every cycle can hold an AXI read back for as long as it lasts.
 At the line rate of 200 Gb/s fewer than half the cycles carry a commit, so the read always proceeds.
@@ -459,26 +473,36 @@ At the line rate of 200 Gb/s fewer than half the cycles carry a commit, so the r
 10 Seal timers
 ==============
 
-A free-running 16-bit time base advances one tick every CONTROL[15:0] core cycles (900 after reset, 1 us), and stops
-while that field is zero. Each ring has a deadline, an open flag, a due flag with its reason, and a registered seal
-request.
+A 16-bit time base advances one tick every CONTROL[15:0] core cycles (900 after reset, 1 us). A down-counter counts
+the period to the next tick and is reloaded at each tick, so a newly written period takes effect from the next tick.
+The first tick comes at the first core_clk edge after the core reset ends. A period of zero holds both the counter and
+the time base. Each ring has a deadline, an open flag, a due flag with its reason, and a registered seal request.
 
-When a commit adds the first message of a batch, its I4 sets the ring's deadline to the time base plus the ring's age
-limit and sets the open flag. A close clears the open and due flags. A ring requests an age seal when it is open, its
-age limit is non-zero, the time base minus the deadline is non-negative as a signed 16-bit value, and its doorbell slot
-is empty. It also requests a seal when its due flag is set and its slot is empty. A ring whose seal op is in I0 to I4
-does not request again. The requests are registered, so the compare over all rings stays off the arbiter's path.
+When a commit adds the first message of a batch without closing it, its I4 sets the ring's deadline to the time base
+plus the ring's age limit and sets the open flag. The due flag and its reason are set at the end of the I3 that finds
+the slot full, and a due batch keeps its first reason. A seal that closes the batch clears the due flag at the end of
+its I3, and every close clears the open flag at its I4. A ring requests an age seal when it is open, its present age
+limit is non-zero, the time base minus the deadline is non-negative as a signed 16-bit value, and its doorbell slot is
+empty. It also requests a seal when its due flag is set and its slot is empty. A ring whose seal op is in I0 to I4 does
+not request again. The requests are registered, so the compare over all rings stays off the arbiter's path.
 
 An age seal therefore closes a batch between (A - 1) x P and A x P + 8 core cycles after the commit that opened it,
-where A is the age limit and P the tick period, when no other op contends. Age limits above 32,767 ticks are not
-supported.
+where A is the age limit and P the tick period, when no other op contends. The age limit must be 0 (no age seal) or 1
+to 32,767. Because the compare is signed, a value from 32,770 to 65,535 puts the deadline behind the time base as soon
+as it is set, so the batch counts as expired at once and is sealed as soon as its seal op passes I3. The values 32,768
+and 32,769 are not supported either.
+
+The deadline is set from the age limit in force when the batch opens, while the enable is the present age limit.
+Writing 0 therefore stops the age seal of the open batch. Writing a non-zero value to a ring whose open batch opened
+with age 0 makes that batch expire at once, if fewer than 32,768 ticks have passed since it opened.
 
 11 Seal arbiter
 ===============
 
-The seal arbiter grants one ring per cycle, round robin over the rings that request a seal. The grant enters the ingest
-arbiter as an age seal op with priority 2 and the ring's number. A grant that the ingest arbiter does not take in that
-cycle is held until it is taken.
+The seal arbiter grants one ring per cycle, round robin over the rings that request a seal, leaving out rings whose
+slot has filled since the request was registered and rings with a seal op in flight. The grant enters the ingest
+arbiter as an age seal op with priority 2 and the ring's number. The round-robin pointer moves only when the ingest
+arbiter takes the seal.
 
 12 Doorbells
 ============
@@ -516,12 +540,15 @@ the ring's end continues at the ring's first word, so the core reads it in two b
 13 AXI4 read
 ============
 
-The read slave accepts one burst at a time and produces one address per cycle from it. Each address reads bank pair
-(2k, 2k+1) at one row, subject to the bank arbitration of section 9. The macros' registered outputs feed a small output
-FIFO that holds every beat in flight, so axi_rready may stall at any time without a beat being lost or repeated. With
-axi_rready high and no bank conflict, the slave returns one beat per cycle. An unsupported burst reads no bank and
-returns beats of zero data with SLVERR. The rules seen at the port are given in section 3.4 of the ARRAS-AMQ interface
-document.
+The read slave registers the AR fields in every cycle in which axi_arready is high, so the accepted burst's fields are
+frozen at the accept. It then issues one beat address per cycle. Each address reads bank pair (2k, 2k+1) at one row,
+subject to the bank arbitration of section 9. The macros' outputs go in the next cycle into the R output register or,
+when that register is held, into a two-entry skid. A beat is issued only when the register and the skid can take every
+beat in flight, because the issue decision uses registered state only. axi_rready may therefore stall at any time
+without a beat being lost or repeated, and every R output comes from a flop. With axi_rready high and no bank conflict,
+the slave returns one beat per cycle. An unsupported burst reads no bank and returns beats of zero data with SLVERR.
+The slave takes the next burst in the cycle after the previous burst's last beat has been issued, while that beat may
+still wait on the R channel. The rules seen at the port are given in section 3.4 of the ARRAS-AMQ interface document.
 
 14 Consume
 ==========
@@ -543,9 +570,11 @@ Bits     Field       Meaning
 ~~~~~~~~~~~~~~~
 
 Each ring has a head register and a closed-end register, both zero after core reset. The closed end is the tail after
-the ring's last close, updated at that close's I4 whether or not its doorbell has left. A head return is applied when
-its ring is below NUM_RINGS and (new head - head) mod 2048 is at most (closed end - head) mod 2048. Otherwise it is
-ignored and counted in CONS_ERR. A head may end inside a batch, and one return may cover several batches.
+the ring's last close, updated at that close's I4 whether or not its doorbell has left. cons_data is registered at the
+transfer and checked in the next cycle, and the head register changes at the edge that ends that cycle. A head return
+is applied when its ring is below NUM_RINGS and (new head - head) mod 2048 is at most (closed end - head) mod 2048.
+Otherwise it is ignored and counted in CONS_ERR. A head may end inside a batch, and one return may cover several
+batches.
 
 15 Register ring
 ================
@@ -555,10 +584,11 @@ The register ring is an 8-bit daisy chain on ring_clk that passes through one no
 and the node field is a hop count, because the four partitions are one module with no parameter.
 
 A node that consumes a request passes it to the register's domain through a four-phase handshake bridge. The bridge
-holds the request, address and data stable until the target domain acknowledges with the read data and an error flag,
-and it waits for the acknowledge to fall before it starts another access. A bridge whose target domain is in reset
-answers with the error flag. Frames, responses and the register map are given in sections 3.6 and 4 of the ARRAS-AMQ
-interface document.
+holds the request, address and data stable until the target domain acknowledges with the read data and an error flag. In
+the target domain the request is held until the register block answers with a one-cycle acknowledge. The bridge answers
+the node only after the full four-phase return, when both the request and the acknowledge are low again, so every access
+finds the handshake idle. A bridge whose target domain is in reset answers with the error flag. Frames, responses and
+the register map are given in sections 3.6 and 4 of the ARRAS-AMQ interface document.
 
 16 Resets
 =========
@@ -575,12 +605,14 @@ Reset             Effect
 ================  ==================================================================================================
 port_rst_nN       The port side of partition N is flushed: FIFO empty, partial message dropped, no credits, counters
                   MSG_COUNT, CRC_ERR, HDR_ERR and CREDIT_ERR cleared. The core side of that FIFO is flushed, and the
-                  top discards the port's partly assembled message. Complete messages in the top's assembly buffers
-                  are kept and committed. Credits restart as section 4.3 says.
-core_rst_n        The top and every partition's core side are reset, and WORDS_OUT is cleared. Each port side
-                  flushes its FIFO once at the start of the reset, drops the rest of a message that was being
-                  received, and withholds credits until the reset ends. Messages sent on credits the MAC already
-                  holds are stored and delivered after the initialization walk. The walk runs after release.
+                  top discards the port's partly assembled message and the word in its input register, except a
+                  last word, which completes its message (section 6.2). Complete messages in the top's assembly
+                  buffers are kept and committed. Credits restart as section 4.3 says.
+core_rst_n        The top and every partition's core side are reset, and WORDS_OUT is cleared. Each port side sees
+                  the reset through its synchronizer, flushes its FIFO once at the start, drops the rest of a
+                  message that was being received without counting it, and withholds credits until it sees the
+                  reset end. Messages sent on credits the MAC already holds are stored, published after the reset
+                  (section 5) and delivered after the initialization walk. The walk runs after release.
 ring_rst_n        Every node drops the frame it holds. An access already handed into a register domain completes
                   there, and its response is lost.
 ================  ==================================================================================================
@@ -654,6 +686,21 @@ core_clk, port_clk and ring_clk ports.
 ~~~~~~~~~~~~~~~~
 
 Clock gates are ICG cells behind a wrapper. Their SE pin is driven by scan_en, so every gate is open during shift.
+The gated groups are listed below.
+
+=========  ==========================================  =============  =================
+Level      Gated group                                 Gates          At 32 rings
+=========  ==========================================  =============  =================
+top        assembly buffer words (4 ports x 2 x 4)     32             32
+top        word receive input registers                4              4
+top        commit data register (I4)                   1              1
+top        doorbell slot descriptors                   NUM_RINGS      32
+top        seal deadlines                              NUM_RINGS      32
+top        total                                       37 + 2 x       101
+                                                       NUM_RINGS
+partition  port FIFO entries                           32             32
+partition  word interface output register and skid     2              2
+=========  ==========================================  =============  =================
 
 17.4 Capture
 ~~~~~~~~~~~~
@@ -786,9 +833,10 @@ die height                                    190.0
 macro row width used by macros and channels   190.2       4 x (2 x 16.72 + 10) + 8.36 + 2 + 6.08
 ============================================  ==========  ==============================================
 
-The plan's estimate of 432 x 190 um holds with 9 um channels. At the 10 um limit the side margins shrink to 1.42 um,
-so with 9 um channels and 1 um margins a partition wider than 100.75 um widens the die. The macro row leaves about 212 um of its width for the update
-pipeline and per-ring logic. The handler map (42 um tall) lies in the macro row, so it costs no band of its own.
+The plan's estimate of 432 x 190 um holds with 9 um channels. At the 10 um limit the side margins shrink to 1.42 um, so
+with 9 um channels and 1 um margins a partition wider than 100.75 um widens the die. The macro row leaves about 212 um
+of its width for the update pipeline and per-ring logic. The handler map (42 um tall) lies in the macro row, so it costs
+no band of its own.
 
 Pins are placed as follows: the doorbell, AXI4 and consume pins on the north edge; the register ring, core_clk,
 ring_clk, scan_clk, scan_en, test_mode, scan and the core and ring resets on the west edge, above the partition row;

@@ -68,7 +68,7 @@ module amq_port_regs
   // Address decode, ring_clk
   // ==========================================================================
 
-  // Writes to the read-only registers are acknowledged and have no effect
+  // Every partition register is read-only, so a write is refused at once
   assign select_id   = reg_addr == REG_ID;
   assign select_port = (reg_addr == REG_MSG_COUNT)
                     || (reg_addr == REG_CRC_ERR)
@@ -77,11 +77,11 @@ module amq_port_regs
   assign select_core = reg_addr == REG_WORDS_OUT;
   assign select_none = !select_id && !select_port && !select_core;
 
-  assign port_req = reg_req && select_port;
-  assign core_req = reg_req && select_core;
+  assign port_req = reg_req && select_port && !reg_write;
+  assign core_req = reg_req && select_core && !reg_write;
 
-  assign reg_ack = (reg_req && (select_id || select_none)) || port_ack || core_ack;
-  assign reg_err = (select_none) || (select_port && port_err) || (select_core && core_err);
+  assign reg_ack = (reg_req && (select_id || select_none || reg_write)) || port_ack || core_ack;
+  assign reg_err = select_none || reg_write || (select_port && port_err) || (select_core && core_err);
 
   always_comb begin
     reg_rdata = 32'd0;
