@@ -1,0 +1,20 @@
+# ============================================================================
+# tools.mk  Commands of the site's synthesis, layout, simulation and proof tools
+# ============================================================================
+
+# Threads for every tool, pinned so that runs repeat
+THREADS        ?= 4
+
+# Synthesis (tools/synth.tcl reads its words from the environment)
+SYNTH_SCRIPT   ?= tools/synth.tcl
+SYNTH_RUN       = gatesyn $(SYNTH_SCRIPT)
+
+# Floorplan to finish: OpenROAD commands and Tcl, one stage script a run
+PNR_RUN         = laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation and equivalence
+SIM_RUN         = poppy
+EQUIV_RUN       = eqcheck
+
+# Versions for tools/README.rst
+TOOL_VERSIONS   = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
