@@ -1,0 +1,38 @@
+# ============================================================================
+# Makefile  ARRAS-AMQ synthesis, layout and sign-off
+# ============================================================================
+
+SHELL        := /bin/bash
+BUILD        ?= build
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include tools/scan.mk
+include flow/common/flow.mk
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+include flow/amq_port/amq_port.mk
+include flow/arras_amq/arras_amq.mk
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+include signoff/signoff.mk
+
+.PHONY: all
+all: amq_port
+
+.PHONY: versions
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,127 @@
+# ============================================================================
+# checks.mk  Scan shift simulation, capture mask and floorplan checks
+# ============================================================================
+
+CHECK_LEVELS      ?= amq_port arras_amq
+CHECK_CELL_LEFS   := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_TOP_LEFS     = $(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)
+SCAN_FAULT_CHAIN  ?= 3
+
+# The chain report is written by the scan stitch stage.
+$(BUILD)/%/scan/chains.txt: $(BUILD)/%/scan_stitch.odb
+	@test -s $@ || { echo "$@ is missing: the scan stitch stage wrote no chain report"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# $(call scan_sim_rules,LEVEL,EXTRA ARGUMENTS,EXTRA PREREQUISITES)
+define scan_sim_rules
+$(BUILD)/$(1)/scan/netlist.v: $$($(1)_LAST).odb scripts/write_netlist.tcl
+	@mkdir -p $(BUILD)/$(1)/logs
+	@NETLIST_DB=$$< NETLIST_OUT=$$@ $$(PNR_RUN) scripts/write_netlist.tcl > $(BUILD)/$(1)/logs/scan_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/scan_netlist.log; echo "netlist of $(1) failed"; exit 1; }
+
+.PHONY: scan-sim-$(1) scan-sim-fault-$(1)
+scan-sim-$(1): $(BUILD)/$(1)/scan/netlist.v $(BUILD)/$(1)/scan/chains.txt $(3)
+	$$(if $$(SCAN_SIM_RUN),,$$(error SCAN_SIM_RUN is not set; the Makefile must include tools/scan.mk))
+	@python3 -B scripts/scan_shift_sim.py --chains $(BUILD)/$(1)/scan/chains.txt --netlist $(BUILD)/$(1)/scan/netlist.v \
+	  $(2) --out $(BUILD)/$(1)/scan/sim > $(BUILD)/$(1)/logs/scan_sim.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/logs/scan_sim.log; exit 1; }
+	@$$(SCAN_SIM_RUN) -f $(BUILD)/$(1)/scan/sim/files.f scripts/scan_shift_tb.sv --top scan_shift_tb \
+	  >> $(BUILD)/$(1)/logs/scan_sim.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/scan_sim.log; echo "scan shift of $(1) failed: $(BUILD)/$(1)/logs/scan_sim.log"; exit 1; }
+	@grep '^scan chain' $(BUILD)/$(1)/logs/scan_sim.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$$$' $(BUILD)/$(1)/logs/scan_sim.log \
+	  || { echo "scan shift of $(1) printed no result"; exit 1; }
+	@echo "scan shift of $(1) passed"
+
+# One chain cut in a copy of the netlist; the simulation must fail on that
+# chain alone.
+scan-sim-fault-$(1): $(BUILD)/$(1)/scan/netlist.v $(BUILD)/$(1)/scan/chains.txt $(3)
+	$$(if $$(SCAN_SIM_RUN),,$$(error SCAN_SIM_RUN is not set; the Makefile must include tools/scan.mk))
+	@python3 -B scripts/scan_shift_sim.py --chains $(BUILD)/$(1)/scan/chains.txt --netlist $(BUILD)/$(1)/scan/netlist.v \
+	  $(2) --cut $(SCAN_FAULT_CHAIN) --out $(BUILD)/$(1)/scan/sim_fault > $(BUILD)/$(1)/logs/scan_sim_fault.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/logs/scan_sim_fault.log; exit 1; }
+	@if $$(SCAN_SIM_RUN) -f $(BUILD)/$(1)/scan/sim_fault/files.f scripts/scan_shift_tb.sv --top scan_shift_tb \
+	  >> $(BUILD)/$(1)/logs/scan_sim_fault.log 2>&1; then \
+	  echo "scan shift of $(1) passed with chain $(SCAN_FAULT_CHAIN) cut"; exit 1; fi
+	@grep -E '^cut:|FAILED|passed, ' $(BUILD)/$(1)/logs/scan_sim_fault.log
+	@test "$$$$(grep -c FAILED $(BUILD)/$(1)/logs/scan_sim_fault.log)" = 1 \
+	  && grep -q '^scan chain $(SCAN_FAULT_CHAIN): .*FAILED' $(BUILD)/$(1)/logs/scan_sim_fault.log \
+	  || { echo "the cut of chain $(SCAN_FAULT_CHAIN) was not found alone"; exit 1; }
+	@echo "scan shift of $(1) failed on the cut chain, as it must"
+endef
+
+$(eval $(call scan_sim_rules,amq_port,,))
+$(eval $(call scan_sim_rules,arras_amq,\
+  --partition-chains $(BUILD)/amq_port/scan/chains.txt --partition-netlist $(BUILD)/amq_port/scan/netlist.v \
+  --macros $(sort $(wildcard model/macros/*.v)),\
+  $(BUILD)/amq_port/scan/netlist.v $(BUILD)/amq_port/scan/chains.txt))
+
+.PHONY: scan-sim scan-sim-fault
+scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
+scan-sim-fault: $(addprefix scan-sim-fault-,$(CHECK_LEVELS))
+
+# ----------------------------------------------------------------------------
+# Capture mask
+# ----------------------------------------------------------------------------
+
+# $(call capture_rules,LEVEL,LIBERTY OF ITS MACROS)
+define capture_rules
+$(BUILD)/$(1)/scan/capture_mask.txt: $$($(1)_LAST).odb constraints/$(1).func.sdc scripts/capture_endpoints.tcl
+	@mkdir -p $(BUILD)/$(1)/logs
+	@CAPTURE_DB=$$< CAPTURE_SDC=constraints/$(1).func.sdc CAPTURE_LIBS="$(2)" CAPTURE_OUT=$$@ \
+	  $$(PNR_RUN) scripts/capture_endpoints.tcl > $(BUILD)/$(1)/logs/capture_mask.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/capture_mask.log; echo "capture mask of $(1) failed"; exit 1; }
+	@grep '^capture_endpoints:' $(BUILD)/$(1)/logs/capture_mask.log
+
+.PHONY: capture-mask-$(1)
+capture-mask-$(1): $(BUILD)/$(1)/scan/capture_mask.txt
+endef
+
+$(eval $(call capture_rules,amq_port,))
+$(eval $(call capture_rules,arras_amq,$(arras_amq_MEM_LIBS)))
+
+.PHONY: capture-mask
+capture-mask: $(addprefix capture-mask-,$(CHECK_LEVELS))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+CHECK_amq_port_ARGS  = --kind partition --floorplan-def $(BUILD)/amq_port/floorplan.def \
+                       --scan-def $(BUILD)/amq_port/scan_swap.def --lef $(CHECK_CELL_LEFS)
+CHECK_arras_amq_ARGS = --kind top --lef $(CHECK_CELL_LEFS) $(CHECK_TOP_LEFS)
+
+# $(call check_floorplan_rules,LEVEL)
+define check_floorplan_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $$($(1)_LAST).odb $(BUILD)/$(1)/scan/chains.txt
+	python3 -B scripts/check_floorplan.py $$(CHECK_$(1)_ARGS) --settings flow/$(1)/settings.tcl \
+	  --def $$($(1)_LAST).def --chains $(BUILD)/$(1)/scan/chains.txt --notes doc/integration.rst
+endef
+
+$(foreach level,amq_port arras_amq,$(eval $(call check_floorplan_rules,$(level))))
+
+.PHONY: check-floorplan
+check-floorplan: $(addprefix check-floorplan-,$(CHECK_LEVELS))
+
+# The partition's check on known faults: signals up to M7 in the settings, a
+# west pin moved east, and a lockup latch left out of a chain.
+CHECK_FAULTS := $(BUILD)/amq_port/scan/faults
+
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(amq_port_LAST).odb $(BUILD)/amq_port/scan/chains.txt
+	@mkdir -p $(CHECK_FAULTS)
+	@python3 -B tests/cases/check_floorplan/faults.py --def $(amq_port_LAST).def --chains $(BUILD)/amq_port/scan/chains.txt \
+	  --out-def $(CHECK_FAULTS)/placed.def --out-chains $(CHECK_FAULTS)/chains.txt
+	@if python3 -B scripts/check_floorplan.py $(CHECK_amq_port_ARGS) \
+	  --settings tests/cases/check_floorplan/amq_port_settings.tcl --def $(CHECK_FAULTS)/placed.def \
+	  --chains $(CHECK_FAULTS)/chains.txt --notes doc/integration.rst > $(CHECK_FAULTS)/check.log 2>&1; then \
+	  cat $(CHECK_FAULTS)/check.log; echo "the floorplan check passed on known faults"; exit 1; fi
+	@cat $(CHECK_FAULTS)/check.log
+	@for item in routing_layer_settings pin_sides scan_chains; do \
+	  grep -q "^FAIL  $$item " $(CHECK_FAULTS)/check.log || { echo "the fault in $$item was not found"; exit 1; }; \
+	done
+	@echo "the floorplan check failed on each known fault, as it must"
