@@ -1,0 +1,10 @@
+# ============================================================================
+# checks_tools.mk  Equivalence and four-state reset checks
+# ============================================================================
+
+include tools/eqcheck.mk
+include tools/xcheck.mk
+
+# Negative tests of both checks, each expected to find its fault
+.PHONY: checks-bad
+checks-bad: eqcheck-amq_port-bad xcheck-bad

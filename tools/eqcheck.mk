@@ -1,0 +1,50 @@
+# ============================================================================
+# eqcheck.mk  Equivalence of the flow's netlists with the RTL
+# ============================================================================
+
+EQUIV_OUT      := $(BUILD)/checks/eqcheck
+EQUIV_JOB      := tools/eqcheck_job.tcl
+EQUIV_NETLIST  := flow/common/write_netlist.tcl
+EQUIV_BUDGET_S ?= 600
+EQUIV_COMMAND   = tclsh $(EQUIV_JOB) -checker "$(EQUIV_RUN)" -threads $(THREADS) -budget $(EQUIV_BUDGET_S)
+
+# ----------------------------------------------------------------------------
+# Partition: last netlist of the CI flow, scan inserted
+# ----------------------------------------------------------------------------
+
+amq_port_EQUIV_STAGE ?= $(lastword $(amq_port_STAGES))
+amq_port_EQUIV_V     := $(EQUIV_OUT)/amq_port/$(amq_port_EQUIV_STAGE).v
+
+# The stage database holds no Verilog, so the netlist is written from it
+$(amq_port_EQUIV_V): $(BUILD)/amq_port/$(amq_port_EQUIV_STAGE).odb $(EQUIV_NETLIST)
+	@mkdir -p $(@D)
+	@STAGE_INPUT=$< NETLIST_OUT=$@ $(PNR_RUN) $(EQUIV_NETLIST) > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist.log; echo "netlist of $< not written"; rm -f $@; exit 1; }
+
+# scan_en is held at 0 and the scan outputs are taken off both sides
+amq_port_EQUIV_WORDS = -top amq_port -rtl "$(amq_port_RTL)" -netlist $(amq_port_EQUIV_V) \
+  -hints $(BUILD)/amq_port/synth_stages -clocks "core_clk port_clk ring_clk" \
+  -constants "scan_en=0" -remove_ports "scan_out"
+
+.PHONY: eqcheck-amq_port eqcheck-amq_port-bad
+eqcheck-amq_port: $(amq_port_EQUIV_V) $(amq_port_RTL) $(EQUIV_JOB)
+	@echo "equivalence of amq_port ($(amq_port_EQUIV_STAGE)) with its RTL"
+	@$(EQUIV_COMMAND) $(amq_port_EQUIV_WORDS) -work $(EQUIV_OUT)/amq_port/run
+
+# Negative test: one gate of a copy changed, which must be found
+eqcheck-amq_port-bad: $(amq_port_EQUIV_V) $(amq_port_RTL) $(EQUIV_JOB)
+	@echo "equivalence of amq_port with one gate changed, expected to differ"
+	@$(EQUIV_COMMAND) $(amq_port_EQUIV_WORDS) -work $(EQUIV_OUT)/amq_port/bad -mutate 1 -expect different
+
+# ----------------------------------------------------------------------------
+# Top: synthesized netlist, partitions as black boxes
+# ----------------------------------------------------------------------------
+
+arras_amq_EQUIV_WORDS = -top arras_amq -rtl "$(arras_amq_RTL)" -netlist $(BUILD)/arras_amq/synth.v \
+  -hints $(BUILD)/arras_amq/synth_stages -blackboxes amq_port -box_libs "$(arras_amq_MEM_LIBS)" \
+  -clocks "core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk scan_clk"
+
+.PHONY: eqcheck-arras_amq
+eqcheck-arras_amq: $(BUILD)/arras_amq/synth.v $(arras_amq_RTL) $(EQUIV_JOB)
+	@echo "equivalence of arras_amq (synthesis, amq_port boxed) with its RTL"
+	@$(EQUIV_COMMAND) $(arras_amq_EQUIV_WORDS) -work $(EQUIV_OUT)/arras_amq/run
