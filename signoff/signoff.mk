@@ -20,8 +20,8 @@ signoff-bench:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff-early
-signoff-early: $(BUILD)/amq_port/global_place.def $(BUILD)/arras_amq/synth.v
-	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/amq_port/global_place.def --out $(SIGNOFF_OUT)/amq_port.early
+signoff-early: $(amq_port_LAST).odb $(BUILD)/arras_amq/synth.v
+	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --early $(amq_port_LAST).def --out $(SIGNOFF_OUT)/amq_port.early
 	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/arras_amq/synth.v --out $(SIGNOFF_OUT)/arras_amq.early
 
 # ----------------------------------------------------------------------------
@@ -34,3 +34,24 @@ signoff-amq_port:
 
 signoff-arras_amq: signoff-amq_port
 	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, so that one landing shows
+# every miss; the last line counts them.
+CI_STEPS := signoff-bench amq_port equiv equiv-bad xcheck xcheck-bad \
+            check-floorplan-amq_port check-floorplan-negative \
+            scan-sim-amq_port scan-sim-fault-amq_port signoff-early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

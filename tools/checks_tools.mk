@@ -8,3 +8,11 @@ include tools/xcheck.mk
 # Negative tests of both checks, each expected to find its fault
 .PHONY: checks-bad
 checks-bad: eqcheck-amq_port-bad xcheck-bad
+
+# ----------------------------------------------------------------------------
+# Names used outside this folder
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv equiv-bad
+equiv: eqcheck-amq_port eqcheck-arras_amq
+equiv-bad: eqcheck-amq_port-bad

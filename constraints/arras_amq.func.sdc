@@ -1,0 +1,168 @@
+# ============================================================================
+# arras_amq.func.sdc  Top level timing in functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period  1111
+set port_period  5120
+set ring_period  10000
+
+create_clock -name core_clk  -period $core_period [get_ports core_clk]
+create_clock -name port_clk0 -period $port_period [get_ports port_clk0]
+create_clock -name port_clk1 -period $port_period [get_ports port_clk1]
+create_clock -name port_clk2 -period $port_period [get_ports port_clk2]
+create_clock -name port_clk3 -period $port_period [get_ports port_clk3]
+create_clock -name ring_clk  -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30  [get_clocks core_clk]
+set_clock_uncertainty -setup 120 [get_clocks {port_clk0 port_clk1 port_clk2 port_clk3 ring_clk}]
+set_clock_uncertainty -hold  10  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: the clock muxes at the clock entries pass the functional
+# clocks, and the reset synchronizers are not bypassed.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode: scan flops take their D input and clock gates follow their
+# enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# The memory macros have a typical view only, so they take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 3.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port streams and credits, port_clk0 to port_clk3
+# ----------------------------------------------------------------------------
+
+foreach port {0 1 2 3} {
+  set outside [at_mean_arrival port_clk$port]
+  set_input_delay  {*}$outside -max 2300 [get_ports port${port}_axis_*]
+  set_input_delay  {*}$outside -min 0    [get_ports port${port}_axis_*]
+  set_output_delay {*}$outside -max 2050 [get_ports port${port}_credit]
+  set_output_delay {*}$outside -min 0    [get_ports port${port}_credit]
+}
+
+# ----------------------------------------------------------------------------
+# Doorbell, AXI4 read and consume, core_clk
+# ----------------------------------------------------------------------------
+
+set outside [at_mean_arrival core_clk]
+
+set_output_delay {*}$outside -max 610 [get_ports {db_valid db_data*}]
+set_output_delay {*}$outside -min 0   [get_ports {db_valid db_data*}]
+set_input_delay  {*}$outside -max 610 [get_ports db_ready]
+set_input_delay  {*}$outside -min 0   [get_ports db_ready]
+
+set axi_inputs  [get_ports {axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arvalid axi_rready}]
+set axi_outputs [get_ports {axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid}]
+set_input_delay  {*}$outside -max 450 $axi_inputs
+set_input_delay  {*}$outside -min 0   $axi_inputs
+set_output_delay {*}$outside -max 555 $axi_outputs
+set_output_delay {*}$outside -min 0   $axi_outputs
+
+set_input_delay  {*}$outside -max 450 [get_ports {cons_valid cons_data*}]
+set_input_delay  {*}$outside -min 0   [get_ports {cons_valid cons_data*}]
+set_output_delay {*}$outside -max 555 [get_ports cons_ready]
+set_output_delay {*}$outside -min 0   [get_ports cons_ready]
+
+# ----------------------------------------------------------------------------
+# Register ring, ring_clk
+# ----------------------------------------------------------------------------
+
+set outside [at_mean_arrival ring_clk]
+set_input_delay  {*}$outside -max 5000 [get_ports ring_in_*]
+set_input_delay  {*}$outside -min 0    [get_ports ring_in_*]
+set_output_delay {*}$outside -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$outside -min 0    [get_ports ring_out_*]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Functional mode: scan_clk is held low. The clock muxes deselect it, but
+# their mapping keeps a consensus term that would otherwise time it as a gate
+# on every functional clock.
+set_case_analysis 0 [get_ports scan_clk]
+
+# The tester holds scan_in in this mode. It takes a delay on core_clk only so
+# that every input has one.
+set_input_delay -clock core_clk 0 [get_ports {scan_in[*]}]
+
+# scan_in reaches only scan inputs, which no flop selects in this mode. The
+# chains are timed in the shift mode.
+set_false_path -from [get_ports {scan_in[*]}]
+# scan_out follows the last element of each chain, which nothing samples in this mode
+set_false_path -to [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Resets are asserted asynchronously and released through a synchronizer of
+# their own domain. Each is bounded by the period of the fastest domain that it
+# reaches, measured without clock latency, and has no hold check.
+foreach {reset limit} [list core_rst_n $core_period port_rst_n0 $core_period port_rst_n1 $core_period \
+                           port_rst_n2 $core_period port_rst_n3 $core_period ring_rst_n $ring_period] {
+  # Asynchronous reset input: bounded, no cycle relation to any clock
+  set_max_delay $limit -ignore_clock_latency -from [get_ports $reset]
+  # Asynchronous reset input: no hold relation to any clock
+  set_false_path -hold -from [get_ports $reset]
+}
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# All functional clocks are asynchronous to each other. Every crossing is
+# bounded by the shorter of its two periods, measured without clock latency,
+# and has no hold check.
+
+# Register ring requests into the top's core_clk registers
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Register read data and acknowledge back to the ring node, and the top's
+# scan chains from the core_clk tree into the ring_clk tree
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# No hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Each chain leaves the top and every partition from a ring_clk lockup latch
+# and enters the next partition at a port_clk flop. These hops carry data in
+# shift mode only.
+foreach port {0 1 2 3} {
+  # Scan hop into partition $port: bounded by the port period
+  set_max_delay $port_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks port_clk$port]
+  # No hold check across asynchronous clocks
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks port_clk$port]
+}

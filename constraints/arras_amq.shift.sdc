@@ -1,0 +1,81 @@
+# ============================================================================
+# arras_amq.shift.sdc  Top level timing in scan shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# scan_clk reaches every flop, of the top and of the partitions, through the
+# clock muxes at the clock entries.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 120 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10  [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test mode: every clock mux selects scan_clk and the resets bypass their
+# synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift: every flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift: the functional clocks are held low. The clock muxes deselect them,
+# but their mapping keeps a consensus term that would otherwise time each as
+# a gate on scan_clk.
+set_case_analysis 0 [get_ports {core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk}]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# The memory macros have a typical view only, so they take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 3.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Chains and held ports, scan_clk
+# ----------------------------------------------------------------------------
+
+# The chains take half of the period on each side of the pins. The functional
+# ports and the resets are held by the tester during shift and take the same
+# budget.
+set held_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk}} {
+    lappend held_inputs $port
+  }
+}
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max 5000 $held_inputs
+set_input_delay  {*}$outside -min 0    $held_inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0    [all_outputs]
+
+# Each chain ends on a lockup latch that opens on the falling edge, so
+# scan_out moves half a period late and the tester samples it 2500 ps early.
+set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]

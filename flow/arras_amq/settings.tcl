@@ -1,0 +1,122 @@
+# ============================================================================
+# settings.tcl  Top level floorplan, grid and placement settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Placement grids
+# Partitions and macros sit on a grid common to the sites (0.054) and the M5
+# tracks (0.048) across, and to the rows (0.27) and M4 tracks (0.048) up, so
+# that their pins land on the top's tracks.
+set grid_x              0.432
+set grid_y              2.160
+set core_margin         0.540
+
+# Partition row
+# The south channel holds the port buffers between the die's south pins and
+# the partitions' stream pins, in rows outside the partitions' halo.
+set port_instances      {u_port0 u_port1 u_port2 u_port3}
+set port_master         amq_port
+set port_channel        9.0
+set port_channel_max    10.0
+set edge_margin         2.0
+set south_channel       4.32
+
+# Macro row
+# Bank backs abut, and the halos leave no row between a pair's neighbours.
+set bank_master         fakeram_256x128
+set hmap_master         fakeram7_256x32
+set state_master        fakeregfile_32x46
+set macro_halo          2.16
+set pin_channel         10.0
+set back_gap            0.0
+set state_gap           2.16
+
+# Bands
+# Each band is sized from the cell area of its own units at the band density,
+# and is never lower than the least height, which leaves room to route the
+# pins and word interfaces that cross it.
+set band_density        0.50
+set band_min_height     5.40
+set flank_min_width     21.6
+set logic_band_units    {g_word_rx* u_ingest_arb*}
+set flank_units         {u_update_pipe* u_seal_timers* u_seal_arb* u_payload_store*}
+set north_band_units    {u_axi_read* u_doorbell* u_consume* u_top_regs* u_ring_node* u_reg_bridge*}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_across    M5
+set pin_layer_along     M4
+set pin_depth           0.30
+set north_pin_pitch     0.384
+set west_pin_pitch      0.96
+set north_groups        {db_* axi_* cons_*}
+set west_order          {
+  ring_rst_n ring_clk ring_in_valid ring_in_data* ring_out_valid ring_out_data*
+  scan_clk test_mode scan_en scan_in* scan_out*
+  core_rst_n core_clk
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Taps stand in a checkerboard, one every 2 x 20 um in a row and shifted by
+# 20 um between rows. Every row piece also ends in a tap on both sides, so
+# the short rows in the channels are tapped too.
+set tap_distance        20.0
+set routing_layers      M2-M7
+set clock_layers        M4-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_strap            {width 0.12  spacing 0.072 pitch 5.4   offset 0.300}
+set m6_strap            {width 0.288 spacing 0.096 pitch 5.4   offset 0.513}
+set m7_strap            {width 0.544 spacing 0.480 pitch 10.8  offset 2.000}
+set m8_strap            {width 1.600 spacing 3.800 pitch 10.8  offset 2.000}
+
+# The M9 straps lie under the bumps, VDD at x = 16 + 40i and VSS at
+# x = 36 + 40i, with three straps of the pad's net under each 16 um pad.
+set bump_pitch          40.0
+set bump_x              {VDD 16.0 VSS 36.0}
+set m9_width            1.6
+set m9_straps_per_bump  3
+set m9_strap_step       4.0
+set macro_m5_strap      {width 0.12  spacing 0.072 pitch 2.16  offset 0.500}
+
+# Macro grids stop short of the rows' halo, so that the last rail beside a
+# macro still meets the core straps.
+set grid_halo           1.08
+
+# V6 and V8 cuts at the kit's own spacing; the generator's default arrays are
+# closer and break the V6 and V8 spacing rules.
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+
+# The kit gives M8 and M9 no resistance, which stops grid analysis.
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.55
+set place_padding       1
+set place_seed          1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains         8
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_enable_port    scan_en
