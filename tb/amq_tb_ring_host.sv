@@ -1,0 +1,116 @@
+// ============================================================================
+// amq_tb_ring_host.sv  Register ring host with one frame outstanding
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module amq_tb_ring_host (
+  input  logic       ring_clk,
+  input  logic       ring_rst_n,
+  output logic       ring_in_valid,
+  output logic [7:0] ring_in_data,
+  input  logic       ring_out_valid,
+  input  logic [7:0] ring_out_data
+);
+
+  import amq_ref_pkg::*;
+  import amq_tb_pkg::*;
+
+  localparam int FRAME_BYTES = 7;
+
+  typedef logic [8*FRAME_BYTES-1:0] frame_t;
+
+  frame_t     received [$];
+  frame_t     partial;
+  int         partial_bytes;
+  bit         expect_frames;
+  int         cycles_in_reset;
+
+  // ==========================================================================
+  // Frames at ring_out
+  // ==========================================================================
+
+  initial begin
+    partial = '0;
+    partial_bytes = 0;
+    expect_frames = 0;
+    cycles_in_reset = 0;
+    forever begin
+      @(negedge ring_clk);
+      if (!ring_rst_n) begin
+        cycles_in_reset++;
+        if (cycles_in_reset >= 2 && ring_out_valid !== 1'b0)
+          fail("ring_out_valid is not low during ring reset");
+        partial_bytes = 0;
+      end else if (ring_out_valid === 1'b1) begin
+        cycles_in_reset = 0;
+        partial[8*partial_bytes +: 8] = ring_out_data;
+        partial_bytes++;
+        if (partial_bytes == FRAME_BYTES) begin
+          if (!expect_frames)
+            fail($sformatf("frame at ring_out with no access outstanding (command %02h)", partial[7:0]));
+          received.push_back(partial);
+          partial_bytes = 0;
+        end
+      end else begin
+        cycles_in_reset = 0;
+        if (partial_bytes != 0 && !ring_reset_window)
+          fail($sformatf("frame at ring_out ended after %0d bytes", partial_bytes));
+        partial_bytes = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Requests
+  // ==========================================================================
+
+  // Sends one request frame and waits for the frame that comes back. A frame
+  // that does not come back within the time-out leaves timed_out set.
+  task automatic serve(amq_reg_request request);
+    frame_t frame;
+    frame_t reply;
+    int waited;
+    received.delete();
+    expect_frames = 1;
+    frame = {request.data, 8'(request.address), 8'(request.address >> 8), request.command};
+    for (int i = 0; i < request.frame_bytes; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[8*i +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'(rng.next64());
+    waited = 0;
+    while (received.size() == 0 && waited < request.timeout_cycles) begin
+      @(negedge ring_clk);
+      ring_in_data = 8'(rng.next64());
+      waited++;
+    end
+    request.timed_out = (received.size() == 0);
+    if (!request.timed_out) begin
+      reply = received.pop_front();
+      request.reply_command = reply[7:0];
+      request.reply_address = {reply[15:8], reply[23:16]};
+      request.reply_data = reply[55:24];
+    end
+
+    expect_frames = 0;
+    request.done = 1;
+    if (received.size() != 0)
+      fail($sformatf("request %02h address %04h returned %0d extra frames", request.command, request.address,
+                     received.size()));
+  endtask
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    forever begin
+      @(negedge ring_clk);
+      if (reg_requests.size() != 0)
+        serve(reg_requests.pop_front());
+    end
+  end
+
+endmodule

@@ -1,0 +1,1510 @@
+// ============================================================================
+// amq_tb_runs_pkg.sv  Steps and runs of the testbench, by +test=NAME
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+package amq_tb_runs_pkg;
+
+  import amq_ref_pkg::*;
+  import amq_tb_pkg::*;
+
+  // Minimum asserted length of every reset
+  localparam realtime RESET_NS = 100.0;
+
+  // Messages sent up to this long before a reset may still be inside the
+  // port FIFO or the word interface, so they may be lost
+  localparam realtime IN_FLIGHT_NS = 1500.0;
+
+  // Beat to doorbell without contention: 5 port_clk cycles in the partition
+  // (input register, check and CRC, commit, half a cycle of sampling), about
+  // 7 core cycles of crossing and read, 8 to stored and counted, 3 to the
+  // doorbell's transfer
+  localparam realtime LATENCY_BOUND_NS = 5 * 5.12 + 18 * 1.111;
+
+  class amq_tb_runs;
+
+    int reset_rings = 8;
+
+    // ========================================================================
+    // Cycles
+    // ========================================================================
+
+    task automatic core_cycles(int count);
+      repeat (count)
+        @(core_tick);
+    endtask
+
+    task automatic port_cycles(int port, int count);
+      repeat (count)
+        @(port_tick[port]);
+    endtask
+
+    task automatic ring_cycles(int count);
+      repeat (count)
+        @(ring_tick);
+    endtask
+
+    // ========================================================================
+    // Register ring
+    // ========================================================================
+
+    // Posts one request to the host and waits until it has been served
+    task automatic ring_request(logic [7:0] command, int address, logic [31:0] data, int timeout_cycles,
+                                output amq_reg_request request);
+      request = new(command, address, data, timeout_cycles);
+      reg_requests.push_back(request);
+      while (!request.done)
+        @(ring_tick);
+    endtask
+
+    task automatic reg_access(int node, bit write, int address, logic [31:0] data, bit expect_error,
+                              output logic [31:0] reply);
+      amq_reg_request request;
+      ring_request({write, !write, 2'b00, 4'(node)}, address, data, 400, request);
+      request.check_reply(expect_error);
+      reply = request.reply_data;
+    endtask
+
+    task automatic reg_write(int node, int address, logic [31:0] data);
+      logic [31:0] reply;
+      reg_access(node, 1, address, data, 0, reply);
+    endtask
+
+    task automatic reg_read(int node, int address, output logic [31:0] data);
+      reg_access(node, 0, address, '0, 0, data);
+    endtask
+
+    task automatic reg_expect(int node, int address, logic [31:0] expected, logic [31:0] mask, string name);
+      amq_reg_request request;
+      ring_request({2'b01, 2'b00, 4'(node)}, address, '0, 400, request);
+      request.check_reply(0);
+      request.check_value(expected, mask, name);
+    endtask
+
+    // ========================================================================
+    // Configuration
+    // ========================================================================
+
+    task automatic set_handler(int handler, logic [31:0] entry);
+      reg_write(0, REG_HMAP_INDEX, 32'(handler));
+      reg_write(0, REG_HMAP_DATA, entry);
+      scoreboard.map.entry[handler] = entry;
+    endtask
+
+    task automatic set_ring(int ring, int count_limit, int byte_limit, int age_limit);
+      reg_write(0, reg_ring_limits(ring), {12'd0, 12'(byte_limit), 8'(count_limit)});
+      reg_write(0, reg_ring_age(ring), {16'd0, 16'(age_limit)});
+      scoreboard.ring[ring].count_limit = count_limit;
+      scoreboard.ring[ring].byte_limit = byte_limit;
+      scoreboard.ring[ring].age_limit = age_limit;
+    endtask
+
+    task automatic set_tick_period(int cycles);
+      reg_write(0, REG_CONTROL, 32'(cycles));
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    task automatic wait_core_ready(int timeout_cycles);
+      int waited;
+      waited = 0;
+      while (!(core_ready) && waited < timeout_cycles) begin
+        @(core_tick);
+        waited++;
+      end
+      if (waited >= timeout_cycles)
+        fail($sformatf("core not ready %0d cycles after reset", timeout_cycles));
+      check(waited <= 302, $sformatf("initialization walk took %0d core cycles, more than 300", waited));
+    endtask
+
+    task automatic wait_credits(int timeout_cycles);
+      int waited;
+      waited = 0;
+      while (waited < timeout_cycles) begin
+        bit full;
+        full = 1;
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (port_reset_drive[p] && mac_credits[p] != PORT_CREDITS)
+            full = 0;
+        if (full)
+          return;
+        @(core_tick);
+        waited++;
+      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        check(!port_reset_drive[p] || mac_credits[p] == PORT_CREDITS,
+              $sformatf("port %0d holds %0d credits when idle, expected %0d", p, mac_credits[p], PORT_CREDITS));
+    endtask
+
+    // Power-up: every reset together for the given length, then the
+    // initialization walk. The ports are released after the core, so that their
+    // initial credits are not held back by the core reset.
+    task automatic start_up_with(realtime length);
+      core_reset_drive = 1'b0;
+      ring_reset_drive = 1'b0;
+      port_reset_drive = 4'b0000;
+      core_in_reset = 1;
+      #(length);
+      ring_reset_drive = 1'b1;
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      #(20.0);
+      port_reset_drive = 4'b1111;
+      wait_core_ready(2000);
+      reg_expect(0, REG_STATUS, 32'h1, 32'h1, "STATUS init done");
+      wait_credits(400);
+    endtask
+
+    task automatic start_up();
+      start_up_with(RESET_NS * 2);
+    endtask
+
+    // ========================================================================
+    // Traffic
+    // ========================================================================
+
+    task automatic send(amq_message message);
+      send_queue[message.port].push_back(message);
+    endtask
+
+    function automatic bit macs_busy();
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (mac_busy[p] || send_queue[p].size() != 0)
+          return 1;
+      return 0;
+    endfunction
+
+    task automatic wait_sent(int timeout_cycles);
+      int waited;
+      waited = 0;
+      while (macs_busy() && waited < timeout_cycles) begin
+        @(core_tick);
+        waited++;
+      end
+      if (macs_busy())
+        fail($sformatf("MACs still sending after %0d core cycles", timeout_cycles));
+    endtask
+
+    function automatic bit cores_idle();
+      return core_agent.heads_returned() && !core_agent.cons_busy;
+    endfunction
+
+    // Every message that should commit has been seen in a batch and every
+    // head is back
+    task automatic drain(int timeout_cycles);
+      int waited;
+      waited = 0;
+      wait_sent(timeout_cycles);
+      while ((scoreboard.unresolved() != 0 || !cores_idle()) && waited < timeout_cycles) begin
+        core_cycles(16);
+        waited += 16;
+      end
+      check(scoreboard.unresolved() == 0, $sformatf("%0d messages still outstanding after %0d core cycles",
+                                                    scoreboard.unresolved(), timeout_cycles));
+      check(cores_idle(), "batches or head returns still outstanding at the end of the drain");
+      wait_credits(400);
+    endtask
+
+    // ========================================================================
+    // Counters
+    // ========================================================================
+
+    task automatic check_port_counters(int port);
+      logic [31:0] value;
+      int node;
+      node = port + 1;
+      reg_read(node, REG_MSG_COUNT, value);
+      scoreboard.msg_count[port].compare(int'(value), "");
+      reg_read(node, REG_CRC_ERR, value);
+      scoreboard.crc_err[port].compare(int'(value), "");
+      reg_read(node, REG_HDR_ERR, value);
+      scoreboard.hdr_err[port].compare(int'(value), "");
+      reg_read(node, REG_CREDIT_ERR, value);
+      scoreboard.credit_err[port].compare(int'(value), "");
+      reg_read(node, REG_WORDS_OUT, value);
+      scoreboard.words_out[port].compare(int'(value), "");
+    endtask
+
+    task automatic check_top_counters();
+      logic [31:0] value;
+      reg_read(0, REG_DROP_HANDLER, value);
+      scoreboard.drop_handler.compare(int'(value), "");
+      reg_read(0, REG_DROP_LENGTH, value);
+      scoreboard.drop_length.compare(int'(value), "");
+      reg_read(0, REG_CONS_ERR, value);
+      scoreboard.cons_err.compare(int'(value), "");
+      reg_read(0, REG_AXI_ERR, value);
+      scoreboard.axi_err.compare(int'(value), "");
+    endtask
+
+    task automatic check_heads(int first_ring, int last_ring);
+      for (int r = first_ring; r <= last_ring; r++)
+        reg_expect(0, reg_ring_head(r), {21'd0, scoreboard.ring[r].head}, 32'h0000_07FF,
+                   $sformatf("RING_HEAD %0d", r));
+    endtask
+
+    task automatic check_all_counters();
+      for (int p = 0; p < NUM_PORTS; p++)
+        check_port_counters(p);
+      check_top_counters();
+    endtask
+
+    // ========================================================================
+    // End of run
+    // ========================================================================
+
+    task automatic finish_run(string name);
+      scoreboard.final_check();
+      $display("run %s: %0d messages committed in %0d batches read and %0d not read, %0d checks, %0d core cycles",
+               name, scoreboard.committed_messages, scoreboard.batches_checked, scoreboard.blind_batches, checks,
+               core_cycle);
+      if (errors == 0 && checks > 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in run %s", errors, name);
+      end
+      $finish;
+    endtask
+
+    // ========================================================================
+    // Message builders
+    // ========================================================================
+
+    // Header change after the CRC has been computed again over the new header
+    function automatic amq_message message_with_header(int port, header_t header, int payload_words);
+      amq_message message;
+      message = new();
+      message.id = next_message_id++;
+      message.port = port;
+      message.handler = int'(header.handler);
+      message.words = payload_words;
+      message.bytes = int'(header.byte_count);
+      for (int i = 0; i < 4; i++)
+        message.payload[i] = rng.word();
+      message.header = header;
+      message.header.crc = message_crc(header, message.payload, payload_words);
+      message.build_frame();
+      return message;
+    endfunction
+
+    // Frame with its tlast moved: beats beyond the new end are dropped, or
+    // random beats are added
+    function automatic void set_frame_beats(amq_message message, int beats);
+      amq_frame frame;
+      frame = new();
+      for (int i = 0; i < beats; i++) begin
+        if (i < message.frame.beats())
+          frame.add_beat(message.frame.data[i], message.frame.keep[i], i == beats - 1);
+        else
+          frame.add_beat({rng.word(), rng.word()}, 32'hFFFF_FFFF, i == beats - 1);
+      end
+      message.frame = frame;
+    endfunction
+
+    function automatic void expect_verdict(amq_message message, verdict_t wanted, string name);
+      check(message.frame.verdict() == wanted, $sformatf("model verdict of case %s is %s, expected %s", name,
+                                                         message.frame.verdict().name(), wanted.name()));
+    endfunction
+
+    // ========================================================================
+    // Waits
+    // ========================================================================
+
+    task automatic wait_doorbells(longint count, int timeout_cycles);
+      int waited;
+      waited = 0;
+      while (doorbells_seen < count && waited < timeout_cycles) begin
+        @(core_tick);
+        waited++;
+      end
+      check(doorbells_seen >= count, $sformatf("%0d doorbells after %0d core cycles, expected %0d", doorbells_seen,
+                                               timeout_cycles, count));
+    endtask
+
+    task automatic wait_mac_stalled(int port, int timeout_cycles);
+      int waited;
+      waited = 0;
+      while (!(mac_credits[port] == 0 && mac_busy[port]) && waited < timeout_cycles) begin
+        @(core_tick);
+        waited++;
+      end
+      check(mac_credits[port] == 0, $sformatf("port %0d did not run out of credits", port));
+    endtask
+
+    // ========================================================================
+    // workload: four ports at line rate, many handlers and rings
+    // ========================================================================
+
+    task automatic run_workload();
+      int handlers [NUM_PORTS][$];
+      longint window_beats;
+      realtime start_time;
+      realtime end_time;
+      real line_gbps;
+
+      start_up();
+      set_tick_period(64);
+      for (int r = 0; r < 16; r++)
+        set_ring(r, rng.range(6, 12), rng.chance(30) ? rng.range(200, 600) : 0, rng.range(2, 6));
+      for (int i = 0; i < 24; i++) begin
+        int handler;
+        int mask;
+        handler = 17 + 9 * i;
+        mask = (i < 12) ? 4'hF : ((1 << (i % 4)) | (1 << ((i + 1) % 4)));
+        set_handler(handler, make_entry(i % 16, mask, 64));
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (mask[p])
+            handlers[p].push_back(handler);
+      end
+
+      db_ready_percent = 95;
+      rready_percent = 97;
+      core_agent.split_percent = 10;
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int n = 0; n < 1200; n++)
+          send(random_message(p, handlers[p][rng.range(0, handlers[p].size() - 1)], 1, 4));
+
+      // Line rate: beats of committed messages sent inside a window of 2,100
+      // port_clk cycles, counted once the messages are known to be committed
+      port_cycles(0, 60);
+      start_time = $realtime;
+      line_window = 1;
+      port_cycles(0, 2100);
+      line_window = 0;
+      end_time = $realtime;
+      for (int p = 0; p < NUM_PORTS; p++)
+        check(send_queue[p].size() > 0, $sformatf("port %0d ran out of messages inside the line-rate window", p));
+
+      drain(60000);
+      window_beats = 0;
+      foreach (scoreboard.all_messages[i])
+        if (scoreboard.all_messages[i].resolved)
+          window_beats += scoreboard.all_messages[i].window_beats;
+      line_gbps = real'(window_beats) * 256.0 / (end_time - start_time);
+      check_all_counters();
+      check_heads(0, 15);
+      $display("FIGURE line_gbps %0.1f", line_gbps);
+      $display("FIGURE cycles %0d", core_cycle);
+    endtask
+
+    // ========================================================================
+    // saturate: port FIFOs never run dry, ingest measured at the doorbells
+    // ========================================================================
+
+    task automatic run_saturate();
+      longint start_bytes;
+      longint end_bytes;
+      longint start_count;
+      realtime start_time;
+      realtime end_time;
+      real ingest_gbps;
+
+      start_up();
+      for (int r = 0; r < 16; r++) begin
+        set_ring(r, 1, 0, 0);
+        set_handler(8'h40 + r, make_entry(r, 1 << (r / 4), 64));
+        scoreboard.source_ports[r] = r / 4;
+        read_one_in[r] = 6;
+      end
+
+      db_ready_percent = 100;
+      rready_percent = 100;
+      for (int n = 0; n < 1100; n++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          send(new_message(p, 8'h40 + 4 * p + rng.range(0, 3), 4, 64));
+
+      // Window of 2,500 core cycles, from a falling edge to a falling edge
+      wait_doorbells(400, 20000);
+      start_bytes = doorbell_bytes;
+      start_count = doorbells_seen;
+      start_time = $realtime;
+      core_cycles(2500);
+      end_bytes = doorbell_bytes;
+      end_time = $realtime;
+      for (int p = 0; p < NUM_PORTS; p++)
+        check(send_queue[p].size() > 0, $sformatf("port %0d ran out of messages inside the ingest window", p));
+      ingest_gbps = real'(end_bytes - start_bytes) * 8.0 / (end_time - start_time);
+      $display("saturate: %0d doorbells, %0d bytes in %0.3f ns", doorbells_seen - start_count,
+               end_bytes - start_bytes, end_time - start_time);
+
+      drain(60000);
+      check_all_counters();
+      $display("FIGURE ingest_gbps %0.1f", ingest_gbps);
+    endtask
+
+    // ========================================================================
+    // errors: header, framing, CRC, handler and credit faults on every port
+    // ========================================================================
+
+    task automatic send_error_cases(int port, int good_handler, ref int cases);
+      header_t header;
+      amq_message message;
+      int kind;
+      int flip;
+
+      for (kind = 0; kind < 29; kind++) begin
+        header = make_header(good_handler, 2, 20, 32'(kind));
+        case (kind)
+          0: begin
+            message = new_message(port, good_handler, 3, 40);
+            flip = rng.range(0, 127);
+            message.payload[1][flip] ^= 1'b1;
+            message.build_frame();
+            expect_verdict(message, VERDICT_CRC, "payload bit");
+          end
+          1: begin
+            message = new_message(port, good_handler, 1, 9);
+            message.header.crc ^= 32'h0000_0100;
+            message.build_frame();
+            expect_verdict(message, VERDICT_CRC, "CRC field");
+          end
+          2: begin
+            message = new_message(port, good_handler, 4, 64);
+            message.payload[3][127] ^= 1'b1;
+            message.build_frame();
+            expect_verdict(message, VERDICT_CRC, "last byte");
+          end
+          3, 4, 5: begin
+            header.version = (kind == 3) ? 4'h0 : (kind == 4) ? 4'h2 : 4'hF;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "version");
+          end
+          6: begin
+            header.word_count = 3'd0;
+            header.byte_count = 7'd0;
+            message = message_with_header(port, header, 1);
+            set_frame_beats(message, 1);
+            expect_verdict(message, VERDICT_HEADER, "word count 0");
+          end
+          7, 8, 9: begin
+            header.word_count = 3'(kind - 2);
+            header.byte_count = 7'(16 * (kind - 3) + 1);
+            message = message_with_header(port, header, 4);
+            set_frame_beats(message, 3 + (kind - 7));
+            expect_verdict(message, VERDICT_HEADER, "word count over 4");
+          end
+          10: begin
+            header.byte_count = 7'd16;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "byte count low");
+          end
+          11: begin
+            header.byte_count = 7'd33;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "byte count high");
+          end
+          12: begin
+            header.word_count = 3'd1;
+            header.byte_count = 7'd0;
+            message = message_with_header(port, header, 1);
+            expect_verdict(message, VERDICT_HEADER, "byte count 0");
+          end
+          13: begin
+            header.reserved_low = 1'b1;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "bit 15");
+          end
+          14: begin
+            header.reserved_mid = 9'h001;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "bit 23");
+          end
+          15: begin
+            header.reserved_mid = 9'h100;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "bit 31");
+          end
+          16: begin
+            header.reserved_high = 32'h0000_0001;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "bit 64");
+          end
+          17: begin
+            header.reserved_high = 32'h8000_0000;
+            message = message_with_header(port, header, 2);
+            expect_verdict(message, VERDICT_HEADER, "bit 95");
+          end
+          18: begin
+            message = new_message(port, good_handler, 4, 60);
+            set_frame_beats(message, 2);
+            expect_verdict(message, VERDICT_HEADER, "tlast early");
+          end
+          19: begin
+            message = new_message(port, good_handler, 2, 30);
+            set_frame_beats(message, 1);
+            expect_verdict(message, VERDICT_HEADER, "tlast on beat 0");
+          end
+          20: begin
+            message = new_message(port, good_handler, 1, 16);
+            set_frame_beats(message, 2);
+            expect_verdict(message, VERDICT_HEADER, "tlast late");
+          end
+          21: begin
+            message = new_message(port, good_handler, 3, 48);
+            set_frame_beats(message, 4);
+            expect_verdict(message, VERDICT_HEADER, "tlast two beats late");
+          end
+          22: begin
+            message = new_message(port, good_handler, 2, 32);
+            message.frame.keep[0] = 32'h7FFF_FFFF;
+            expect_verdict(message, VERDICT_HEADER, "tkeep beat 0");
+          end
+          23: begin
+            message = new_message(port, good_handler, 2, 32);
+            message.frame.keep[1] = 32'hFFFF_FFFF;
+            expect_verdict(message, VERDICT_HEADER, "tkeep full on a half beat");
+          end
+          24: begin
+            message = new_message(port, good_handler, 3, 48);
+            message.frame.keep[1] = 32'h0000_FFFF;
+            expect_verdict(message, VERDICT_HEADER, "tkeep half on a full beat");
+          end
+          25: begin
+            message = new_message(port, good_handler, 4, 64);
+            message.frame.keep[2] = 32'hFFFF_0000;
+            expect_verdict(message, VERDICT_HEADER, "tkeep upper half");
+          end
+          26: begin
+            message = new_message(port, good_handler, 1, 1);
+            message.frame.keep[0] = 32'h0000_FFFF;
+            expect_verdict(message, VERDICT_HEADER, "tkeep of a one-word message");
+          end
+          27: begin
+            message = new_message(port, good_handler, 4, 49);
+            message.frame.keep[1] = 32'hFFFF_FFFE;
+            expect_verdict(message, VERDICT_HEADER, "tkeep middle beat");
+          end
+          default: begin
+            message = new_message(port, good_handler, 2, 17);
+            message.frame.keep[1] = 32'h0000_7FFF;
+            expect_verdict(message, VERDICT_HEADER, "tkeep short half");
+          end
+        endcase
+        message.gap_before = rng.range(0, 3);
+        send(message);
+        cases++;
+
+        // A good message after each fault shows that the port recovered
+        send(random_message(port, good_handler, 1, 4));
+      end
+    endtask
+
+    task automatic run_errors();
+      int cases;
+
+      start_up();
+      set_tick_period(32);
+      for (int r = 0; r < 6; r++)
+        set_ring(r, 1, 0, 4);
+      for (int p = 0; p < NUM_PORTS; p++)
+        set_handler(8'h10 + p, make_entry(p, 4'hF, 64));
+      set_handler(8'h20, make_entry(4, 4'b0101, 64));
+      set_handler(8'h30, make_entry(4, 4'hF, 40));
+      set_handler(8'h50, make_entry(4, 4'hF, 64) & 32'h7FFF_FFFF);
+      set_handler(8'h60, make_entry(5, 4'hF, 64));
+
+      // Header, framing and CRC faults on every port at once
+      cases = 0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        send_error_cases(p, 8'h10 + p, cases);
+      drain(40000);
+
+      // Handler faults: invalid entry, port not allowed, length over and at the limit
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        send(new_message(p, 8'h40, 1, 16));
+        send(new_message(p, 8'h50, 2, 20));
+        send(new_message(p, 8'h20, 3, 33));
+        send(new_message(p, 8'h30, 3, 41));
+        send(new_message(p, 8'h30, 3, 40));
+        send(new_message(p, 8'h30, 4, 64));
+        send(new_message(p, 8'h10 + p, 1, rng.range(1, 16)));
+      end
+      drain(40000);
+
+      // Credit overrun: ring 5 is held full, so the FIFO of each port stops and
+      // its credits run out; one beat is then sent without a credit.
+      hold_head[5] = 1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int n = 0; n < 34; n++)
+          send(new_message(p, 8'h60, 4, 64));
+        wait_mac_stalled(p, 20000);
+        force_overrun[p] = 1;
+        port_cycles(p, 4);
+        check(force_overrun[p] == 0, $sformatf("port %0d overrun beat was not sent", p));
+      end
+      core_cycles(200);
+      hold_head[5] = 0;
+      drain(60000);
+
+      check_all_counters();
+      $display("errors: %0d fault cases sent", cases);
+      for (int p = 0; p < NUM_PORTS; p++)
+        $display("errors: port %0d counts MSG_COUNT %0d HDR_ERR %0d CRC_ERR %0d CREDIT_ERR %0d", p,
+                 scoreboard.msg_count[p].low, scoreboard.hdr_err[p].low, scoreboard.crc_err[p].low,
+                 scoreboard.credit_err[p].low);
+      $display("errors: top counts DROP_HANDLER %0d DROP_LENGTH %0d", scoreboard.drop_handler.low,
+               scoreboard.drop_length.low);
+    endtask
+
+    // ========================================================================
+    // ring_full: refused messages, doorbell backpressure, seals, ring wrap
+    // ========================================================================
+
+    task automatic run_ring_full();
+      start_up();
+      set_tick_period(16);
+      set_ring(5, 1, 0, 0);
+      set_ring(7, 1, 0, 0);
+      set_ring(2, 4, 0, 1);
+      set_ring(3, 0, 0, 8);
+      set_ring(9, 2, 0, 4);
+      set_handler(8'h05, make_entry(5, 4'hF, 64));
+      set_handler(8'h07, make_entry(7, 4'hF, 64));
+      set_handler(8'h02, make_entry(2, 4'hF, 64));
+      set_handler(8'h03, make_entry(3, 4'hF, 64));
+      set_handler(8'h09, make_entry(9, 4'hF, 64));
+
+      // refused-ahead: 2 words free, A (4 words) then B (1 word) from port 0
+      hold_head[5] = 1;
+      for (int n = 0; n < RING_WORDS / 4 - 1; n++)
+        send(new_message(0, 8'h05, 4, 64));
+      send(new_message(0, 8'h05, 2, 32));
+      wait_sent(20000);
+      wait_doorbells(RING_WORDS / 4, 20000);
+      send(new_message(0, 8'h05, 4, 64));
+      send(new_message(0, 8'h05, 1, 16));
+      core_cycles(400);
+      check(scoreboard.ring[5].batches == RING_WORDS / 4, "a message was committed into a ring with too little space");
+      send(new_message(1, 8'h05, 1, 8));
+      core_cycles(200);
+      hold_head[5] = 0;
+      drain(20000);
+
+      // double-close: count limit 1, doorbells held, commits one cycle apart
+      for (int round = 0; round < 8; round++) begin
+        db_hold = 1;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          amq_message message;
+          message = new_message(p, 8'h07, 1, 16);
+          message.gap_before = (round * (p + 1)) % 5;
+          send(message);
+          send(new_message(p, 8'h07, 2, 20));
+        end
+        core_cycles(150 + 7 * round);
+        db_hold = 0;
+        drain(20000);
+      end
+
+      // late-seal: the age seal meets the commit that closes the batch on count
+      for (int round = 0; round < 24; round++) begin
+        for (int p = 0; p < 3; p++)
+          send(new_message(p, 8'h02, 1, 10));
+        begin
+          amq_message message;
+          message = new_message(3, 8'h02, 1, 10);
+          message.gap_before = round % 6;
+          send(message);
+        end
+        core_cycles(round % 5);
+        drain(20000);
+      end
+
+      // seal-starvation: ring 3 fills inside one open batch and four ports retry
+      // until the age seal frees it
+      for (int n = 0; n < 24; n++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          send(new_message(p, 8'h03, 4, 64));
+      drain(40000);
+      check(scoreboard.ring[3].batches >= 6, $sformatf("ring 3 closed only %0d batches",
+                                                       scoreboard.ring[3].batches));
+
+      replay_protocol_cases();
+
+      // wrap: ring 9 wraps about five times with every word read back
+      for (int n = 0; n < 25; n++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          send(random_message(p, 8'h09, 2, 4));
+      drain(40000);
+      check(int'(scoreboard.ring[9].next_start) >= 2 * RING_WORDS, "ring 9 did not wrap twice");
+
+      check_all_counters();
+      check_heads(0, 9);
+    endtask
+
+    // ========================================================================
+    // Protocol model cases
+    // ========================================================================
+
+    // Rings and messages of each doorbell since the log was last cleared
+    function automatic string doorbell_list();
+      string text;
+      text = "";
+      foreach (core_agent.doorbell_log[i])
+        text = {text, $sformatf(" %0d:%0d", core_agent.doorbell_log[i].ring, core_agent.doorbell_log[i].messages)};
+      return text;
+    endfunction
+
+    // The cases of the protocol models' counterexamples, at full ring size
+    task automatic replay_protocol_cases();
+      int earlier_batches;
+
+      set_tick_period(16);
+      set_handler(8'h10, make_entry(0, 4'hF, 64));
+      set_handler(8'h11, make_entry(1, 4'hF, 64));
+
+      // refused-ahead: port 1 leaves one word free in ring 5, whose batch
+      // closes on age; A (4 words) is refused and B (1 word) must wait for it
+      set_ring(5, 0, 0, 2);
+      hold_head[5] = 1;
+      for (int n = 0; n < RING_WORDS / 4 - 1; n++)
+        send(new_message(1, 8'h05, 4, 64));
+      send(new_message(1, 8'h05, 3, 48));
+      drain(20000);
+      earlier_batches = scoreboard.ring[5].batches;
+      send(new_message(0, 8'h05, 4, 64));
+      send(new_message(0, 8'h05, 1, 16));
+      core_cycles(300);
+      check(scoreboard.ring[5].batches == earlier_batches, "refused-ahead: a batch closed in a ring with one word free");
+      hold_head[5] = 0;
+      drain(20000);
+
+      // double-close: ring 3's doorbell holds the output register while two
+      // commits to ring 7 with count limit 1 meet the full slot
+      set_ring(7, 1, 0, 0);
+      set_ring(3, 0, 32, 0);
+      for (int round = 0; round < 4; round++) begin
+        db_hold = 1;
+        core_agent.doorbell_log.delete();
+        send(new_message(0, 8'h03, 2, 32));
+        port_cycles(0, 12);
+        send(new_message(1, 8'h07, 1, 16));
+        begin
+          amq_message message;
+          message = new_message(0, 8'h07, 1, 16);
+          message.gap_before = round;
+          send(message);
+        end
+        core_cycles(60);
+        db_hold = 0;
+        drain(20000);
+        check(doorbell_list() == " 3:1 7:1 7:1", $sformatf("double-close: doorbells%s", doorbell_list()));
+      end
+
+      // late-seal: two one-word messages of 16 bytes reach ring 2's byte
+      // limit of 32 as its one-tick age seal comes due
+      set_tick_period(5);
+      set_ring(2, 0, 32, 1);
+      for (int round = 0; round < 10; round++) begin
+        send(new_message(1, 8'h02, 1, 16));
+        send(new_message(1, 8'h02, 1, 16));
+        drain(20000);
+        core_cycles(round + 1);
+      end
+      set_tick_period(16);
+
+      // seal-starvation: a due batch on ring 0 while four ports retry
+      set_ring(0, 1, 0, 0);
+      db_hold = 1;
+      core_agent.doorbell_log.delete();
+      send(new_message(0, 8'h10, 1, 16));
+      send(new_message(1, 8'h10, 1, 16));
+      for (int n = 0; n < 3; n++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          send(new_message(p, 8'h10, 1, 16));
+      core_cycles(300);
+      db_hold = 0;
+      drain(20000);
+      check(core_agent.doorbell_log.size() == 14, $sformatf("seal-starvation: doorbells%s", doorbell_list()));
+
+      // early-doorbell: the first doorbell of ring 1 carries its batch
+      set_ring(1, 0, 32, 0);
+      core_agent.doorbell_log.delete();
+      send(new_message(0, 8'h11, 2, 32));
+      drain(4000);
+      check(core_agent.doorbell_log.size() == 1 && core_agent.doorbell_log[0].words == 2 &&
+            core_agent.doorbell_log[0].reason == REASON_BYTES,
+            $sformatf("early-doorbell: doorbells%s", doorbell_list()));
+
+      // due-refusal: ring 0 with count limit 2 and a one-tick age limit
+      set_ring(0, 2, 0, 1);
+      db_hold = 1;
+      core_agent.doorbell_log.delete();
+      send(new_message(0, 8'h10, 1, 16));
+      core_cycles(60);
+      send(new_message(0, 8'h10, 1, 16));
+      send(new_message(2, 8'h10, 1, 16));
+      core_cycles(40);
+      send(new_message(1, 8'h10, 1, 16));
+      core_cycles(100);
+      db_hold = 0;
+      drain(20000);
+      check(doorbell_list() == " 0:1 0:2 0:1", $sformatf("due-refusal: doorbells%s", doorbell_list()));
+    endtask
+
+    // ========================================================================
+    // regs: every register of every node, and handler map writes in traffic
+    // ========================================================================
+
+    task automatic check_read_only(int node, int address);
+      logic [31:0] reply;
+      reg_access(node, 1, address, 32'hFFFF_FFFF, 1, reply);
+    endtask
+
+    task automatic check_unmapped(int node, int address);
+      logic [31:0] reply;
+      reg_access(node, 0, address, '0, 1, reply);
+      reg_access(node, 1, address, 32'h1234_5678, 1, reply);
+    endtask
+
+    task automatic check_read_write(int node, int address, logic [31:0] mask, string name);
+      logic [31:0] pattern;
+      pattern = 32'(rng.next64());
+      reg_write(node, address, pattern);
+      reg_expect(node, address, pattern & mask, 32'hFFFF_FFFF, name);
+      reg_write(node, address, ~pattern);
+      reg_expect(node, address, ~pattern & mask, 32'hFFFF_FFFF, name);
+    endtask
+
+    // One random pattern, with every reserved bit set so that it must read zero
+    task automatic check_write_read(int node, int address, logic [31:0] mask, string name);
+      logic [31:0] pattern;
+      pattern = 32'(rng.next64()) | ~mask;
+      reg_write(node, address, pattern);
+      reg_expect(node, address, pattern & mask, 32'hFFFF_FFFF, name);
+    endtask
+
+    task automatic check_bad_command(int node, int address);
+      amq_reg_request request;
+      for (int both = 0; both < 2; both++) begin
+        ring_request({both[0], both[0], 2'b00, 4'(node)}, address, 32'h0000_00A5, 400, request);
+        request.check_reply(1);
+      end
+    endtask
+
+    task automatic short_frame(int node, int bytes);
+      amq_reg_request request;
+      request = new({4'b0100, 4'(node)}, REG_ID, '0, 130);
+      request.frame_bytes = bytes;
+      reg_requests.push_back(request);
+      while (!request.done)
+        @(ring_tick);
+      check(request.timed_out, $sformatf("a frame of %0d bytes to node %0d was answered", bytes, node));
+    endtask
+
+    task automatic missing_node(int node);
+      amq_reg_request request;
+      ring_request({4'b0100, 4'(node)}, 16'h0004, 32'hCAFE_0000 + node, 400, request);
+      check(!request.timed_out, $sformatf("request to missing node %0d did not come back", node));
+      check(request.reply_command == {4'b0100, 4'(node - 5)},
+            $sformatf("request to missing node %0d came back as %02h", node, request.reply_command));
+      check(request.reply_address == 16'h0004 && request.reply_data == 32'hCAFE_0000 + node,
+            $sformatf("request to missing node %0d came back changed", node));
+    endtask
+
+    task automatic run_regs();
+      logic [31:0] value;
+      logic [31:0] old_entry;
+      logic [31:0] new_entry;
+
+      start_up();
+
+      // Top identity, control and status
+      reg_expect(0, REG_ID, TOP_ID_VALUE, '1, "ID");
+      check_read_only(0, REG_ID);
+      reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL");
+      check_read_write(0, REG_CONTROL, 32'h0000_FFFF, "CONTROL");
+      reg_expect(0, REG_STATUS, 32'h1, '1, "STATUS");
+      check_read_only(0, REG_STATUS);
+      reg_expect(0, REG_HMAP_INDEX, 32'h0, '1, "HMAP_INDEX");
+      check_read_write(0, REG_HMAP_INDEX, 32'h0000_00FF, "HMAP_INDEX");
+      reg_expect(0, REG_DROP_HANDLER, 0, '1, "DROP_HANDLER");
+      check_read_only(0, REG_DROP_HANDLER);
+      reg_expect(0, REG_DROP_LENGTH, 0, '1, "DROP_LENGTH");
+      check_read_only(0, REG_DROP_LENGTH);
+      reg_expect(0, REG_CONS_ERR, 0, '1, "CONS_ERR");
+      check_read_only(0, REG_CONS_ERR);
+      reg_expect(0, REG_AXI_ERR, 0, '1, "AXI_ERR");
+      check_read_only(0, REG_AXI_ERR);
+
+      // Handler map: zero after the walk, then written and read back
+      for (int i = 0; i < 3; i++) begin
+        int handler;
+        handler = (i == 0) ? 0 : (i == 2) ? 255 : rng.range(1, 254);
+        reg_write(0, REG_HMAP_INDEX, 32'(handler));
+        reg_expect(0, REG_HMAP_DATA, 32'h0, '1, $sformatf("HMAP_DATA %0d after the walk", handler));
+        value = make_entry(rng.range(0, 31), rng.range(1, 15), rng.range(1, 64));
+        reg_write(0, REG_HMAP_DATA, value);
+        reg_expect(0, REG_HMAP_DATA, value, '1, $sformatf("HMAP_DATA %0d", handler));
+        reg_write(0, REG_HMAP_DATA, 32'h0);
+        scoreboard.map.entry[handler] = 32'h0;
+      end
+
+      // Per-ring registers of every ring; the limits keep their last pattern
+      for (int r = 0; r < NUM_RINGS; r += NUM_RINGS - 1) begin
+        reg_expect(0, reg_ring_limits(r), 0, '1, "RING_LIMITS after reset");
+        reg_expect(0, reg_ring_age(r), 0, '1, "RING_AGE after reset");
+      end
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        check_write_read(0, reg_ring_limits(r), 32'h000F_FFFF, "RING_LIMITS");
+        check_write_read(0, reg_ring_age(r), 32'h0000_FFFF, "RING_AGE");
+        reg_expect(0, reg_ring_head(r), 0, '1, "RING_HEAD");
+        check_read_only(0, reg_ring_head(r));
+      end
+
+      // Top addresses that hold no register
+      check_unmapped(0, 16'h0024);
+      check_unmapped(0, 16'h00FC);
+      check_unmapped(0, 16'h010C);
+      check_unmapped(0, 16'h0100 + 16 * NUM_RINGS);
+      check_unmapped(0, 16'h0102);
+      check_unmapped(0, 16'hFFFC);
+
+      // Partitions
+      for (int node = 1; node <= NUM_PORTS; node++) begin
+        reg_expect(node, REG_ID, PORT_ID_VALUE, '1, "ID");
+        check_read_only(node, REG_ID);
+        for (int address = REG_MSG_COUNT; address <= REG_WORDS_OUT; address += 4) begin
+          reg_expect(node, address, 0, '1, $sformatf("counter %04h", address));
+          check_read_only(node, address);
+        end
+        check_unmapped(node, (node == 1) ? 16'h0018 : (node == 2) ? 16'h0100 : (node == 3) ? 16'h0006 : 16'hFFFC);
+      end
+
+      // Commands with both or neither of the read and write bits
+      for (int node = 0; node <= NUM_PORTS; node++)
+        check_bad_command(node, 16'h0000);
+
+      // A frame cut short is discarded and the next one is served
+      short_frame(0, 4);
+      short_frame(2, 6);
+      reg_expect(0, REG_ID, TOP_ID_VALUE, '1, "ID after a short frame");
+
+      // Nodes beyond the last partition
+      missing_node(5);
+      missing_node(9);
+      missing_node(15);
+
+      // Handler map write and read during traffic
+      set_tick_period(32);
+      set_ring(2, 3, 0, 3);
+      set_ring(3, 2, 100, 3);
+      set_ring(4, 5, 0, 3);
+      old_entry = make_entry(2, 4'hF, 64);
+      new_entry = make_entry(3, 4'hF, 64);
+      set_handler(8'h77, old_entry);
+      set_handler(8'h78, make_entry(4, 4'hF, 64));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        mac_gap_percent[p] = 30;
+        for (int n = 0; n < 90; n++)
+          send(random_message(p, rng.chance(60) ? 8'h77 : 8'h78, 1, 4));
+      end
+      core_cycles(600);
+      scoreboard.begin_entry_change(8'h77, old_entry, new_entry);
+      core_cycles(900);
+      reg_write(0, REG_HMAP_INDEX, 32'h78);
+      reg_expect(0, REG_HMAP_DATA, make_entry(4, 4'hF, 64), '1, "HMAP_DATA 0x78 in traffic");
+      reg_write(0, REG_HMAP_INDEX, 32'h77);
+      reg_write(0, REG_HMAP_DATA, new_entry);
+      scoreboard.end_entry_change();
+      reg_expect(0, REG_HMAP_DATA, new_entry, '1, "HMAP_DATA 0x77 in traffic");
+      drain(60000);
+      for (int p = 0; p < NUM_PORTS; p++)
+        mac_gap_percent[p] = 0;
+
+      check_all_counters();
+      check_heads(2, 4);
+    endtask
+
+    // ========================================================================
+    // axi: burst kinds, SLVERR, the 32 KiB wrap, consume errors
+    // ========================================================================
+
+    // A directed read whose expected beats come from the model's copy of the
+    // payload space; words it does not know are not compared
+    task automatic directed_read(string name, int address, int length, int size, int burst, bit expect_error);
+      core_agent.queue_directed(name, 15'(address), length, size, burst, expect_error);
+    endtask
+
+    task automatic wait_reads(int timeout_cycles);
+      int waited;
+      waited = 0;
+      while (!core_agent.reads_idle() && waited < timeout_cycles) begin
+        @(core_tick);
+        waited++;
+      end
+      check(core_agent.reads_idle(), "AXI reads did not finish");
+    endtask
+
+    task automatic send_head(int ring, int head, int reserved);
+      core_agent.cons_queue.push_back({13'(reserved), 11'(head), 8'(ring)});
+    endtask
+
+    task automatic run_axi();
+      start_up();
+      set_tick_period(32);
+      set_ring(0, 1, 0, 0);
+      set_ring(31, 1, 0, 0);
+      set_ring(6, 1, 0, 0);
+      set_handler(8'hA0, make_entry(31, 4'hF, 64));
+      set_handler(8'hA1, make_entry(0, 4'hF, 64));
+      set_handler(8'hA6, make_entry(6, 4'hF, 64));
+
+      // One-word messages on every port
+      for (int n = 0; n < 6; n++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          send(new_message(p, 8'hA6, 1, rng.range(1, 16)));
+      drain(20000);
+
+      // Ring 31 filled once and ring 0 partly, so the payload space ends are known
+      for (int n = 0; n < 16; n++)
+        send(new_message(n % NUM_PORTS, 8'hA0, 4, 64));
+      for (int n = 0; n < 4; n++)
+        send(new_message(n % NUM_PORTS, 8'hA1, 4, 64));
+      drain(20000);
+
+      // Supported bursts
+      directed_read("INCR across the 32 KiB wrap", 15'h7FE0, 1, 5, 1, 0);
+      directed_read("FIXED", 15'h7FC0, 3, 5, 0, 0);
+      directed_read("INCR of 256 beats", 15'h7C00, 255, 5, 1, 0);
+      directed_read("INCR from 0", 15'h0000, 7, 5, 1, 0);
+      rready_percent = 30;
+      directed_read("INCR under rready backpressure", 15'h7E00, 15, 5, 1, 0);
+      directed_read("FIXED under rready backpressure", 15'h0020, 5, 5, 0, 0);
+      wait_reads(20000);
+      rready_percent = 100;
+
+      // Bursts answered with SLVERR
+      directed_read("arsize 4", 15'h0000, 1, 4, 1, 1);
+      directed_read("arsize 6", 15'h0040, 0, 6, 1, 1);
+      directed_read("arsize 0", 15'h0000, 3, 0, 0, 1);
+      directed_read("WRAP", 15'h0000, 3, 5, 2, 1);
+      directed_read("arburst 3", 15'h0100, 1, 5, 3, 1);
+      directed_read("address 16", 15'h0010, 2, 5, 1, 1);
+      directed_read("address 1", 15'h0001, 0, 5, 0, 1);
+      directed_read("unaligned 256 beats", 15'h7FF8, 255, 5, 1, 1);
+      directed_read("INCR after errors", 15'h7FE0, 0, 5, 1, 0);
+      wait_reads(20000);
+
+      // Head returns that must be ignored, and one that moves nothing
+      send_head(40, 0, 0);
+      send_head(255, 0, 0);
+      send_head(0, 8, 0);
+      send_head(0, 40, 0);
+      send_head(31, 65, 0);
+      send_head(0, 16, 0);
+      send_head(6, int'(scoreboard.ring[6].head) + 1, 0);
+      core_cycles(50);
+
+      // Traffic after the faults
+      for (int n = 0; n < 8; n++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          send(random_message(p, (n % 2) ? 8'hA0 : 8'hA1, 1, 4));
+      drain(20000);
+
+      check_all_counters();
+      check_heads(0, NUM_RINGS - 1);
+    endtask
+
+    // ========================================================================
+    // seals: age seals against the time base, byte and count limits
+    // ========================================================================
+
+    task automatic run_seals();
+      realtime worst_latency;
+      int waited;
+      longint earlier_doorbells;
+      longint sent_cycle;
+      int tick;
+
+      start_up();
+      tick = 20;
+      set_tick_period(tick);
+      set_ring(8, 0, 0, 5);
+      set_ring(10, 3, 0, 40);
+      set_ring(11, 0, 100, 40);
+      set_ring(12, 2, 64, 40);
+      set_ring(13, 0, 0, 1);
+      set_handler(8'h88, make_entry(8, 4'hF, 64));
+      set_handler(8'h8A, make_entry(10, 4'hF, 64));
+      set_handler(8'h8B, make_entry(11, 4'hF, 64));
+      set_handler(8'h8C, make_entry(12, 4'hF, 64));
+      set_handler(8'h8D, make_entry(13, 4'hF, 64));
+      set_ring(14, 1, 0, 0);
+      set_handler(8'h8E, make_entry(14, 4'hF, 64));
+
+      // Latency of a lone one-word message, from its beat to its doorbell
+      worst_latency = 0.0;
+      for (int round = 0; round < 8; round++) begin
+        amq_message message;
+        realtime latency;
+        earlier_doorbells = doorbells_seen;
+        message = new_message(round % NUM_PORTS, 8'h8E, 1, 16);
+        send(message);
+        wait_sent(2000);
+        wait_doorbells(earlier_doorbells + 1, 400);
+        latency = $realtime - message.last_beat_time;
+        if (latency > worst_latency)
+          worst_latency = latency;
+        drain(4000);
+        core_cycles(round * 3 + 1);
+      end
+      check(worst_latency <= LATENCY_BOUND_NS, $sformatf("doorbell %0.1f ns after the last beat, over %0.1f ns",
+                                                         worst_latency, LATENCY_BOUND_NS));
+      $display("FIGURE doorbell_latency_ns %0.1f", worst_latency);
+
+      // Age seal of a lone message: 5 ticks after its commit
+      for (int round = 0; round < 4; round++) begin
+        earlier_doorbells = doorbells_seen;
+        send(new_message(round, 8'h88, 2, 20));
+        wait_sent(2000);
+        sent_cycle = core_cycle;
+        wait_doorbells(earlier_doorbells + 1, 8 * tick + 200);
+        waited = int'(core_cycle - sent_cycle);
+        check(waited >= 4 * tick, $sformatf("age seal after %0d core cycles, before 4 ticks of %0d", waited, tick));
+        check(waited <= 5 * tick + 120, $sformatf("age seal after %0d core cycles, over 5 ticks of %0d", waited, tick));
+        drain(4000);
+      end
+
+      // Count, bytes, and both at once
+      for (int n = 0; n < 9; n++)
+        send(new_message(n % NUM_PORTS, 8'h8A, 1, 12));
+      for (int n = 0; n < 9; n++)
+        send(new_message(n % NUM_PORTS, 8'h8B, 3, 48));
+      for (int n = 0; n < 6; n++)
+        send(new_message(n % NUM_PORTS, 8'h8C, 2, 32));
+      drain(8000);
+
+      // A stopped time base seals nothing
+      reg_write(0, REG_CONTROL, 32'h0);
+      earlier_doorbells = doorbells_seen;
+      send(new_message(0, 8'h88, 1, 5));
+      wait_sent(2000);
+      core_cycles(3000);
+      check(doorbells_seen == earlier_doorbells, "age seal while the time base was stopped");
+      set_tick_period(tick);
+      drain(4000);
+
+      // Age limit of one tick against a stream of commits to the same ring
+      for (int n = 0; n < 60; n++) begin
+        amq_message message;
+        message = random_message(n % NUM_PORTS, 8'h8D, 1, 4);
+        message.gap_before = rng.range(0, 6);
+        send(message);
+      end
+      drain(20000);
+
+      check_all_counters();
+      check_heads(8, 13);
+    endtask
+
+    // ========================================================================
+    // Reset steps
+    // ========================================================================
+
+    // Messages sent up to this long before a reset may still be inside the
+    // port FIFO or the word interface, so they may be lost
+
+    task automatic configure_reset_traffic(int rings);
+      reset_rings = rings;
+      set_tick_period(32);
+      for (int r = 0; r < rings; r++) begin
+        set_ring(r, 4, 0, 3);
+        set_handler(8'hC0 + r, make_entry(r, 4'hF, 64));
+      end
+    endtask
+
+    task automatic queue_traffic(int per_port, int gap_percent);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        mac_gap_percent[p] = gap_percent;
+        for (int n = 0; n < per_port; n++)
+          send(random_message(p, 8'hC0 + rng.range(0, reset_rings - 1), 1, 4));
+      end
+    endtask
+
+    // Port reset of the given length. A whole message is sent while the port is
+    // in reset and must not be taken; a beat without a credit is sent in the
+    // first cycle after the release.
+    task automatic port_reset_pulse(int port, realtime length, bit in_reset_message, bit first_cycle_beat);
+      realtime start;
+      amq_message message;
+      amq_message during_reset;
+      start = $realtime;
+      scoreboard.port_reset(port, start, IN_FLIGHT_NS);
+      port_reset_drive[port] = 1'b0;
+      if (in_reset_message) begin
+        during_reset = new_message(port, 8'hC0, 1, 16);
+        during_reset.ignore_credit = 1;
+        send_queue[port].push_front(during_reset);
+      end
+      #(length - ($realtime - start) - 0.5);
+      @(port_tick[port]);
+      while ($realtime - start < length)
+        @(port_tick[port]);
+      if (first_cycle_beat) begin
+        message = new_message(port, 8'hC0, 1, 16);
+        message.ignore_credit = 1;
+        message.edge_of_reset = 1;
+        send_queue[port].push_front(message);
+        #0.01;
+      end
+      port_reset_drive[port] = 1'b1;
+      if (in_reset_message)
+        check(during_reset.in_reset, $sformatf("port %0d: the message for the reset was not sent during it", port));
+    endtask
+
+    // Core reset of the given length. A read and a head return are offered in
+    // the first core cycle after the release; neither may be taken before the
+    // initialization walk has ended.
+    task automatic core_reset_pulse(realtime length, bit first_cycle_access);
+      realtime start;
+      start = $realtime;
+      scoreboard.core_reset(start, IN_FLIGHT_NS);
+      for (int p = 0; p < NUM_PORTS; p++)
+        scoreboard.vanish_before[p] = start + 4.0 * real'(port_period_ps[p]) / 1000.0;
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      core_cycles(4);
+      if (first_cycle_access) begin
+        directed_read("first cycle after core reset", 15'h0040, 1, 5, 1, 0);
+        send_head(0, 0, 0);
+      end
+      while ($realtime - start < length - real'(core_period_ps) / 1000.0)
+        @(core_tick);
+      #(length - ($realtime - start));
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      wait_core_ready(2000);
+      reg_expect(0, REG_STATUS, 32'h1, 32'h1, "STATUS after core reset");
+    endtask
+
+    task automatic ring_reset_pulse(realtime length);
+      ring_reset_window = 1;
+      ring_reset_drive = 1'b0;
+      #(length);
+      ring_reset_drive = 1'b1;
+      ring_cycles(12);
+      ring_reset_window = 0;
+    endtask
+
+    // ========================================================================
+    // resets: each reset alone in mid-traffic at its minimum length
+    // ========================================================================
+
+    task automatic run_resets();
+      logic [31:0] value;
+      amq_reg_request request;
+
+      start_up();
+      configure_reset_traffic(8);
+
+      // Each port alone
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        queue_traffic(30, 20);
+        core_cycles(250 + 60 * p);
+        port_reset_pulse(p, RESET_NS, 1, 1);
+        drain(20000);
+        check_port_counters(p);
+      end
+
+      // A port-domain register read while its port is in reset
+      port_reset_drive[2] = 1'b0;
+      scoreboard.port_reset(2, $realtime, IN_FLIGHT_NS);
+      reg_access(3, 0, REG_MSG_COUNT, '0, 1, value);
+      reg_expect(3, REG_ID, PORT_ID_VALUE, '1, "ID during port reset");
+      port_reset_drive[2] = 1'b1;
+      port_cycles(2, 60);
+      reg_expect(3, REG_MSG_COUNT, 0, '1, "MSG_COUNT after port reset");
+
+      // Core alone: the ports keep sending on the credits they hold
+      queue_traffic(30, 20);
+      core_cycles(300);
+      core_reset_pulse(RESET_NS, 1);
+      wait_sent(20000);
+      core_cycles(200);
+      check(core_agent.bursts_done > 0, "read offered in the first cycle after core reset never completed");
+      check_all_counters();
+      configure_reset_traffic(8);
+      queue_traffic(20, 20);
+      drain(20000);
+
+      // A core register read while the core is in reset
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      reg_access(0, 0, REG_CONTROL, '0, 1, value);
+      reg_expect(0, REG_ID, TOP_ID_VALUE, '1, "ID during core reset");
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      wait_core_ready(2000);
+      reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL after core reset");
+      configure_reset_traffic(8);
+
+      // Ring alone, in the middle of a frame, with traffic running
+      queue_traffic(30, 20);
+      core_cycles(200);
+      fork
+        ring_request({4'b0100, 4'd0}, REG_CONTROL, '0, 130, request);
+        begin
+          ring_cycles(4);
+          ring_reset_pulse(RESET_NS);
+        end
+      join
+      check(request.timed_out, "a frame cut by a ring reset was answered");
+
+      // Access in the first ring cycle after the release
+      ring_reset_drive = 1'b0;
+      ring_reset_window = 1;
+      #(RESET_NS);
+      @(ring_tick);
+      ring_reset_drive = 1'b1;
+      ring_request({4'b0100, 4'd0}, REG_ID, '0, 130, request);
+      if (!request.timed_out)
+        check(request.reply_command == 8'h60 && request.reply_data == TOP_ID_VALUE,
+              $sformatf("read in the first ring cycle after reset answered %02h %08h", request.reply_command,
+                        request.reply_data));
+      ring_cycles(12);
+      ring_reset_window = 0;
+      reg_expect(0, REG_CONTROL, 32'd32, '1, "CONTROL kept through a ring reset");
+      reg_expect(0, reg_ring_limits(3), {12'd0, 12'd0, 8'd4}, '1, "RING_LIMITS kept through a ring reset");
+      drain(20000);
+
+      check_all_counters();
+      check_heads(0, 7);
+    endtask
+
+    // ========================================================================
+    // reset_min: minimum lengths, all together, and swept over the crossings
+    // ========================================================================
+
+    task automatic run_reset_min();
+      logic [31:0] value;
+      logic [31:0] control;
+      amq_reg_request request;
+
+      // All together at minimum length, from the simulator's start state
+      start_up_with(RESET_NS);
+      configure_reset_traffic(4);
+      queue_traffic(20, 10);
+      core_cycles(300);
+
+      // All together again in mid-traffic
+      fork
+        core_reset_pulse(RESET_NS, 0);
+        port_reset_pulse(0, RESET_NS, 0, 0);
+        port_reset_pulse(1, RESET_NS, 0, 0);
+        port_reset_pulse(2, RESET_NS, 0, 0);
+        port_reset_pulse(3, RESET_NS, 0, 0);
+        ring_reset_pulse(RESET_NS);
+      join
+      wait_sent(20000);
+      core_cycles(300);
+      check_all_counters();
+      configure_reset_traffic(4);
+
+      // Port reset swept over the port FIFO crossing, one core cycle and a
+      // fraction of a port cycle further each time
+      for (int step = 0; step < 36; step++) begin
+        int port;
+        port = step % NUM_PORTS;
+        send(random_message(port, 8'hC0 + (step % 4), 1, 4));
+        wait_sent(2000);
+        #(real'(step * core_period_ps) / 1000.0 + 0.137 * real'(step));
+        port_reset_pulse(port, RESET_NS, 0, 0);
+        port_cycles(port, 48);
+      end
+      queue_traffic(6, 0);
+      drain(20000);
+
+      // Core reset swept over the same crossing, 1.82 ns further each time
+      // Every third step the reset starts while a 3-beat message is arriving
+      for (int step = 0; step < 14; step++) begin
+        int port;
+        port = step % NUM_PORTS;
+        if (step % 3 == 2) begin
+          amq_message message;
+          message = new_message(port, 8'hC0, 4, 64);
+          message.gap_before = 1;
+          mac_gap_percent[port] = 85;
+          send(message);
+          while (message.first_beat_time == 0.0)
+            @(port_tick[port]);
+          core_cycles(step % 4);
+        end else begin
+          send(random_message(port, 8'hC0, 1, 4));
+          wait_sent(2000);
+          #(real'(step * core_period_ps) / 1000.0 + 0.71 * real'(step));
+        end
+        core_reset_pulse(RESET_NS, 0);
+        wait_sent(2000);
+        mac_gap_percent[port] = 0;
+        reg_write(0, reg_ring_limits(0), 32'd1);
+        scoreboard.ring[0].count_limit = 1;
+        set_handler(8'hC0, make_entry(0, 4'hF, 64));
+        send(random_message(port, 8'hC0, 1, 4));
+        drain(4000);
+      end
+
+      // Ring reset swept over a register write crossing into the core domain
+      reg_write(0, REG_CONTROL, 32'd99);
+      control = 32'd99;
+      for (int step = 0; step < 10; step++) begin
+        logic [31:0] written;
+        written = 32'd100 + step;
+        fork
+          ring_request({4'b1000, 4'd0}, REG_CONTROL, written, 130, request);
+          begin
+            ring_cycles(7 + step);
+            #(0.77 * real'(step));
+            ring_reset_pulse(RESET_NS);
+          end
+        join
+        reg_read(0, REG_CONTROL, value);
+        check(value == written || value == control,
+              $sformatf("CONTROL reads %0d after a ring reset cut the write of %0d over %0d", value, written, control));
+        control = value;
+      end
+
+      // Core reset swept over a register read waiting in its handshake
+      for (int step = 0; step < 12; step++) begin
+        fork
+          ring_request({4'b0100, 4'd0}, REG_CONTROL, '0, 400, request);
+          begin
+            ring_cycles(8);
+            #(2.5 * real'(step));
+            core_reset_pulse(RESET_NS, 0);
+          end
+        join
+        check(!request.timed_out, "register read cut by a core reset was not answered");
+        if (!request.timed_out && request.reply_command[4] == 1'b0)
+          check(request.reply_data == control || request.reply_data == 32'(AGE_TICK_RESET),
+                $sformatf("CONTROL read across a core reset gave %0d", request.reply_data));
+        control = 32'(AGE_TICK_RESET);
+      end
+
+      // Port reset swept over a counter read waiting in its handshake
+      for (int step = 0; step < 8; step++) begin
+        fork
+          ring_request({4'b0100, 4'd1}, REG_MSG_COUNT, '0, 400, request);
+          begin
+            ring_cycles(9);
+            #(2.5 * real'(step));
+            port_reset_pulse(0, RESET_NS, 0, 0);
+          end
+        join
+        check(!request.timed_out, "counter read cut by a port reset was not answered");
+        port_cycles(0, 48);
+      end
+      reg_expect(1, REG_MSG_COUNT, 0, '1, "MSG_COUNT after the port resets");
+
+      configure_reset_traffic(4);
+      queue_traffic(10, 0);
+      drain(20000);
+      check_all_counters();
+    endtask
+
+  endclass
+
+endpackage
