@@ -290,13 +290,14 @@ given as ring is answered by the node itself and is always available while ring_
 ----------------
 
 The top's registers are listed below. r is a ring number from 0 to NUM_RINGS - 1 (31 at the planned 32 rings).
-Addresses of rings at or above NUM_RINGS and the addresses 0x010C + 16*r are unmapped. The top answers every register,
-ID included, in the core domain, so each access during a core reset returns the error bit.
+Addresses of rings at or above NUM_RINGS and the addresses 0x010C + 16*r are unmapped. ID is answered in the ring
+domain and reads during a core reset. Every other register is answered in the core domain, so an access to it during a
+core reset returns the error bit.
 
 ===============  =============  ======  ======  ==========  ==================================================
 Address          Name           Access  Domain  Reset       Content
 ===============  =============  ======  ======  ==========  ==================================================
-0x0000           ID             RO      core    0x414D5101  block identifier
+0x0000           ID             RO      ring    0x414D5101  block identifier
 0x0004           CONTROL        RW      core    0x00000384  [15:0] age tick period in core cycles, 0 stops the time base
 0x0008           STATUS         RO      core    0x00000000  [0] initialization walk done
 0x000C           HMAP_INDEX     RW      core    0x00000000  [7:0] handler ID used by HMAP_DATA

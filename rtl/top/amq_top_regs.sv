@@ -86,7 +86,6 @@ module amq_top_regs
     writable   = 1'b0;
     read_value = 32'd0;
     case (reg_addr)
-      REG_ID:       read_value = TOP_ID;
       REG_CONTROL: begin
         read_value = {16'd0, age_tick_period};
         writable   = 1'b1;

@@ -5,7 +5,7 @@
 module arras_amq
   import amq_pkg::*;
 #(
-  parameter int NUM_RINGS = 32
+  parameter int NUM_RINGS = 64
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
@@ -111,6 +111,11 @@ module arras_amq
   logic                                          ring_reg_ack;
   logic [31:0]                                   ring_reg_rdata;
   logic                                          ring_reg_err;
+  logic                                          ring_id_select;
+  logic                                          bridge_req;
+  logic                                          bridge_ack;
+  logic [31:0]                                   bridge_rdata;
+  logic                                          bridge_err;
   logic                                          core_reg_req;
   logic                                          core_reg_write;
   logic [15:0]                                   core_reg_addr;
@@ -397,17 +402,24 @@ module arras_amq
     .reg_err        (ring_reg_err)
   );
 
+  // ID answers in ring_clk, so it reads while the core is in reset
+  assign ring_id_select = ring_reg_addr == REG_ID;
+  assign bridge_req     = ring_reg_req && !ring_id_select;
+  assign ring_reg_ack   = ring_id_select ? ring_reg_req : bridge_ack;
+  assign ring_reg_rdata = ring_id_select ? TOP_ID : bridge_rdata;
+  assign ring_reg_err   = ring_id_select ? ring_reg_write : bridge_err;
+
   amq_reg_bridge u_reg_bridge (
     .test_mode          (test_mode),
     .ring_clk           (ring_clock),
     .ring_rst_n         (ring_rst_sync_n),
-    .ring_req           (ring_reg_req),
+    .ring_req           (bridge_req),
     .ring_write         (ring_reg_write),
     .ring_addr          (ring_reg_addr),
     .ring_wdata         (ring_reg_wdata),
-    .ring_ack           (ring_reg_ack),
-    .ring_rdata         (ring_reg_rdata),
-    .ring_err           (ring_reg_err),
+    .ring_ack           (bridge_ack),
+    .ring_rdata         (bridge_rdata),
+    .ring_err           (bridge_err),
     .target_clk         (core_clock),
     .target_rst_n       (core_rst_sync_n),
     .target_reset_raw_n (core_rst_n),
