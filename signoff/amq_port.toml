@@ -80,3 +80,73 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3.0
+
+# ----------------------------------------------------------------------------
+# Scan, added by the flow after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at each change of clock tree along a chain and at each chain's end"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# In test mode the reset synchronizers pass the raw reset, which the tester holds
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "port_rst_n", "ring_rst_n"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds every reset during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.publish_gray", "u_fifo.read_gray", "u_regs.u_core_bridge.ack_level", "u_regs.u_core_bridge.request_level", "u_regs.u_port_bridge.ack_level", "u_regs.u_port_bridge.request_level"]
+reason = "Gray-coded committed-message count and word read pointer; four-phase request and acknowledge levels of the register bridges"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage"]
+reason = "ring reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["port_rst_n"]
+to     = ["u_port_reset.stage", "u_port_reset_core.stage", "u_regs.u_port_bridge.u_target_reset_ring.stage"]
+reason = "port reset synchronizers in port_clk, core_clk and ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage", "u_regs.u_core_bridge.u_target_reset_ring.stage", "u_core_active.first_stage"]
+reason = "core reset synchronizers in core_clk and ring_clk, and the port side's two-flop view of the core reset that starts the FIFO flush"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].stored"]
+to     = ["u_word_if.message_start", "u_word_if.skid_slot", "u_word_if.word_data", "u_word_if.word_desc", "u_word_if.word_last"]
+reason = "FIFO words are read only below the synchronized committed-message count"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_core_bridge.target_err_held", "u_regs.u_core_bridge.target_rdata_held", "u_regs.u_port_bridge.target_err_held", "u_regs.u_port_bridge.target_rdata_held"]
+to     = ["u_ring_node.frame"]
+reason = "the answer is held in the target domain until the synchronized acknowledge level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.frame"]
+to     = ["u_regs.u_port_bridge.target_addr"]
+reason = "the request is held in ring_clk until the synchronized request level is seen"

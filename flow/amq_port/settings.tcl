@@ -68,6 +68,51 @@ set m6_strap            {width 0.288 spacing 0.096 pitch 5.40 offset 1.350}
 
 set place_density       0.70
 set place_seed          1
+set port_buffer         BUFx3_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Buffers of the first flavour, as for the flops. The skew bound holds the
+# tree builder below the 80 ps limit with room for routing, since without a
+# bound it spends skew on data paths.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set tree_skew           20
+set skew_limit          80
+set insertion_limits    {port_clk 350}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin        10
+set hold_margin         5
+set hold_share_limit    8.0
+
+# Hold repair stops by default once its buffers reach a fifth of the cell
+# count. The cap is raised so that a repair that needs more still ends with
+# every endpoint met, and the share against its limit is judged apart.
+set hold_buffer_percent 40
+
+# The router's hold repair names its buffers hold1, hold2 and so on, which
+# the hold-buffer check counts by this prefix.
+set hold_prefix         hold
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing takes a quarter of each layer's tracks off for the detailed
+# router, as the kit's own flow does. The thread count and the seed are
+# pinned so that routes repeat.
+set route_adjustment    0.25
+set route_threads       4
+set route_seed          1
+
+# Fill follows each neighbour's threshold implant, so every flavour is given
+set route_fill_cells    {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -77,3 +122,10 @@ set scan_chains         8
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 set scan_enable_port    scan_en
+
+# Ports that the functional mode holds by case analysis, with their values
+set held_ports          {scan_en 0 test_mode 0}
+
+# Chains keep the flops behind one clock gate together, so that shift pairs
+# stay inside one gated subtree of the port FIFO
+set scan_group_by_clock_net 1

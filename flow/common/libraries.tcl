@@ -71,6 +71,16 @@ set dont_use {
   ICG*
 }
 
+# Delay cells for hold repair
+# The bar on fractional drives also takes the kit's delay cells, which give
+# the most hold per area, so hold repair frees them for its own call.
+set hold_cells {}
+foreach vt $vt_flavours {
+  foreach stem {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    lappend hold_cells ${stem}_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+}
+
 # Flops and latches of the other flavours
 foreach vt [lrange $vt_flavours 1 end] {
   set suffix [dict get $vt_suffix $vt]

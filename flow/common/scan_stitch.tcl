@@ -129,6 +129,39 @@ proc scan_serpentine {flops} {
   return $ordered
 }
 
+# Flops of one tree, one clock-gate group after another. Each group (the
+# flops on one clock net) is a serpentine of its own, begun at the end
+# nearest the last flop of the group before, and groups follow in the order
+# of their centres from west to east. A shift pair then rarely joins two
+# gated subtrees, whose skew would cost it a hold buffer.
+proc scan_grouped_serpentine {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0.0
+    foreach inst $members {
+      set x [expr {$x + [lindex [scan_centre $inst] 0]}]
+    }
+    lappend centres [list $net [expr {$x / [llength $members]}]]
+  }
+  set ordered {}
+  foreach pair [lsort -real -index 1 $centres] {
+    set piece [scan_serpentine [dict get $groups [lindex $pair 0]]]
+    if {[llength $ordered]} {
+      set place [scan_centre [lindex $ordered end]]
+      if {[scan_distance $place [scan_centre [lindex $piece end]]] <
+          [scan_distance $place [scan_centre [lindex $piece 0]]]} {
+        set piece [lreverse $piece]
+      }
+    }
+    lappend ordered {*}$piece
+  }
+  return $ordered
+}
+
 proc scan_is_first_stage {inst} {
   regexp $::scan_first_stage_pattern [$inst getName]
 }
@@ -291,7 +324,11 @@ proc scan_stitch {} {
   set pieces {}
   set offset 0
   foreach tree $trees {
-    set ordered [scan_serpentine [dict get $by_tree $tree]]
+    if {[info exists ::scan_group_by_clock_net] && $::scan_group_by_clock_net} {
+      set ordered [scan_grouped_serpentine [dict get $by_tree $tree]]
+    } else {
+      set ordered [scan_serpentine [dict get $by_tree $tree]]
+    }
     set count   [llength $ordered]
     set base    [expr {$count / $chains}]
     set extra   [expr {$count % $chains}]

@@ -5,6 +5,16 @@
 set flow_common [file dirname [file normalize [info script]]]
 source [file join $flow_common libraries.tcl]
 
+# A session that must hold one corner alone (a timing view) names it
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
+  set view_corner [string tolower $::env(VIEW_CORNER)]
+  if {$view_corner ni $corners} {
+    error "setup.tcl: VIEW_CORNER $::env(VIEW_CORNER) is none of the corners $corners"
+  }
+  set corners [list $view_corner]
+  set setup_corner $view_corner
+}
+
 # Stage environment
 foreach name {DESIGN STAGE RESULTS_DIR SDC_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -134,22 +144,30 @@ proc check_stage {{legal 0}} {
   }
 }
 
-proc load_stage {input} {
+# Stages behind the clock tree pass tree_built 1, so that clocks are
+# propagated and port budgets follow the tree.
+proc load_stage {input {tree_built 0}} {
   if {![file exists $input]} {
     error "load_stage: $input is missing; run the stage before $::stage first"
   }
   read_db $input
-  read_constraints
+  read_constraints $tree_built
 }
 
+# The database takes the stage's name, or STAGE_DB where make gives one
 proc save_stage {} {
   global results_dir stage
-  write_db  [file join $results_dir $stage.odb]
-  write_def [file join $results_dir $stage.def]
+  set name $stage
+  if {[info exists ::env(STAGE_DB)] && $::env(STAGE_DB) ne ""} {
+    set name $::env(STAGE_DB)
+  }
+  write_db  [file join $results_dir $name.odb]
+  write_def [file join $results_dir $name.def]
 }
 
 # Cells, area and setup timing at the slow corner, per clock. Cell area
-# leaves out the taps, and utilization counts them, as sign-off does.
+# leaves out the taps, fill and decap, and utilization counts the taps, as
+# sign-off does.
 proc report_stage {} {
   global reports_dir stage setup_corner
   set block [ord::get_db_block]
@@ -166,6 +184,8 @@ proc report_stage {} {
     if {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -210,4 +230,181 @@ proc clock_slack {clock corner} {
   }
   if {$worst eq ""} { return [list none 0.0] }
   return [list [format %.1f $worst] [format %.1f $total]]
+}
+
+# ----------------------------------------------------------------------------
+# Procs for the stages behind the clock tree
+# ----------------------------------------------------------------------------
+
+# Shift mode beside the functional one, with one scene for each corner, so
+# that hold repair sees both modes at once. The functional SDC must sit in a
+# mode named by set_mode before the design is loaded, because reading a
+# second mode over the unnamed first one drops the first. The shift SDC is
+# read twice: a scene needs its mode to exist, and the port budgets find
+# the tree's mean arrival only once the mode has scenes.
+proc read_shift_mode {} {
+  global corners liberty macro_libs reports_dir stage
+  if {![info exists ::env(SHIFT_SDC_FILE)] || $::env(SHIFT_SDC_FILE) eq ""} {
+    error "read_shift_mode: SHIFT_SDC_FILE is not set; stages are run from make"
+  }
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach corner $corners {
+    define_scene ${corner}_shift -mode shift -liberty [concat $liberty($corner) $macro_libs($corner)]
+  }
+  set log [file join $reports_dir $stage.shift_sdc.log]
+  log_begin $log
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  log_end
+  set unmatched [lsearch -all -inline -regexp [split [read_text $log] \n] {not found}]
+  if {[llength $unmatched]} {
+    error "read_shift_mode: names in $::env(SHIFT_SDC_FILE) match nothing: [join $unmatched {; }]"
+  }
+  set_mode func
+}
+
+# Worst and total slack of every scene, setup and hold
+proc report_scenes {} {
+  global reports_dir stage
+  set lines [list [format "%-12s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]]
+  foreach scene [sta::scenes] {
+    set row [list [$scene name]]
+    foreach side {max min} {
+      lappend row [sta::format_time [sta::worst_slack_scene $scene $side] 1]
+      lappend row [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]
+    }
+    lappend lines [format "%-12s %10s %12s %10s %12s" {*}$row]
+  }
+  set text [join $lines \n]
+  puts $text
+  set file [open [file join $reports_dir $stage.scenes] w]
+  puts $file $text
+  close $file
+}
+
+# Clock pins of the registers that a port reaches in one step
+proc port_registers {} {
+  set pins {}
+  set reached [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
+                      [get_fanin -to [all_outputs] -startpoints_only]]
+  foreach pin $reached {
+    if {[get_property $pin is_port]} continue
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+      dict set pins [get_full_name $clock_pin] 1
+    }
+  }
+  dict keys $pins
+}
+
+# Insertion, skew and the spread of the port registers about the mean, per
+# clock and corner, from the mean of early and late arrival at each rising-
+# edge register as sign-off measures it
+proc report_clock_trees {} {
+  global reports_dir stage skew_limit insertion_limits
+  set port_pins [port_registers]
+  set lines [list [format "%-10s %-6s %7s %9s %9s %9s %8s %13s" clock corner sinks min_ps mean_ps max_ps skew_ps port_spread_ps]]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      if {[string match *_shift $corner]} continue
+      set times [dict values $pins]
+      set mean  [::clock_arrival::mean $pins]
+      set low   [tcl::mathfunc::min {*}$times]
+      set high  [tcl::mathfunc::max {*}$times]
+      set spread 0.0
+      dict for {pin time} $pins {
+        if {[get_full_name $pin] in $port_pins} {
+          set spread [expr {max($spread, abs($time - $mean))}]
+        }
+      }
+      set notes {}
+      if {$high - $low > $skew_limit} { lappend notes "skew over $skew_limit" }
+      if {[dict exists $insertion_limits $name] && $high > [dict get $insertion_limits $name]} {
+        lappend notes "insertion over [dict get $insertion_limits $name]"
+      }
+      lappend lines [format "%-10s %-6s %7d %9.1f %9.1f %9.1f %8.1f %13.1f  %s" $name $corner [dict size $pins] \
+        $low $mean $high [expr {$high - $low}] $spread [join $notes {, }]]
+    }
+  }
+  set text [join $lines \n]
+  puts $text
+  set file [open [file join $reports_dir $stage.clocks] w]
+  puts $file $text
+  close $file
+}
+
+# Extracted wires for timing, through a SPEF, which the timer takes in
+# place of its estimates. A routed database must be written before this,
+# since extraction drops the router's patches.
+proc time_extracted {spef} {
+  global kit_dir
+  define_process_corner -ext_model_index 0 kit
+  extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
+  write_spef $spef
+  read_spef $spef
+}
+
+# Trees of the ports that case analysis holds in every mode (scan_en,
+# test_mode). The timer passes no transition through a constant, so repair
+# and its counts miss their slew, which sign-off still judges. The case is
+# lifted in the functional mode for the repair or the count, and set again.
+proc with_held_ports_free {script} {
+  global held_ports
+  if {![info exists held_ports]} {
+    error "with_held_ports_free: the level's settings.tcl must list its held_ports"
+  }
+  dict for {port value} $held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  catch {uplevel 1 $script} result options
+  dict for {port value} $held_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+  return -options $options $result
+}
+
+proc repair_held_trees {} {
+  with_held_ports_free {
+    repair_design
+  }
+}
+
+proc held_tree_violations {} {
+  with_held_ports_free {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+  }
+}
+
+# Markers that the detailed router left, from its report. A report that is
+# missing stops the stage, and so does any marker.
+proc check_route_markers {report} {
+  if {![file exists $report]} {
+    error "check_route_markers: the detailed router wrote no report $report"
+  }
+  set markers [llength [lsearch -all -regexp [split [read_text $report] \n] {violation type}]]
+  if {$markers > 0} {
+    error "check_route_markers: $markers markers left after detailed routing; see $report"
+  }
+  puts "detailed route: no marker left ($report)"
+}
+
+# Share of standard-cell area in hold buffers, by their name prefix. Taps,
+# fill and decap are left out of the cell area, as the hold-buffer check does.
+proc hold_buffer_share {prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $prefix* [$inst getName]]} {
+      incr count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  list $count $hold_area [expr {100.0 * $hold_area / max($cell_area, 1e-9)}]
 }
