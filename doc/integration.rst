@@ -42,15 +42,15 @@ Pins sit on three edges, in the order below. Each group's first pin is at the we
 =====  ================================================================================================================
 Edge   Order
 =====  ================================================================================================================
-south  per port N, west to east, under u_portN: portN_axis_tdata[0..127], portN_axis_tkeep[0..15], port_clkN,
-       portN_axis_tkeep[16..31], portN_axis_tdata[128..255], portN_axis_tlast, portN_axis_tvalid, portN_credit,
-       port_rst_nN. Port 0 is the westmost.
-north  west to east: cons_valid, cons_data[0..31], cons_ready, db_valid, db_data[0..63], db_ready, axi_arvalid,
-       axi_arready, axi_arid[0..3], axi_araddr[0..14], axi_arlen[0..7], axi_arsize[0..2], axi_arburst[0..1],
-       axi_rvalid, axi_rready, axi_rlast, axi_rid[0..3], axi_rresp[0..1], axi_rdata[0..255]
-west   south to north, above the partition row: core_rst_n, core_clk, ring_rst_n, ring_clk, ring_in_valid,
-       ring_in_data[0..7], ring_out_valid, ring_out_data[0..7], test_mode, scan_en, scan_clk, scan_in[0..7],
-       scan_out[0..7]
+south  per port N, west to east, under u_portN: port_rst_nN, portN_axis_tdata[0..144], port_clkN,
+       portN_axis_tdata[145..255], portN_axis_tkeep[0..31], portN_axis_tlast, portN_axis_tvalid, portN_credit.
+       Port 0 is the westmost.
+north  west to east: db_data[0..63], db_ready, db_valid, axi_araddr[0..14], axi_arburst[0..1], axi_arid[0..3],
+       axi_arlen[0..7], axi_arready, axi_arsize[0..2], axi_arvalid, axi_rdata[0..255], axi_rid[0..3], axi_rlast,
+       axi_rready, axi_rresp[0..1], axi_rvalid, cons_data[0..31], cons_ready, cons_valid
+west   south to north, above the partition row: ring_rst_n, ring_clk, ring_in_valid, ring_in_data[0..7],
+       ring_out_valid, ring_out_data[0..7], scan_clk, test_mode, scan_en, scan_in[0..7], scan_out[0..7], core_rst_n,
+       core_clk
 =====  ================================================================================================================
 
 2.2 Partition
@@ -61,12 +61,12 @@ The partition's pins are ordered as below, so that each stream pin lies above th
 =====  ================================================================================================================
 Edge   Order
 =====  ================================================================================================================
-south  west to east: axis_tdata[0..127], axis_tkeep[0..15], port_clk, axis_tkeep[16..31], axis_tdata[128..255],
-       axis_tlast, axis_tvalid, axis_credit
-north  west to east: word_valid, word_ready, word_first, word_last, word_desc[0..17], word_data[0..63], core_clk,
-       word_data[64..127]
-west   south to north: port_rst_n, core_rst_n, ring_rst_n, ring_clk, test_mode, scan_en, scan_in[0..7],
-       scan_out[0..7], ring_in_valid, ring_in_data[0..7]
+south  west to east: axis_tdata[0..144], port_clk, axis_tdata[145..255], axis_tkeep[0..31], axis_tlast,
+       axis_tvalid, axis_credit
+north  west to east: word_valid, word_ready, word_first, word_last, word_desc[0..17], word_data[0..52], core_clk,
+       word_data[53..127]
+west   south to north: port_rst_n, core_rst_n, ring_rst_n, ring_clk, ring_in_valid, ring_in_data[0..7], test_mode,
+       scan_en, scan_in[0..7], scan_out[0..7]
 east   south to north: ring_out_valid, ring_out_data[0..7]
 =====  ================================================================================================================
 
