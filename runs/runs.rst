@@ -1,0 +1,19 @@
+====
+Runs
+====
+
+Each run that decided something is listed below, newest last, with the stage it reached and
+its figures at the slow corner for setup and the fast corner for hold. A record of each is in
+this folder under the name in the last column.
+
+==========  =========  =========  ======  =======  ========  ======  ============  ========================
+Level       Stage      WNS (ps)   TNS     Hold     Overflow  DRC     Area (um2)    Record
+==========  =========  =========  ======  =======  ========  ======  ============  ========================
+amq_port    place      +263.7     0       -        -         -       3,177.0       first_synthesis.rst
+arras_amq   place      +104.6     0       -        -         -       42,561 (a)    first_synthesis.rst
+amq_port    cts        +138.4     0       +6.0     -         -       3,579.8 (b)   amq_port_signoff.rst
+amq_port    final      +160.7     0       +7.0     0         0       3,327.8       amq_port_signoff.rst
+==========  =========  =========  ======  =======  ========  ======  ============  ========================
+
+(a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
+before the chain order was changed; the run that followed used chains grouped by clock gate.

@@ -1,0 +1,18 @@
+name,figure,value
+amq_port,bench_cycles,44050
+amq_port,bench_doorbell_latency_ns,27.4
+amq_port,bench_ingest_gbps,460.8
+amq_port,bench_line_gbps,200
+amq_port,cell_area_um2,3327.77
+amq_port,core_area_um2,4925.01
+amq_port,die_area_um2,5240.4
+amq_port,excepted_endpoints,824
+amq_port,exceptions,22
+amq_port,hold_slack_ns,0.007021
+amq_port,max_delays_ns,16.231
+amq_port,period_ns,1.111
+amq_port,power_mw,1.51433
+amq_port,setup_slack_ns,0.160703
+amq_port,synth_cells,13187
+amq_port,timed_endpoints,23301
+amq_port,wire_length_um,126755
