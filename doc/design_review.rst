@@ -8,8 +8,8 @@ ARRAS-AMQ design review
 The plan was reviewed before design work by working concrete cases through it. Findings R1 to R12 come from that review,
 R13 to R17 are cases found while the specification was written, and R18 and R19 were found while the RTL was written.
 Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
-their plusarg (test=NAME), flow runs by their stage, and the protocol models by make model. Section numbers refer to the
-ARRAS-AMQ specification.
+their plusarg (test=NAME), flow runs by their stage or their run record's title, and the protocol models and the
+capture mask by their make targets. Section numbers refer to the ARRAS-AMQ specification.
 
 The findings and their state are listed below.
 
@@ -26,9 +26,13 @@ R2   high      Ring 5 has 2 free words. Port 0 sends A (4 words) and then   Two 
 R3   high      Count limit 1, db_ready low, messages A and B to ring 7 one  Slot flag set at the end of I3, descriptor  tb test=ring_full, pipeline
                cycle apart. B reads the slot empty in I3 while A fills it   written at I4, seals only for empty slots   model (double-close)
                at I4, and A's doorbell is overwritten.                      (section 8.3).
-R4   high      About 1,262 macro input pins at 50 ps hold and 524 word      Macro clock pins clocked about 40 ps ahead  hold-buffer report of the clock
-               interface bits at up to 100 ps skew need 284 to 505 um2      of their drivers, word interface registers  tree and route stages per level
-               of delay cells against about 278 um2 at the top.             balanced within 30 ps (section 21).         and interface, flat timing
+R4   high      About 1,262 macro input pins at 50 ps hold and 524 word      Macro clock pins clocked about 40 ps ahead  726 hold buffers, 1.57% of cell
+               interface bits at up to 100 ps skew need 284 to 505 um2      of their drivers, word interface registers  area, in the partition (the run
+               of delay cells against about 278 um2 at the top.             balanced within 30 ps (section 21), chains  record 'amq_port to GDS and
+                                                                            ordered by clock gate within each tree      sign-off'), and at the top the
+                                                                            (section 17.1).                             hold-buffer report of the clock
+                                                                                                                        tree and route stages per
+                                                                                                                        interface, flat timing
 R5   high      After a core reset alone, ring 3's tail stays 40 in the      Initialization walk after every core        tb test=resets (core reset in
                macro while its head resets to 0, so the ring reads 40       reset, word_ready low until done, macro     traffic, then every ring), and
                words full. An unknown address makes a bank unknown.         enables from reset flops (section 8.6).     the four-state simulation
@@ -41,11 +45,14 @@ R7   medium    The kit's memory models OR each write into the old word,     The 
 R8   medium    Four ports at line rate offer 200 Gb/s, about 0.29           A run with 1.25 ns port clocks measures     tb test=saturate (ingest_gbps)
                messages per cycle, so ingest capacity cannot be measured    ingest, a line-rate run measures the line   and test=workload (line_gbps)
                at the specified clocks.                                     (section 19).
-R9   medium    Cells in a 10 um channel beside a macro get no well tap,     Every row segment is tapped, channels       floorplan check, sign-off early
-               because the flow skips rows under 14 um.                     included (section 20.3).                    placement check of the top
-R10  medium    With the handler map in its own band, 61 um partitions,      Handler map and ring state macros move      top floorplan stage, floorplan
-               84 um banks and the 42 um handler map leave about 8 um for   into the macro row (section 20.2).          check of bands and channels
-               the north band.
+R9   medium    Cells in a 10 um channel beside a macro get no well tap,     Every row segment is tapped, channels       top floorplan stage, which found
+               because the flow skips rows under 14 um.                     included (section 20.3).                    a tap in each of its 3,296 row
+                                                                                                                        pieces, and the sign-off early
+                                                                                                                        placement check of the top
+R10  medium    With the handler map in its own band, 61 um partitions,      Handler map and ring state macros move      top floorplan stage (die height
+               84 um banks and the 42 um handler map leave about 8 um for   into the macro row (section 20.2).          187.92 um, north band 19.84 um),
+               the north band.                                                                                          floorplan check of bands and
+                                                                                                                        channels
 R11  low       At 48 rings a ring has 42 words, and a message at offset 40  Each ring owns the largest power of two of  lint at NUM_RINGS 16, 48 and 64,
                puts two of its words in banks 0 and 1 in one cycle.         words not above 2048 / NUM_RINGS.           tb test=ring_full built at 48
                                                                                                                         outside sign-off
@@ -60,10 +67,11 @@ R14  high      The partition sends 16 credits just after port reset while   port
                the MAC still holds its old ones (32 beats in flight), or    count, the MAC samples credits from cycle   test=reset_min, credit sum
                the MAC clears its count after the credits arrive (the       16 after release, and the partition waits   checked by the bench
                port stalls).                                                16 cycles before the first (section 4.3).
-R15  medium    In capture every clock is scan_clk through trees of 350 to   List of cross-domain capture endpoints,     open: no run until the list
-               595 ps insertion. A capture path from a core_clk flop into   generated from the netlist, handed off for  exists
-               a port_clk flop sees up to 245 ps of skew, and no timed      masking. Capture is not a timed mode
-               mode checks it.                                              (section 17.4). Open until it exists.
+R15  medium    In capture every clock is scan_clk through trees of 350 to   List of cross-domain capture endpoints,     make capture-mask, which lists
+               595 ps insertion. A capture path from a core_clk flop into   generated from the placed netlist by make   347 partition flops and 84 top
+               a port_clk flop sees up to 245 ps of skew, and no timed      capture-mask and handed off for masking.    flops (at 32 rings)
+               mode checks it.                                              Capture is not a timed mode (section
+                                                                            17.4).
 R16  high      During a core-only reset the port side kept taking beats     Flush the FIFO once at the start of the     tb test=resets and
                and returning credits but discarded the messages, which      core reset, withhold credits until it       test=reset_min, credit sum
                the MAC then took as delivered.                              ends, store and later deliver messages      and delivery checked

@@ -7,7 +7,8 @@ ARRAS-AMQ integration notes
 
 ARRAS-AMQ is handed to chip integration as one hardened top level, arras_amq, which contains four placed copies of the
 hardened partition amq_port. Both levels are built from a clean checkout by the Makefile. Corners are SS (0.63 V,
-100 C), TT and FF, and modes are func and shift.
+100 C), TT and FF, and modes are func and shift. The top is built with 64 rings, and its outline is 390.528 x 187.92 um.
+The partition's outline is 89.856 x 58.32 um.
 
 The hand-off contains the items below.
 
@@ -23,7 +24,7 @@ SPEF                         both         extracted parasitics per corner
 SDC                          both         one per mode (func, shift)
 hold reports                 both         per corner and mode, from the extracted layout
 hold-buffer reports          both         area per level and per interface, against the 8% and 10% budgets
-capture mask list            top          cross-domain capture endpoints for the patterns (open, see 5)
+capture mask list            both         cross-domain capture endpoints for the patterns (section 5)
 pin order                    both         section 2 below
 register map                 top          the ARRAS-AMQ interface document, section 4
 ===========================  ===========  ====================================================================
@@ -113,13 +114,22 @@ so these messages, and any others that arrive before step 4 is done, are dropped
 ======
 
 Each level has 8 chains. At the top, chain i runs from scan_in[i] through the top's own flops and then through u_port0
-to u_port3 to scan_out[i], and holds about 4,100 flops. A lockup latch follows each change of clock tree, so the
-chains shift safely at 100 MHz on scan_clk. Shift needs test_mode and scan_en high, and test_mode selects scan_clk at
-every clock entry. In func mode both must be low.
+to u_port3 to scan_out[i], and holds 4,754 flops, so one shift takes about 48 us. A lockup latch follows each change of
+clock tree, so the chains shift safely at 100 MHz on scan_clk. Shift needs test_mode and scan_en high, and test_mode
+selects scan_clk at every clock entry. In func mode both must be low.
+
+The scan hook-up must also keep to the rules below.
+
+1. scan_in[7:0] takes an input budget of 5,000 ps on scan_clk. Each chain ends on a lockup latch that opens on the
+   falling edge, so scan_out[7:0] moves half a period late and its output budget is 2,500 ps.
+2. scan_clk is held low during functional operation.
+3. core_clk, port_clk0..3 and ring_clk are stopped low during shift. The clock muxes are mapped from plain logic, so
+   the clock that a mux does not select must be still.
 
 Capture runs with test_mode high and scan_en low, and is not a timed mode. The paths between domains that are
-asynchronous in func mode have about 245 ps of skew in capture, so their endpoints must be masked in the patterns. The
-list of those endpoints is generated from the netlist and is still open.
+asynchronous in func mode have about 245 ps of skew in capture, so their endpoints must be masked in the patterns.
+The target make capture-mask lists them in build/<level>/scan/capture_mask.txt. The lists hold 347 flops of each
+partition and 84 of the top, the latter counted at 32 rings.
 
 6 Clocks
 ========
@@ -138,8 +148,9 @@ ring_clk       not limited                   not limited
 scan_clk       not limited                   not limited
 =============  ============================  ========================================================
 
-Register clock pins at ports lie within 30 ps of their clock's mean arrival. The four clock kinds are asynchronous to
-each other, and the block has no path that needs a phase relation between them.
+Register clock pins at ports lie within 30 ps of their clock's mean arrival. The partition's own insertion per corner
+is given in section 17.5 of the specification. The four clock kinds are asynchronous to each other, and the block has
+no path that needs a phase relation between them.
 
 7 Power
 =======
@@ -148,6 +159,6 @@ The block has one supply, VDD, and ground, VSS. It is fed on M9 at feed points 4
 rail, VDD at x = 16 + 40i and VSS at x = 36 + 40i, both at y = 15 + 40j (section 22.1 of the specification). The chip's
 bumps or grid connect there. M8 and M9 over the block carry only power.
 
-The estimated load is 76 mW at the typical corner, about 110 mA at 0.7 V, of which the macros draw 54 mW. The block's
+The estimated load is 82 mW at the typical corner, about 117 mA at 0.7 V, of which the macros draw 54 mW. The block's
 static IR drop is at most 3% of the supply from its feed points, shared as 2% at the top and 1% in each partition. The
 chip's own drop up to the feed points is outside this budget.

@@ -34,11 +34,16 @@ scan_clk        1      in   -         -       -      shift clock, 100 MHz, selec
 scan_en         1      in   scan_clk  5000    -      1 selects the scan path of every flop and forces every clock gate open
 test_mode       1      in   static    -       -      1 selects scan_clk at every clock mux and passes the raw resets
 scan_in[7:0]    8      in   scan_clk  5000    -      head of scan chain i
-scan_out[7:0]   8      out  scan_clk  5000    0      tail of scan chain i (low in the RTL, chain data after stitching)
+scan_out[7:0]   8      out  scan_clk  2500    0      tail of scan chain i (low in the RTL, chain data after stitching)
 ==============  =====  ===  ========  ======  =====  ==========================================================
 
-The scan budgets apply in shift mode. In func mode, test_mode and scan_en must be low. Both are held by case analysis in
-every timed mode, so a change of either must settle one scan_clk period before the next active clock edge.
+The scan budgets apply in shift mode. scan_out changes on the falling edge of scan_clk, because each chain ends on a
+lockup latch, so its budget is half that of scan_in. In func mode, test_mode and scan_en must be low. Both are held by
+case analysis in every timed mode, so a change of either must settle one scan_clk period before the next active clock
+edge.
+
+The clock muxes are mapped from plain logic, so the clock that they do not select must be still. scan_clk must be held
+low in func mode, and core_clk, port_clk0..3 and ring_clk must be stopped low during shift.
 
 1.2 Port streams and credits
 ----------------------------
@@ -139,7 +144,7 @@ ring_rst_n          1      in   async     -           -      register ring reset
 scan_en             1      in   scan_clk  5000        -      scan path select and clock gate override
 test_mode           1      in   static    -           -      passes the raw resets
 scan_in[7:0]        8      in   scan_clk  5000        -      head of the partition's segment of chain i
-scan_out[7:0]       8      out  scan_clk  5000        0      tail of the partition's segment of chain i
+scan_out[7:0]       8      out  scan_clk  2500        0      tail of the partition's segment of chain i
 axis_tdata          256    in   port_clk  2300        -      beat data
 axis_tkeep          32     in   port_clk  2300        -      byte enables
 axis_tlast          1      in   port_clk  2300        -      last beat
@@ -289,10 +294,10 @@ given as ring is answered by the node itself and is always available while ring_
 4.1 Top (node 0)
 ----------------
 
-The top's registers are listed below. r is a ring number from 0 to NUM_RINGS - 1 (31 at the planned 32 rings).
-Addresses of rings at or above NUM_RINGS and the addresses 0x010C + 16*r are unmapped. ID is answered in the ring
-domain and reads during a core reset. Every other register is answered in the core domain, so an access to it during a
-core reset returns the error bit.
+The top's registers are listed below. r is a ring number from 0 to NUM_RINGS - 1 (63 at the built 64 rings), so
+the ring registers run from 0x0100 to 0x04F8. Addresses of rings at or above NUM_RINGS and the addresses
+0x010C + 16*r are unmapped. ID is answered in the ring domain and reads during a core reset. Every other register is
+answered in the core domain, so an access to it during a core reset returns the error bit.
 
 ===============  =============  ======  ======  ==========  ==================================================
 Address          Name           Access  Domain  Reset       Content
@@ -320,7 +325,7 @@ seal. A write to RING_AGE sets the deadline of batches that open after it, and i
 section 10 of the specification, together with what an age limit above 32,767 does.
 
 Software must give every ring that a valid handler map entry names a non-zero RING_AGE, or a count limit from 1 to
-RING_WORDS / 4 (16 at 32 rings), which every mix of message sizes reaches before the open batch fills the ring. A larger
+RING_WORDS / 4 (8 at 64 rings), which every mix of message sizes reaches before the open batch fills the ring. A larger
 count limit or a byte limit is reached only for some message sizes. A ring whose batch never reaches a limit and has no
 age seal never closes it, so its words are never announced and the cores cannot free them. Once the ring is full, every
 message to it is refused and kept in its port's assembly buffer, and later messages from those ports to any ring wait

@@ -13,15 +13,18 @@ budgets and registers seen from outside are given in the ARRAS-AMQ interface doc
 The design has two levels. The top arras_amq holds the shared logic and all 11 SRAM macros, and places four copies of
 one hardened port partition amq_port (u_port0 to u_port3), each with no parameter override.
 
-The levels are listed below with their planned sizes.
+The levels are listed below with their sizes after synthesis at 64 rings. The top's cell count includes its four
+partition instances and 11 macros, one cell each.
 
-=========  ==========  ===========================  ====================  ============================
-Level      Module      Instances                    Own cells (estimate)  Macros
-=========  ==========  ===========================  ====================  ============================
-top        arras_amq   1                            18,000                11
-partition  amq_port    u_port0, u_port1, u_port2,   24,000 each           none
+=========  ==========  ===========================  ==========  =========  ======
+Level      Module      Instances                    Cells       Registers  Macros
+=========  ==========  ===========================  ==========  =========  ======
+top        arras_amq   1                            39,865      15,230     11
+partition  amq_port    u_port0, u_port1, u_port2,   13,187      5,715      none
                        u_port3
-=========  ==========  ===========================  ====================  ============================
+=========  ==========  ===========================  ==========  =========  ======
+
+After layout the partition holds 15,854 cells of 3,327.8 um2 (the run record 'amq_port to GDS and sign-off').
 
 1.1 Data flow
 ~~~~~~~~~~~~~
@@ -78,9 +81,14 @@ ring node         top registers and per-ring limits, bridge to core_clk
 1.3 Sizing parameter
 ~~~~~~~~~~~~~~~~~~~~
 
-The ring count NUM_RINGS is a parameter of the top, planned at 32 and legal from 16 to 64. Each ring owns RING_WORDS
-words of payload, the largest power of two not above 2048 / NUM_RINGS (64 words, 1 KiB, at 32 rings). Ring sizes are
-therefore multiples of 8 words, a message never puts two words into one bank, and ring pointers wrap as bit fields.
+The ring count NUM_RINGS is a parameter of the top, legal from 16 to 64 and built at 64. Each ring owns RING_WORDS
+words of payload, the largest power of two not above 2048 / NUM_RINGS (32 words, 512 bytes, at 64 rings). Ring sizes
+are therefore multiples of 8 words, a message never puts two words into one bank, and ring pointers wrap as bit fields.
+
+The ring count was chosen after the first synthesis so that four partitions and the top come nearest to the planned
+114,000 placed cells. At 32 rings they gave 92,480 (the run record 'first synthesis and place'). Only the per-ring
+registers (limits, head, closed end, deadline, flags and doorbell slot) grow with the count, by about 129 flops a ring
+at the top (15,230 registers at 64 rings against 11,104 at 32), so 64 rings comes nearest.
 
 2 Clocks, resets and modes
 ==========================
@@ -121,7 +129,8 @@ func    0          0        core_clk, port_clk0..3, ring_clk
 shift   1          1        scan_clk alone, on every flop
 ======  =========  =======  ================================================
 
-Capture runs with test_mode 1 and scan_en 0 on scan_clk and is not a timed mode (section 17.4).
+The clocks that a mode does not time are held low in it (section 17.2). Capture runs with test_mode 1 and scan_en 0 on
+scan_clk and is not a timed mode (section 17.4).
 
 3 Message format
 ================
@@ -335,10 +344,10 @@ Op                        Priority  Wait, most
 ========================  ========  ===========================================================================
 handler map access        1         none, granted in the cycle its request is seen, except during the
                                     initialization walk, which it waits out
-age seal                  2         NUM_RINGS cycles (32), one cycle per other ring's seal ahead of it in
+age seal                  2         NUM_RINGS cycles (64), one cycle per other ring's seal ahead of it in
                                     the round robin, plus 1 cycle per handler map access. Accesses come at most
                                     once per register frame (63 core cycles).
-message                   3         NUM_RINGS + 8 cycles (40), three other ports' messages, one seal per ring,
+message                   3         NUM_RINGS + 8 cycles (72), three other ports' messages, one seal per ring,
                                     up to three seals caused by those messages, and one handler map access
 ========================  ========  ===========================================================================
 
@@ -653,9 +662,9 @@ at this length.
 ~~~~~~~~~~~~~~~~
 
 Each level has 8 scan chains (scan_in[7:0], scan_out[7:0]), stitched by location after a first global placement.
-Within a partition a chain runs through one clock domain after another, port_clk first, then core_clk, then ring_clk,
-so it changes tree at most twice. At the top, chain i threads the segments listed below in order, so every chain
-crosses every domain.
+Within a partition a chain runs through one clock tree after another, port_clk first, then core_clk, then ring_clk,
+so it changes tree at most twice. The top's own flops lie on its core_clk and ring_clk trees. At the top, chain i
+threads the segments listed below in order, so every chain crosses every domain.
 
 =====  ===============================================================================
 Step   Segment
@@ -667,11 +676,22 @@ Step   Segment
 5      u_port3 scan_in[i] to scan_out[i], then top scan_out[i]
 =====  ===============================================================================
 
+Within each clock tree of a partition the flops are ordered clock gate by clock gate. The flops behind one gate form a
+serpentine of their own, and the groups follow each other from west to east. When each tree was a single serpentine,
+neighbouring flops on a chain sat behind different port FIFO entry gates, and an early launch from one gated subtree
+raced a late capture in the next. That took 4,970 hold buffers, against 726 with the chains grouped by gate (the run
+record 'amq_port to GDS and sign-off'). At the top the flops of each tree are ordered by place alone.
+
 A lockup latch (DLLx1, transparent while its clock is low) follows each change of clock tree along a chain. It takes
 the clock of the flop before it, so each segment's last element, including the partitions' scan_out, is a lockup
 latch. No chain ends on a synchronizer's first stage. The reset synchronizers' flops have an asynchronous reset, so
-they have no scan twin and stay off the chains. With about 11,000 flops at the top and 5,500 in each partition a chain
-holds about 4,100 flops, so one shift takes about 41 us at 100 MHz.
+they have no scan twin and stay off the chains.
+
+Because the last latch opens on the falling edge of scan_clk, scan_out changes half a period after the flops shift.
+Its output budget in shift mode is therefore 2,500 ps, while scan_in and every other input take 5,000 ps.
+
+The top has 15,216 scan flops (15,230 registers less 14 reset synchronizer flops) and each partition 5,703 (5,715 less
+12). A chain at the top therefore holds 1,902 + 4 x 713 = 4,754 flops, and one shift takes about 48 us at 100 MHz.
 
 17.2 Clock muxes
 ~~~~~~~~~~~~~~~~
@@ -682,6 +702,10 @@ partitions' clock pins alike, so shift mode keeps the balance that the functiona
 partition therefore has no scan_clk port and no clock mux, and its shift-mode constraints create scan_clk on its
 core_clk, port_clk and ring_clk ports.
 
+The muxes are mapped from plain logic that keeps a consensus term, so the clock that a mux does not select must be
+still. In func mode scan_clk is held low, and in shift mode core_clk, port_clk0 to port_clk3 and ring_clk are held low.
+The constraints of both modes set these values by case analysis, and the chip must keep to them.
+
 17.3 Clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -689,14 +713,14 @@ Clock gates are ICG cells behind a wrapper. Their SE pin is driven by scan_en, s
 The gated groups are listed below.
 
 =========  ==========================================  =============  =================
-Level      Gated group                                 Gates          At 32 rings
+Level      Gated group                                 Gates          At 64 rings
 =========  ==========================================  =============  =================
 top        assembly buffer words (4 ports x 2 x 4)     32             32
 top        word receive input registers                4              4
 top        commit data register (I4)                   1              1
-top        doorbell slot descriptors                   NUM_RINGS      32
-top        seal deadlines                              NUM_RINGS      32
-top        total                                       37 + 2 x       101
+top        doorbell slot descriptors                   NUM_RINGS      64
+top        seal deadlines                              NUM_RINGS      64
+top        total                                       37 + 2 x       165
                                                        NUM_RINGS
 partition  port FIFO entries                           32             32
 partition  word interface output register and skid     2              2
@@ -707,18 +731,30 @@ partition  word interface output register and skid     2              2
 
 Capture runs on scan_clk through trees whose insertion ranges from about 350 ps (port clocks) to 595 ps (core_clk).
 A capture path between two domains that are asynchronous in func mode can therefore see about 245 ps of skew, and no
-timed mode checks it. The hand-off includes a list of these cross-domain capture endpoints, generated from the netlist,
-which the patterns must mask. Until that list exists this item is open.
+timed mode checks it. The flops that take data from another functional clock are listed from each level's latest
+layout by make capture-mask, in build/<level>/scan/capture_mask.txt, and the patterns must mask them. The lists hold
+347 flops of the partition and 84 of the top, the latter counted at 32 rings.
 
 17.5 Clock trees
 ~~~~~~~~~~~~~~~~
 
-The top's core_clk tree reaches each partition's core_clk pin early by that partition's own insertion, so that flops on
-both levels see the same arrival. The word interface registers on both levels are balanced within 30 ps. The macros'
-clock pins hang on the register tree and arrive 20 to 60 ps (40 ps nominal) ahead of the flops that drive their
-inputs. Their write and address paths keep at least 1111 - 30 - 50 - 60 = 971 ps of the period before the macro's
-setup, which a registered address or a four-way crossbar needs only a fraction of. Register clock pins at ports lie
-within 30 ps of their clock's mean arrival.
+The partition's mean insertion from each clock port to its registers is listed below in ps (the run record 'amq_port to
+GDS and sign-off').
+
+=========  ====  ====  ====
+Clock      SS    TT    FF
+=========  ====  ====  ====
+core_clk   160   117   93
+port_clk   184   136   108
+ring_clk   61    45    37
+=========  ====  ====  ====
+
+The top's core_clk tree reaches each partition's core_clk pin early by that insertion, read from the partition's timing
+view, so that flops on both levels see the same arrival. The word interface registers on both levels are balanced
+within 30 ps. The macros' clock pins hang on the register tree and arrive 20 to 60 ps (40 ps nominal) ahead of the
+flops that drive their inputs. Their write and address paths keep at least 1111 - 30 - 50 - 60 = 971 ps of the period
+before the macro's setup, which a registered address or a four-way crossbar needs only a fraction of. Register clock
+pins at ports lie within 30 ps of their clock's mean arrival.
 
 18 Latency
 ==========
@@ -770,21 +806,29 @@ offer 4 x 256 bits x 195.3125 MHz = 200 Gb/s of beats. The two figures are measu
 20.1 Partition
 ~~~~~~~~~~~~~~
 
-The partition is a 1.6:1 rectangle, wide side horizontal, sized for 62% starting utilization. The present estimate is
-3,700 um2 of cells (about 5,500 scan flops and 18,500 other cells), and the figure is updated from the first
-synthesis. The outline is derived below.
+The partition is a rectangle, wide side horizontal, sized from its synthesized netlist for 62% starting utilization.
+Each flop counts at the area of the scan flop that replaces it right after the floorplan, so the figure holds for the
+scan netlist. Die sizes are whole steps of a 0.432 x 2.16 um grid, shared with the top so that the partition's pins
+land on the top's tracks. Of the two die heights next to the ideal one, the floorplan takes the one whose die comes
+nearer to 1.6:1. The outline is derived below.
 
-=================================  ================  ============================================
-Item                               Value             Derivation
-=================================  ================  ============================================
-cell area                          3,700 um2         estimate
-core area                          5,968 um2         3,700 / 0.62
-core height                        61.02 um          sqrt(5,968 / 1.6), rounded to 226 rows of 0.27
-core width                         97.63 um          1.6 x height, rounded to 1,808 sites of 0.054
-utilization                        62.1%             3,700 / (97.63 x 61.02)
-margin, each side                  1.08 um           four rows, for pins and boundary taps
-outline                            99.79 x 63.18 um  core plus margins
-=================================  ================  ============================================
+=================================  =================  ==================================================
+Item                               Value              Derivation
+=================================  =================  ==================================================
+cell area, synthesized             2,634.8 um2        13,187 cells, 5,715 flops
+cell area with scan flops          3,050.5 um2        415.7 um2 more for the scan swap
+core area, aimed at                4,920.2 um2        3,050.5 / 0.62
+margin, each side                  1.08 um            four rows, for pins and boundary taps
+die height                         58.32 um           27 grid steps, die 1.54:1 (26 steps give 1.66:1)
+core height                        56.16 um           208 rows of 0.27
+die width                          89.856 um          4,920.2 / 56.16 + 2 x 1.08, rounded to 208 steps
+core width                         87.696 um          1,624 sites of 0.054
+core                               4,925.0 um2        87.696 x 56.16, 1.56:1
+utilization                        61.9%              3,050.5 / 4,925.0, and 62.4% with the taps
+=================================  =================  ==================================================
+
+After layout the partition holds 3,327.8 um2 of cells, 68.1% of its core with the taps (the run record 'amq_port to
+GDS and sign-off').
 
 Port stream and credit pins are on the south edge in bit order, with port_clk at their centre. The word interface and
 core_clk are on the north edge. The register ring enters on the west and leaves on the east, and scan, ring_clk,
@@ -796,12 +840,16 @@ are its M6 straps.
 ~~~~~~~~
 
 The four partitions sit in a row along the top's south edge, u_port0 in the west, with channels of at most 10 um
-between them. Above them lie, from south to north, a logic band with the word receive units and the ingest arbiter over
-their partitions, one macro row, and a north band with the AXI4, doorbell and consume logic under their pins. The macro
-row holds the handler map and the two ring state macros at its centre, flanked by the update pipeline, and the eight
-banks in four mirrored pairs. Every kit macro has its pins on its west edge on M4, so the west bank of each pair is
-placed MY and the east one R0, and both pin edges face a shared channel. Pair k holds banks 2k and 2k+1, which form one
-AXI beat. Macros keep their M4 supply stripes horizontal (R0 or MY only).
+between them. Above them lie, from south to north, a logic band, one macro row, and a north band with the AXI4,
+doorbell and consume logic under their pins. The macro row holds the handler map and the two ring state macros at its
+centre, flanked by the update pipeline, and the eight banks in four mirrored pairs. Every kit macro has its pins on its
+west edge on M4, so the west bank of each pair is placed MY and the east one R0, and both pin edges face a shared
+channel. Pair k holds banks 2k and 2k+1, which form one AXI beat. Macros keep their M4 supply stripes horizontal (R0 or
+MY only).
+
+The logic band is sized for the word receive units and the ingest arbiter, but the word receive units are not fenced
+over their partitions. The placer keeps them beside the ingest arbiter at the centre, because a fence would push the
+4 x 1,024 assembly-buffer bits sideways through the narrow band.
 
 The macro sizes are those of the kit's abstracts, listed below.
 
@@ -813,30 +861,40 @@ fakeram7_256x32    8.36 x 42.0          1      handler map
 fakeregfile_32x46  6.08 x 16.8          2      ring state
 =================  ===================  =====  ========
 
-The die's width is set by the partition row and its height by the bands, as derived below.
+The die's width is set by the partition row and its height by the bands, as derived below. Each band is sized from the
+cell area of its own units at 50% density over the partition row's width, and every position is rounded up to the
+grid of 0.432 um across and 2.16 um up.
 
-============================================  ==========  ==============================================
-Item                                          um          Derivation
-============================================  ==========  ==============================================
-partition row                                 426.16      4 x 99.79 + 3 x 9.0 (channels)
-west and east margins                         2.92 each   (432 - 426.16) / 2
-die width                                     432.0
-south margin                                  2.0         wiring from the die's pins to partition pins
-partition                                     63.18
-logic band                                    12.0        word receive (about 2,400 um2) at 50% over 426 um
-macro halo                                    2.0
-macro row                                     84.0        bank height
-macro halo                                    2.0
-north band                                    22.82       remainder, about 1,700 um2 of logic at 18%
-north margin                                  2.0
-die height                                    190.0
-macro row width used by macros and channels   190.2       4 x (2 x 16.72 + 10) + 8.36 + 2 + 6.08
-============================================  ==========  ==============================================
+============================================  ================  ==============================================
+Item                                          um                Derivation
+============================================  ================  ==============================================
+partition row                                 386.424           4 x 89.856 + 3 x 9.0 (channels)
+die width                                     390.528           row plus 2.0 each side, rounded up
+channels                                      8.64, 9.072,      9.0 each, partitions rounded down to the grid
+                                              9.072
+west and east margins                         1.728, 2.592      row centred, rounded down to the grid
+south margin                                  4.32              port input buffers in rows outside the
+                                                                partition halo
+partition                                     58.32
+halo above the partitions                     2.16
+logic band                                    12.05             word receive and ingest arbiter, about
+                                                                2,330 um2 at 50% over 386.4 um
+macro halo                                    2.16
+macro row base                                79.92             sum of the above, 79.01, rounded up
+macro row                                     84.0              bank height
+macro halo                                    2.16
+north band                                    19.84             AXI4, doorbell, consume, registers and ring
+                                                                node, about 3,830 um2 at 50%
+core margin                                   0.54
+die height                                    187.92            sum, 186.46, rounded up
+macro row width                               234.576           4 x 43.632 (two banks and a 10 um pin
+                                                                channel) + 2 x 21.6 (flanks) + 16.848
+                                                                (handler map, 2.16 gap, ring state)
+============================================  ================  ==============================================
 
-The plan's estimate of 432 x 190 um holds with 9 um channels. At the 10 um limit the side margins shrink to 1.42 um, so
-with 9 um channels and 1 um margins a partition wider than 100.75 um widens the die. The macro row leaves about 212 um
-of its width for the update pipeline and per-ring logic. The handler map (42 um tall) lies in the macro row, so it costs
-no band of its own.
+The die is 390.528 x 187.92 um, inside the plan's 432 x 190 um because the partition came out narrower than its
+estimate. The flanks are at their least width of 21.6 um, and the macro row leaves 154.9 um of the core's width free,
+about 77 um at each end. The handler map (42 um tall) lies in the macro row, so it costs no band of its own.
 
 Pins are placed as follows: the doorbell, AXI4 and consume pins on the north edge; the register ring, core_clk,
 ring_clk, scan_clk, scan_en, test_mode, scan and the core and ring resets on the west edge, above the partition row;
@@ -847,8 +905,9 @@ order.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every row segment gets well taps, those in channels narrower than 14 um included, because the flow leaves such rows
-without them and a cell there would be more than 30 um from a tap. Macros get a 2 um halo. The top routes signals on
-M1 to M7, and M8 and M9 carry power only.
+without them and a cell there would be more than 30 um from a tap. The top's floorplan stops if one of its row pieces
+(3,296 at 64 rings) has no tap. Macros get a 2.16 um halo. The top routes signals on M1 to M7, and M8 and M9 carry
+power only.
 
 21 Hold-buffer budget
 =====================
@@ -856,11 +915,12 @@ M1 to M7, and M8 and M9 carry power only.
 21.1 Budget
 ~~~~~~~~~~~
 
-Hold buffers must stay under 8% of standard-cell area in each partition and 10% at the top. The partition's estimate
-gives 0.08 x 3,700 = 296 um2. The top's own cells are better estimated from its flops than from its cell count: about
-11,000 scan flops (the assembly buffers alone hold 4,300) and 7,000 other cells give about 4,650 um2, so its budget is
-about 465 um2 rather than the 278 um2 that the plan's cell count gave. Both figures are updated from the first
-synthesis.
+Hold buffers must stay under 8% of standard-cell area in each partition and 10% at the top, where the partitions and
+macros do not count. At the start of layout, with every flop at its scan flop's area, the partition holds 3,050.5 um2
+and the top's own cells about 8,400 um2 (7,295 um2 after synthesis), which gives budgets of 244 um2 and 840 um2.
+
+The partition ended with 726 hold buffers, 52.2 um2 or 1.57% of its final 3,327.8 um2 of cells (the run record
+'amq_port to GDS and sign-off'). The top has no result yet.
 
 21.2 Unit figures
 ~~~~~~~~~~~~~~~~~
@@ -895,15 +955,15 @@ top: word interface in     596 (4 x 149)          7         one HB1 (30 + 10 - 3
 top: core and ring inputs  77                     40        HB4 + HB1 (30 ps port register       12.3
                                                             window + 10)
 top: scan_in               8                      40        HB4 + HB1                            1.3
-top: scan shift pairs      2,750 (a quarter of    7         one HB1                              160
-                           11,000)
-top: total                                                                                       282
+top: scan shift pairs      3,804 (a quarter of    7         one HB1                              221.8
+                           15,216)
+top: total                                                                                       343.8
 partition: stream inputs   290                    40        HB4 + HB1                            46.4
 partition: word_ready,     18                     40        HB4 + HB1                            2.9
 ring_in, scan_in
-partition: scan shift      1,375 (a quarter of    7         one HB1                              80
-pairs                      5,500)
-partition: total                                                                                 129
+partition: scan shift      1,426 (a quarter of    7         one HB1                              83.2
+pairs                      5,703)
+partition: total                                                                                 132.5
 =========================  =====================  ========  ===================================  ========
 
 The 1,262 macro inputs are the address, data, write and enable pins of the eight banks (8 x 138), the handler map (42)
@@ -911,10 +971,11 @@ and the two ring state macros (2 x 58). Their 92 write-mask pins are tied high a
 word interface bits, and the interface carries 149 into the top per port. The quarter of the shift pairs is an
 estimate from a placed ASAP7 block in which about a quarter of the flops took a hold buffer.
 
-The top's 282 um2 leave 183 um2 (39%) of its 465 um2 for internal paths, and the partition's 129 um2 leave 167 um2
-(56%) of 296 um2. Outputs need none, since the output hold bound of 0 is met by the clock to output and the output
-buffer. Crossings between clocks have no hold check and need none. The hold-buffer report of each level is split by
-these interfaces so that an overrun can be traced.
+The top's 343.8 um2 leave 496 um2 (59%) of its 840 um2 for internal paths, and the partition's 132.5 um2 leave
+112 um2 (46%) of 244 um2. The partition's result of 52.2 um2 over all its paths shows the quarter to be pessimistic
+once the chains follow the clock gates (section 17.1). Outputs need none, since the output hold bound of 0 is met by
+the clock to output and the output buffer. Crossings between clocks have no hold check and need none. The hold-buffer
+report of each level is split by these interfaces so that an overrun can be traced.
 
 22 Power grid and IR drop
 =========================
@@ -925,36 +986,38 @@ these interfaces so that an overrun can be traced.
 Each level has M1 and M2 rails with M5 and M6 straps, and M5 straps over every macro's M4 supply stripes. The top adds
 an M8 and M9 mesh, joined to the partitions' M6 supply pins through M7. The top is fed from a bump grid on M9: each
 rail's feed points lie 40 um apart in both directions, VDD at x = 16 + 40i and VSS at x = 36 + 40i, both at
-y = 15 + 40j, which gives 55 VDD and 50 VSS points on the 432 x 190 um die. Each point spreads over the M9 straps
-under a 16 um pad.
+y = 15 + 40j, which gives 50 VDD and 45 VSS points on the 390.528 x 187.92 um die. Each point spreads over the M9
+straps under a 16 um pad.
 
 22.2 IR budget
 ~~~~~~~~~~~~~~
 
 Static IR drop is at most 3% per rail, shared as 2% at the top and 1% in a partition, because the two levels' drops
-add. The power behind the figures is estimated below at the typical corner.
+add. The power behind the figures is listed below at the typical corner. The partition's figures are measured (the run
+record 'amq_port to GDS and sign-off'), and the others are estimates.
 
-=====================================  ========  =============================================
+=====================================  ========  ==================================================
 Load                                   mW        Basis
-=====================================  ========  =============================================
+=====================================  ========  ==================================================
 payload banks                          48        8 x 6 mW, estimate from the typical-only views
 handler map and ring state macros      6         3 x 2 mW, estimate
-top logic                              10        about 18,000 cells at 900 MHz, estimate
-partitions                             12        4 x 3 mW, mostly at 195 MHz, estimate
-total                                  76        about 0.93 W/mm2 over 0.082 mm2
-=====================================  ========  =============================================
+top logic                              22        about 39,850 cells at 900 MHz, scaled from 10 mW
+                                                 for 18,000, estimate
+partitions                             6         4 x 1.51 mW, the partition on the workload
+total                                  82        about 1.12 W/mm2 over 0.073 mm2
+=====================================  ========  ==================================================
 
 The budget per level is listed below at the 0.7 V typical supply.
 
 =========  ======  =====  =====================================================================
-Level      Share   mV     Estimate
+Level      Share   mV     Drop
 =========  ======  =====  =====================================================================
-top        2%      14     about 0.5%, scaled from a 1.3% drop at 1.6 W/mm2 with 50 um pitch
-partition  1%      7      about 0.2%
+top        2%      14     about 0.6%, scaled from a 1.3% drop at 1.6 W/mm2 with 50 um pitch
+partition  1%      7      0.18%, the partition alone on the workload
 total      3%      21
 =========  ======  =====  =====================================================================
 
-At 76 mW each VDD point carries about 2 mA. A bank draws 8.6 mA through its own M5 straps, so the straps over the
+At 82 mW each VDD point carries about 2.3 mA. A bank draws 8.6 mA through its own M5 straps, so the straps over the
 banks carry the largest local drop at the top. The power check replaces these estimates with the workload's figure.
 
 23 Protocol models
