@@ -53,3 +53,11 @@ The plan sets NUM_RINGS within 16 to 64 so that four partitions and the top come
 114,000 placed cells. The per-ring logic (limits, head, closed end, deadline, flags and doorbell
 slot) grows with the ring count while the rest stays, so 64 rings comes nearest and was chosen.
 The next run records the counts at 64 rings.
+
+5 Synthesis at 64 rings
+=======================
+
+At 64 rings the top synthesized to 39,865 cells (partitions and macros counted as one cell each)
+and 15,230 registers, 32,122.8 um2 with the macros, and the partition to 13,187 cells. Four
+partitions and the top then hold 92,613 synthesized cells; placement adds the repair, tree and
+hold buffers, which the top's layout records.
