@@ -1,0 +1,212 @@
+# ============================================================================
+# metrics.mk  Hold buffers, SLVT, clock trees, flat timing and channels
+# ============================================================================
+
+METRICS_OUT         := $(BUILD)/metrics
+METRICS_CASES       := tests/cases/metrics
+METRICS_LEVELS      ?= amq_port arras_amq
+METRICS_MODES       ?= func shift
+METRICS_THREADS     ?= 2
+
+# Stage that builds the clock trees and first repairs hold, and the stage
+# whose netlist the partition's floorplan was sized for
+METRICS_TREE_STAGE  ?= cts
+METRICS_START_STAGE ?= scan_swap
+
+# Prefix that the router's hold repair gives its buffers
+METRICS_HOLD_PREFIX ?= hold
+
+METRICS_OPENROAD     = openroad -threads $(METRICS_THREADS) -no_init -no_splash -exit
+METRICS_STA          = sta -no_init -exit
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# Databases of a level in the flow's order, each named by its stage unless
+# the level's make fragment names it otherwise (the finish stage writes final)
+metrics_layouts = $(foreach stage,$($(1)_STAGES) $($(1)_LATE_STAGES),$(or $($(1)_$(stage)_DB),$(stage)))
+
+METRICS_amq_port     = METRIC_LEVEL=amq_port LAYOUT_DIR=$(BUILD)/amq_port \
+                       LAYOUT_STAGES="$(call metrics_layouts,amq_port)" TREE_STAGE=$(METRICS_TREE_STAGE)
+METRICS_arras_amq    = METRIC_LEVEL=arras_amq LAYOUT_DIR=$(BUILD)/arras_amq \
+                       LAYOUT_STAGES="$(call metrics_layouts,arras_amq)" TREE_STAGE=$(METRICS_TREE_STAGE) \
+                       MACRO_LEFS="$(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)" MACRO_LIBS="$(arras_amq_MEM_LIBS)"
+
+# Lines of the tools that make leaves out of what it prints; the logs keep them
+METRICS_NOISE       := ^\[(INFO|WARNING) |^Warning [0-9]+: |^(OpenSTA|License|This program|This is free|under certain)|^  [^ ]+$$
+
+# $(call metrics_cmd,LOG,COMMAND): one shell command that runs a script,
+# keeps its log, prints the script's own lines and passes on its status
+metrics_cmd = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -v -E '$(METRICS_NOISE)' $(1); test $$status = 0; }
+
+# $(call metrics_expect,LOG,COMMAND,PATTERNS): the command must fail, and its
+# log must hold a line for each pattern
+metrics_expect = mkdir -p $(dir $(1)) && { if $(2) > $(1) 2>&1; then grep -v -E '$(METRICS_NOISE)' $(1); \
+  echo "passed on a bad input: $(1)"; exit 1; fi; grep -v -E '$(METRICS_NOISE)' $(1); \
+  for pattern in $(3); do grep -q -E "$$pattern" $(1) || { echo "no line matches '$$pattern' in $(1)"; exit 1; }; done; }
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics of each level's latest layout
+# ----------------------------------------------------------------------------
+
+# The stamp holds the checksums of every stage's DEF, so the export runs
+# again whenever a later stage appears or an earlier one is redone.
+define metrics_export_rules
+$(METRICS_OUT)/stamps/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(foreach stage,$(call metrics_layouts,$(1)),$(BUILD)/$(1)/$(stage).def) 2>/dev/null; \
+	  md5sum scripts/export_level.tcl scripts/metrics_setup.tcl; echo '$(METRICS_$(1))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(METRICS_OUT)/export/$(1).export: $(METRICS_OUT)/stamps/$(1).md5
+	@rm -f $$@
+	@echo "export of $(1)"
+	@$$(call metrics_cmd,$(METRICS_OUT)/logs/export_$(1).log,\
+	  $(METRICS_$(1)) EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_OPENROAD) scripts/export_level.tcl)
+endef
+
+$(foreach level,amq_port arras_amq,$(eval $(call metrics_export_rules,$(level))))
+
+METRICS_EXPORTS := $(METRICS_OUT)/export/amq_port.export $(METRICS_OUT)/export/arras_amq.export
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+.PHONY: check-hold-buffers check-hold-buffers-negative
+check-hold-buffers:
+	@status=0; for level in $(METRICS_LEVELS); do \
+	  case $$level in \
+	    amq_port)  $(call metrics_cmd,$(METRICS_OUT)/logs/hold_buffers_amq_port.log,\
+	                 $(METRICS_amq_port) HOLD_PREFIX=$(METRICS_HOLD_PREFIX) $(METRICS_OPENROAD) scripts/hold_buffers.tcl) || status=1 ;; \
+	    arras_amq) $(call metrics_cmd,$(METRICS_OUT)/logs/hold_buffers_arras_amq.log,\
+	                 $(METRICS_arras_amq) HOLD_PREFIX=$(METRICS_HOLD_PREFIX) $(METRICS_OPENROAD) scripts/hold_buffers.tcl) || status=1 ;; \
+	    *)         echo "no level $$level"; status=1 ;; \
+	  esac; \
+	done; exit $$status
+
+# Five hold buffers on the partition's interfaces in a layout of two flops
+check-hold-buffers-negative:
+	@$(call metrics_expect,$(METRICS_OUT)/logs/hold_buffers_negative.log,\
+	  METRIC_LEVEL=amq_port LAYOUT_DIR=$(METRICS_CASES)/hold_buffers LAYOUT_STAGES="place cts" TREE_STAGE=cts \
+	  HOLD_PREFIX=hold $(METRICS_OPENROAD) scripts/hold_buffers.tcl,\
+	  '^FAIL +hold-buffer share 33.33%' '^stream inputs +2 ' '^word_ready. ring_in. scan_in +1 ' \
+	  '^scan shift pairs +1 ' '^internal +1 ')
+	@echo "the hold-buffer check failed on its bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+.PHONY: check-vt-share check-vt-share-negative
+check-vt-share:
+	@status=0; for level in $(METRICS_LEVELS); do \
+	  case $$level in \
+	    amq_port)  $(call metrics_cmd,$(METRICS_OUT)/logs/vt_share_amq_port.log,\
+	                 $(METRICS_amq_port) $(METRICS_OPENROAD) scripts/vt_share.tcl) || status=1 ;; \
+	    arras_amq) $(call metrics_cmd,$(METRICS_OUT)/logs/vt_share_arras_amq.log,\
+	                 $(METRICS_arras_amq) $(METRICS_OPENROAD) scripts/vt_share.tcl) || status=1 ;; \
+	    *)         echo "no level $$level"; status=1 ;; \
+	  esac; \
+	done; exit $$status
+
+# Four SLVT cells of five, beside taps, fill, decap and an unplaced cell
+check-vt-share-negative:
+	@$(call metrics_expect,$(METRICS_OUT)/logs/vt_share_negative.log,\
+	  METRIC_LEVEL=amq_port LAYOUT_DIR=$(METRICS_CASES)/vt_share LAYOUT_STAGES=place $(METRICS_OPENROAD) scripts/vt_share.tcl,\
+	  '^counted +5 placed standard cells .5 taps. fill and decap. and 1 unplaced' '^FAIL +SLVT share 80.0%')
+	@echo "the SLVT check failed on its bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The partition alone, then the top flat with the partition under it
+.PHONY: check-clock-tree check-clock-tree-negative
+check-clock-tree: $(METRICS_EXPORTS)
+	@status=0; for mode in $(METRICS_MODES); do \
+	  $(call metrics_cmd,$(METRICS_OUT)/logs/clock_tree_amq_port_$$mode.log,\
+	    METRIC_LEVEL=amq_port MODE=$$mode SDC_FILE=constraints/amq_port.$$mode.sdc \
+	    EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_STA) scripts/clock_tree.tcl) || status=1; \
+	  $(call metrics_cmd,$(METRICS_OUT)/logs/clock_tree_arras_amq_$$mode.log,\
+	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=constraints/arras_amq.$$mode.sdc \
+	    MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_STA) scripts/clock_tree.tcl) || status=1; \
+	done; exit $$status
+
+# A partition with one port_clk branch ten buffers late and a clock-path
+# transition limit that no buffer meets. Its parasitics cover one net, so the
+# annotation check must fail too.
+check-clock-tree-negative:
+	@rm -rf $(METRICS_OUT)/cases/clock_tree && mkdir -p $(METRICS_OUT)/cases/clock_tree
+	@cp $(METRICS_CASES)/clock_tree/amq_port.v $(METRICS_CASES)/clock_tree/amq_port.export $(METRICS_OUT)/cases/clock_tree/
+	@for corner in ss tt ff; do cp $(METRICS_CASES)/clock_tree/amq_port.spef $(METRICS_OUT)/cases/clock_tree/amq_port.$$corner.spef; done
+	@$(call metrics_expect,$(METRICS_OUT)/logs/clock_tree_negative.log,\
+	  METRIC_LEVEL=amq_port MODE=func SDC_FILE=$(METRICS_CASES)/clock_tree/amq_port.sdc \
+	  EXPORT_DIR=$(METRICS_OUT)/cases/clock_tree $(METRICS_STA) scripts/clock_tree.tcl,\
+	  '^FAIL +parasitics on every driven net' '^FAIL +port_clk skew .* at ss. most 80 ps' \
+	  '^FAIL +clock slew at ss: 20 pins over')
+	@echo "the clock tree check failed on its bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+.PHONY: check-flat-timing check-flat-timing-negative
+check-flat-timing: $(METRICS_EXPORTS)
+	@status=0; for mode in $(METRICS_MODES); do \
+	  $(call metrics_cmd,$(METRICS_OUT)/logs/flat_timing_$$mode.log,\
+	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=constraints/arras_amq.$$mode.sdc \
+	    MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/export REPORT_DIR=$(METRICS_OUT)/flat \
+	    $(METRICS_STA) scripts/flat_timing.tcl) || status=1; \
+	done; exit $$status
+
+# A top register feeding a partition register whose clock is eight buffers
+# late. Its parasitics are written by hand for the joined net alone, so the
+# annotation check must fail too.
+check-flat-timing-negative:
+	@rm -rf $(METRICS_OUT)/cases/flat_timing && mkdir -p $(METRICS_OUT)/cases/flat_timing
+	@for level in arras_amq amq_port; do \
+	  cp $(METRICS_CASES)/flat_timing/$$level.v $(METRICS_CASES)/flat_timing/$$level.export $(METRICS_OUT)/cases/flat_timing/; \
+	  for corner in ss tt ff; do \
+	    cp $(METRICS_CASES)/flat_timing/$$level.spef $(METRICS_OUT)/cases/flat_timing/$$level.$$corner.spef; \
+	  done; \
+	done
+	@$(call metrics_expect,$(METRICS_OUT)/logs/flat_timing_negative.log,\
+	  METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=func SDC_FILE=$(METRICS_CASES)/flat_timing/arras_amq.sdc \
+	  EXPORT_DIR=$(METRICS_OUT)/cases/flat_timing REPORT_DIR=$(METRICS_OUT)/cases/flat_timing/reports \
+	  $(METRICS_STA) scripts/flat_timing.tcl,\
+	  '^flat +arras_amq with amq_port as u_port0' '^FAIL +parasitics on every driven net: 12 without' \
+	  '^FAIL +hold at ss: worst slack -')
+	@echo "the flat timing check failed on its bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Channels and starting utilization
+# ----------------------------------------------------------------------------
+
+METRICS_CHANNELS = PARTITION=amq_port PARTITION_DIR=$(BUILD)/amq_port START_STAGE=$(METRICS_START_STAGE) \
+                   LAYOUT_DIR=$(BUILD)/arras_amq LAYOUT_STAGES="$(call metrics_layouts,arras_amq)" \
+                   MACRO_LEFS="$(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)"
+
+.PHONY: check-channels check-channels-negative
+check-channels:
+	@$(call metrics_cmd,$(METRICS_OUT)/logs/channels.log,$(METRICS_CHANNELS) $(METRICS_OPENROAD) scripts/channels.tcl)
+
+# A partition filled to half its core, placed twice with 15 um between
+check-channels-negative:
+	@$(call metrics_expect,$(METRICS_OUT)/logs/channels_negative.log,\
+	  PARTITION=amq_port PARTITION_DIR=$(METRICS_CASES)/channels START_STAGE=scan_swap \
+	  LAYOUT_DIR=$(METRICS_CASES)/channels LAYOUT_STAGES=final MACRO_LEFS=$(METRICS_CASES)/channels/amq_port.lef \
+	  $(METRICS_OPENROAD) scripts/channels.tcl,\
+	  '^FAIL +starting utilization 50.0%' '^ok +abstract of amq_port' '^FAIL +channel u_port0 to u_port1 15.000 um')
+	@echo "the channel check failed on its bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# All of them
+# ----------------------------------------------------------------------------
+
+.PHONY: check-metrics check-metrics-negative
+check-metrics: check-hold-buffers check-vt-share check-clock-tree check-flat-timing check-channels
+
+check-metrics-negative: check-hold-buffers-negative check-vt-share-negative check-clock-tree-negative \
+                        check-flat-timing-negative check-channels-negative
