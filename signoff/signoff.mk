@@ -12,8 +12,8 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 
 .PHONY: signoff-bench
 signoff-bench:
-	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/amq_port.bench
-	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/arras_amq.bench
+	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/amq_port.bench
+	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/arras_amq.bench
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing

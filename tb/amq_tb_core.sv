@@ -41,6 +41,9 @@ module amq_tb_core (
   logic [63:0]  previous_db_data;
   bit           previous_r_stall;
   logic [255:0] previous_rdata;
+  bit           beat_follows;
+  int           first_beat_wait;
+  int           rready_phase;
 
   // Outputs must be idle from the first edge after the reset is asserted
   function void check_idle_in_reset();
@@ -72,6 +75,8 @@ module amq_tb_core (
         head_return_taken = 0;
         previous_db_stall = 0;
         previous_r_stall = 0;
+        beat_follows = 0;
+        first_beat_wait = 0;
       end
       check_idle_in_reset();
       db_ready = rng.chance(50);
@@ -90,7 +95,12 @@ module amq_tb_core (
 
     // Drive
     db_ready = !db_hold && rng.chance(db_ready_percent);
-    axi_rready = rng.chance(rready_percent);
+    if (rready_period > 0) begin
+      axi_rready = (rready_phase % rready_period) >= rready_stall;
+      rready_phase++;
+    end else begin
+      axi_rready = rng.chance(rready_percent);
+    end
     if (core_agent.address_phase == null && core_agent.read_queue.size() > 0) begin
       core_agent.address_phase = core_agent.read_queue.pop_front();
       axi_arvalid = 1'b1;
@@ -105,6 +115,22 @@ module amq_tb_core (
 
     #0.001;
 
+    // A reset asserted since the falling edge acts at the next rising edge,
+    // which then transfers nothing
+    if (!core_rst_n)
+      return;
+
+    // Read data rate. Without commits to contend for the banks, the first
+    // beat rises at the second edge after the address handshake and each
+    // later beat follows the transfer of the one before in the next cycle.
+    if (first_beat_wait > 0) begin
+      first_beat_wait--;
+      if (first_beat_wait == 0 && axi_rate_check && axi_rvalid !== 1'b1)
+        fail("first R beat not valid at the second edge after its address");
+    end
+    if (beat_follows && axi_rate_check && axi_rvalid !== 1'b1)
+      fail("R beat missing in the cycle after a transfer inside its burst");
+
     // Doorbell
     if (previous_db_stall && (db_valid !== 1'b1 || db_data !== previous_db_data))
       fail("doorbell changed while db_ready was low");
@@ -115,6 +141,8 @@ module amq_tb_core (
 
     // Read address
     if (axi_arvalid && axi_arready === 1'b1) begin
+      if (core_agent.in_flight.size() == 0 && axi_rvalid !== 1'b1)
+        first_beat_wait = 3;
       core_agent.in_flight.push_back(core_agent.address_phase);
       core_agent.address_phase = null;
       address_taken = 1;
@@ -125,6 +153,7 @@ module amq_tb_core (
       fail("R beat changed while axi_rready was low");
     if (axi_rvalid === 1'b1 && axi_rready)
       core_agent.beat_taken(axi_rid, axi_rdata, axi_rresp, axi_rlast);
+    beat_follows = (axi_rvalid === 1'b1) && axi_rready && (axi_rlast !== 1'b1);
     previous_r_stall = (axi_rvalid === 1'b1) && !axi_rready;
     previous_rdata = axi_rdata;
 
@@ -156,6 +185,9 @@ module amq_tb_core (
     previous_db_data = '0;
     previous_r_stall = 0;
     previous_rdata = '0;
+    beat_follows = 0;
+    first_beat_wait = 0;
+    rready_phase = 0;
     forever
       cycle();
   end

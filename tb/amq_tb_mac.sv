@@ -156,6 +156,12 @@ module amq_tb_mac #(
       mac_busy[PORT] = (current != null) || (send_queue[PORT].size() > 0);
       return;
     end
+    if (credits == 0 && overrun_beats[PORT] > 0 && port_rst_n) begin
+      overrun_beats[PORT]--;
+      send_beat();
+      mac_busy[PORT] = (current != null) || (send_queue[PORT].size() > 0);
+      return;
+    end
 
     if (credits > 0 || current.ignore_credit) begin
       send_beat();

@@ -184,6 +184,7 @@ package amq_tb_pkg;
   int         mac_credits [NUM_PORTS];
   bit         mac_busy [NUM_PORTS];
   bit         force_overrun [NUM_PORTS];
+  int         overrun_beats [NUM_PORTS];
   bit         line_window = 0;
 
   // Clock edges, reset drives and observed readiness, for the run steps
@@ -193,6 +194,7 @@ package amq_tb_pkg;
   bit         core_reset_drive = 1;
   bit         ring_reset_drive = 1;
   bit [3:0]   port_reset_drive = 4'b1111;
+  bit         test_mode_drive = 0;
   bit         core_ready = 0;
   int         core_period_ps = 1111;
   int         port_period_ps [NUM_PORTS];
@@ -200,10 +202,14 @@ package amq_tb_pkg;
   int         db_ready_percent = 100;
   bit         db_hold = 0;
   int         rready_percent = 100;
+  int         rready_period = 0;
+  int         rready_stall = 0;
+  bit         axi_rate_check = 0;
   bit         hold_head [NUM_RINGS];
   int         read_one_in [NUM_RINGS];
   bit         core_in_reset = 1;
   bit         ring_reset_window = 0;
+  realtime    host_frame_start = 0.0;
   longint     doorbells_seen = 0;
   longint     doorbell_bytes = 0;
 
@@ -225,12 +231,19 @@ package amq_tb_pkg;
     bit          timed_out;
     bit          done;
 
+    // A second frame sent right behind this one, against the host's
+    // one-frame rule, to check what a busy node does with it
+    amq_reg_request follow;
+    int          follow_gap;
+
     function new(logic [7:0] request_command, int request_address, logic [31:0] request_data, int timeout);
       command = request_command;
       address = request_address;
       data = request_data;
       timeout_cycles = timeout;
       frame_bytes = 7;
+      follow = null;
+      follow_gap = 0;
       reply_command = '0;
       reply_address = '0;
       reply_data = '0;

@@ -65,35 +65,74 @@ module amq_tb_ring_host (
   // Requests
   // ==========================================================================
 
-  // Sends one request frame and waits for the frame that comes back. A frame
-  // that does not come back within the time-out leaves timed_out set.
-  task automatic serve(amq_reg_request request);
+  task automatic send_frame(amq_reg_request request);
     frame_t frame;
-    frame_t reply;
-    int waited;
-    received.delete();
-    expect_frames = 1;
     frame = {request.data, 8'(request.address), 8'(request.address >> 8), request.command};
     for (int i = 0; i < request.frame_bytes; i++) begin
       @(negedge ring_clk);
       ring_in_valid = 1'b1;
       ring_in_data = frame[8*i +: 8];
+      if (i == 0)
+        host_frame_start = $realtime;
+    end
+  endtask
+
+  function automatic void take_reply(amq_reg_request request, frame_t reply);
+    request.timed_out = 0;
+    request.reply_command = reply[7:0];
+    request.reply_address = {reply[15:8], reply[23:16]};
+    request.reply_data = reply[55:24];
+  endfunction
+
+  // Sends one request frame, and the frame that follows it if any, and waits
+  // for the frames that come back. A request whose frame does not come back
+  // within the time-out is left with timed_out set.
+  task automatic serve(amq_reg_request request);
+    frame_t reply;
+    int waited;
+    int expected;
+    received.delete();
+    expect_frames = 1;
+    send_frame(request);
+    expected = 1;
+    if (request.follow != null) begin
+      expected = 2;
+      for (int i = 0; i < request.follow_gap; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'(rng.next64());
+      end
+      send_frame(request.follow);
     end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = 8'(rng.next64());
     waited = 0;
-    while (received.size() == 0 && waited < request.timeout_cycles) begin
+    while (received.size() < expected && waited < request.timeout_cycles) begin
       @(negedge ring_clk);
       ring_in_data = 8'(rng.next64());
       waited++;
     end
     request.timed_out = (received.size() == 0);
-    if (!request.timed_out) begin
-      reply = received.pop_front();
-      request.reply_command = reply[7:0];
-      request.reply_address = {reply[15:8], reply[23:16]};
-      request.reply_data = reply[55:24];
+
+    // A second frame is matched to its request by the address it carries
+    if (request.follow == null) begin
+      if (!request.timed_out)
+        take_reply(request, received.pop_front());
+    end else begin
+      request.timed_out = 1;
+      request.follow.timed_out = 1;
+      while (received.size() != 0) begin
+        reply = received.pop_front();
+        if (request.timed_out && {reply[15:8], reply[23:16]} == 16'(request.address))
+          take_reply(request, reply);
+        else if (request.follow.timed_out && {reply[15:8], reply[23:16]} == 16'(request.follow.address))
+          take_reply(request.follow, reply);
+        else
+          fail($sformatf("frame %014h at ring_out answers neither request %02h %04h nor %02h %04h", reply,
+                         request.command, request.address, request.follow.command, request.follow.address));
+      end
+      request.follow.done = 1;
     end
 
     expect_frames = 0;

@@ -104,6 +104,19 @@ package amq_tb_runs_pkg;
       reg_write(0, REG_CONTROL, 32'(cycles));
     endtask
 
+    // The model takes a new age limit before the write, because a batch that
+    // opened without one expires as soon as the write lands
+    task automatic set_age(int ring, int age_limit);
+      scoreboard.ring[ring].age_limit = age_limit;
+      reg_write(0, reg_ring_age(ring), {16'd0, 16'(age_limit)});
+    endtask
+
+    task automatic set_count_limit(int ring, int count_limit);
+      reg_write(0, reg_ring_limits(ring), {24'd0, 8'(count_limit)});
+      scoreboard.ring[ring].count_limit = count_limit;
+      scoreboard.ring[ring].byte_limit = 0;
+    endtask
+
     // ========================================================================
     // Resets
     // ========================================================================
@@ -639,6 +652,28 @@ package amq_tb_runs_pkg;
       hold_head[5] = 0;
       drain(60000);
 
+      // A whole message without credits. The partition returns no credit
+      // while it sees the core in reset, so once the MAC has spent the 16 it
+      // holds, every beat is sent without one and no returning credit races
+      // with them. The message counts once in CREDIT_ERR, by its first beat.
+      fork
+        core_reset_pulse(400.0, 0);
+        begin
+          port_cycles(0, 6);
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            for (int n = 0; n < PORT_CREDITS; n++)
+              send(new_message(p, 8'h10 + p, 1, 16));
+            send(new_message(p, 8'h10 + p, 4, 64));
+            overrun_beats[p] = 3;
+          end
+        end
+      join
+      wait_sent(4000);
+      for (int p = 0; p < NUM_PORTS; p++)
+        check(overrun_beats[p] == 0, $sformatf("port %0d sent %0d of 3 beats without a credit", p,
+                                               3 - overrun_beats[p]));
+      drain(20000);
+
       check_all_counters();
       $display("errors: %0d fault cases sent", cases);
       for (int p = 0; p < NUM_PORTS; p++)
@@ -869,11 +904,13 @@ package amq_tb_runs_pkg;
     endtask
 
     // One random pattern, with every reserved bit set so that it must read zero
-    task automatic check_write_read(int node, int address, logic [31:0] mask, string name);
+    task automatic check_write_read(int node, int address, logic [31:0] mask, string name,
+                                    output logic [31:0] kept);
       logic [31:0] pattern;
       pattern = 32'(rng.next64()) | ~mask;
       reg_write(node, address, pattern);
       reg_expect(node, address, pattern & mask, 32'hFFFF_FFFF, name);
+      kept = pattern & mask;
     endtask
 
     task automatic check_bad_command(int node, int address);
@@ -904,10 +941,36 @@ package amq_tb_runs_pkg;
             $sformatf("request to missing node %0d came back changed", node));
     endtask
 
+    // A second request right behind the first, against the host's one-frame
+    // rule. The first is always answered whole. The second is answered or
+    // dropped as the first node's state decides, but never cut into pieces.
+    task automatic overlapping_frames(int first_node, int first_address, int second_node, int gap,
+                                      output bit second_answered);
+      amq_reg_request first;
+      amq_reg_request second;
+      first = new({4'b0100, 4'(first_node)}, first_address, 32'(rng.next64()), 80);
+      second = new({4'b0100, 4'(second_node)}, 16'h2000, 32'(rng.next64()), 80);
+      first.follow = second;
+      first.follow_gap = gap;
+      reg_requests.push_back(first);
+      while (!first.done)
+        @(ring_tick);
+      first.check_reply(0);
+      if (first_address == REG_ID)
+        first.check_value(PORT_ID_VALUE, '1, "ID read with a frame behind it");
+      second_answered = !second.timed_out;
+      if (second_answered)
+        second.check_reply(1);
+    endtask
+
     task automatic run_regs();
       logic [31:0] value;
       logic [31:0] old_entry;
       logic [31:0] new_entry;
+      logic [31:0] limits_kept [NUM_RINGS];
+      logic [31:0] age_kept [NUM_RINGS];
+      bit          answered;
+      int          dropped;
 
       start_up();
 
@@ -948,10 +1011,17 @@ package amq_tb_runs_pkg;
         reg_expect(0, reg_ring_age(r), 0, '1, "RING_AGE after reset");
       end
       for (int r = 0; r < NUM_RINGS; r++) begin
-        check_write_read(0, reg_ring_limits(r), 32'h000F_FFFF, "RING_LIMITS");
-        check_write_read(0, reg_ring_age(r), 32'h0000_FFFF, "RING_AGE");
+        check_write_read(0, reg_ring_limits(r), 32'h000F_FFFF, "RING_LIMITS", limits_kept[r]);
+        check_write_read(0, reg_ring_age(r), 32'h0000_FFFF, "RING_AGE", age_kept[r]);
         reg_expect(0, reg_ring_head(r), 0, '1, "RING_HEAD");
         check_read_only(0, reg_ring_head(r));
+      end
+
+      // Read again after every other ring's accesses, so that an access that
+      // reached the wrong ring, or a read that wrote, shows
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        reg_expect(0, reg_ring_limits(r), limits_kept[r], '1, $sformatf("RING_LIMITS %0d kept", r));
+        reg_expect(0, reg_ring_age(r), age_kept[r], '1, $sformatf("RING_AGE %0d kept", r));
       end
 
       // Top addresses that hold no register
@@ -987,6 +1057,25 @@ package amq_tb_runs_pkg;
       missing_node(9);
       missing_node(15);
 
+      // A request to node 2 behind one to node 1, at every gap up to the end
+      // of node 1's response. With no gap, the second passes node 1 before
+      // node 1 can send, so both are answered.
+      dropped = 0;
+      for (int gap = 0; gap < 12; gap++) begin
+        overlapping_frames(1, REG_ID, 2, gap, answered);
+        if (gap == 0)
+          check(answered, "a request right behind another to the node before it was dropped");
+        dropped += !answered;
+      end
+
+      // A request that reaches node 1 while it waits on the core domain is
+      // dropped without a response
+      for (int gap = 0; gap < 3; gap++) begin
+        overlapping_frames(1, REG_WORDS_OUT, 1, gap, answered);
+        check(!answered, $sformatf("a request to a busy node was answered (gap %0d)", gap));
+      end
+      $display("regs: %0d of 12 requests behind another were dropped", dropped);
+
       // Handler map write and read during traffic
       set_tick_period(32);
       set_ring(2, 3, 0, 3);
@@ -1016,6 +1105,7 @@ package amq_tb_runs_pkg;
 
       check_all_counters();
       check_heads(2, 4);
+      other_clock_ratio();
     endtask
 
     // ========================================================================
@@ -1046,9 +1136,9 @@ package amq_tb_runs_pkg;
       start_up();
       set_tick_period(32);
       set_ring(0, 1, 0, 0);
-      set_ring(31, 1, 0, 0);
+      set_ring(NUM_RINGS - 1, 1, 0, 0);
       set_ring(6, 1, 0, 0);
-      set_handler(8'hA0, make_entry(31, 4'hF, 64));
+      set_handler(8'hA0, make_entry(NUM_RINGS - 1, 4'hF, 64));
       set_handler(8'hA1, make_entry(0, 4'hF, 64));
       set_handler(8'hA6, make_entry(6, 4'hF, 64));
 
@@ -1058,14 +1148,15 @@ package amq_tb_runs_pkg;
           send(new_message(p, 8'hA6, 1, rng.range(1, 16)));
       drain(20000);
 
-      // Ring 31 filled once and ring 0 partly, so the payload space ends are known
+      // The last ring filled once and ring 0 partly, so the payload space ends are known
       for (int n = 0; n < 16; n++)
         send(new_message(n % NUM_PORTS, 8'hA0, 4, 64));
       for (int n = 0; n < 4; n++)
         send(new_message(n % NUM_PORTS, 8'hA1, 4, 64));
       drain(20000);
 
-      // Supported bursts
+      // Supported bursts, with no commit to contend for the banks
+      axi_rate_check = 1;
       directed_read("INCR across the 32 KiB wrap", 15'h7FE0, 1, 5, 1, 0);
       directed_read("FIXED", 15'h7FC0, 3, 5, 0, 0);
       directed_read("INCR of 256 beats", 15'h7C00, 255, 5, 1, 0);
@@ -1075,6 +1166,14 @@ package amq_tb_runs_pkg;
       directed_read("FIXED under rready backpressure", 15'h0020, 5, 5, 0, 0);
       wait_reads(20000);
       rready_percent = 100;
+
+      // Stalls of four cycles in ten fill the R register and both skid
+      // entries, and the beats after each stall still come one a cycle
+      rready_period = 10;
+      rready_stall = 4;
+      directed_read("INCR under regular stalls", 15'h7C00, 63, 5, 1, 0);
+      wait_reads(20000);
+      rready_period = 0;
 
       // Bursts answered with SLVERR
       directed_read("arsize 4", 15'h0000, 1, 4, 1, 1);
@@ -1087,13 +1186,14 @@ package amq_tb_runs_pkg;
       directed_read("unaligned 256 beats", 15'h7FF8, 255, 5, 1, 1);
       directed_read("INCR after errors", 15'h7FE0, 0, 5, 1, 0);
       wait_reads(20000);
+      axi_rate_check = 0;
 
       // Head returns that must be ignored, and one that moves nothing
       send_head(40, 0, 0);
       send_head(255, 0, 0);
       send_head(0, 8, 0);
       send_head(0, 40, 0);
-      send_head(31, 65, 0);
+      send_head(NUM_RINGS - 1, 65, 0);
       send_head(0, 16, 0);
       send_head(6, int'(scoreboard.ring[6].head) + 1, 0);
       core_cycles(50);
@@ -1198,6 +1298,129 @@ package amq_tb_runs_pkg;
 
       check_all_counters();
       check_heads(8, 13);
+      all_rings();
+    endtask
+
+    // ========================================================================
+    // Every ring closes batches on count, on age and from a due flag
+    // ========================================================================
+
+    task automatic core_restart();
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      #(RESET_NS);
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      wait_core_ready(2000);
+    endtask
+
+    // Starts from a core reset, so that every ring is empty and has no limit
+    task automatic all_rings();
+      longint earlier_doorbells;
+
+      core_restart();
+      wait_credits(400);
+      set_tick_period(8);
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        set_count_limit(r, 2);
+        set_handler(8'h80 + r, make_entry(r, 4'hF, 64));
+      end
+
+      // Two messages close each ring's batch on count, and a third opens a
+      // batch that nothing closes while the ring has no age limit
+      earlier_doorbells = doorbells_seen;
+      for (int n = 0; n < 3; n++)
+        for (int r = 0; r < NUM_RINGS; r++)
+          send(random_message((r + n) % NUM_PORTS, 8'h80 + r, 1, 4));
+      wait_sent(40000);
+      wait_doorbells(earlier_doorbells + NUM_RINGS, 20000);
+      core_cycles(40 * 8);
+      check(doorbells_seen == earlier_doorbells + NUM_RINGS,
+            $sformatf("%0d doorbells for %0d batches closed on count, with no age limit set",
+                      doorbells_seen - earlier_doorbells, NUM_RINGS));
+
+      // An age limit written to a ring whose open batch began without one
+      // makes that batch expire at once
+      for (int r = 0; r < NUM_RINGS; r++)
+        set_age(r, 200);
+      drain(20000);
+      check(doorbells_seen == earlier_doorbells + 2 * NUM_RINGS,
+            $sformatf("%0d doorbells after the age seals, expected %0d", doorbells_seen - earlier_doorbells,
+                      2 * NUM_RINGS));
+
+      // With the doorbells held, each ring's first batch fills its slot and
+      // its second reaches the count limit while the slot is full, so it is
+      // due and closes by a seal once the slot empties
+      earlier_doorbells = doorbells_seen;
+      db_hold = 1;
+      for (int n = 0; n < 4; n++)
+        for (int r = 0; r < NUM_RINGS; r++)
+          send(random_message((r + n + 1) % NUM_PORTS, 8'h80 + r, 1, 2));
+      wait_sent(40000);
+      core_cycles(100);
+      db_hold = 0;
+      drain(40000);
+      check(doorbells_seen == earlier_doorbells + 2 * NUM_RINGS,
+            $sformatf("%0d doorbells for %0d batches closed on count under held doorbells",
+                      doorbells_seen - earlier_doorbells, 2 * NUM_RINGS));
+      check_all_counters();
+      check_heads(0, NUM_RINGS - 1);
+
+      // A core reset clears every ring's registers
+      core_restart();
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        reg_expect(0, reg_ring_limits(r), 0, '1, $sformatf("RING_LIMITS %0d after core reset", r));
+        reg_expect(0, reg_ring_age(r), 0, '1, $sformatf("RING_AGE %0d after core reset", r));
+      end
+      check_heads(0, NUM_RINGS - 1);
+      check_top_counters();
+    endtask
+
+    // ========================================================================
+    // Core and port clocks near a third of the ring clock's period
+    // ========================================================================
+
+    // Between a quarter and a third of the ring clock's period, a register
+    // bridge that drops its request before the answer comes loses the answer
+    // between two ring clock edges. The port clocks stay slower than the core
+    // clock, as the port FIFO's Gray count requires. The clocks change while
+    // their domains are held in reset, and every domain then starts again.
+    task automatic other_clock_ratio();
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        scoreboard.port_reset(p, $realtime, IN_FLIGHT_NS);
+        port_reset_drive[p] = 1'b0;
+      end
+      core_period_ps = 2600;
+      for (int p = 0; p < NUM_PORTS; p++)
+        port_period_ps[p] = 2800 + 150 * p;
+      #(2 * RESET_NS);
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      #(20.0);
+      port_reset_drive = 4'b1111;
+      wait_core_ready(2000);
+      wait_credits(400);
+
+      set_tick_period(16);
+      for (int r = 0; r < 8; r++) begin
+        set_ring(r, 3, 0, 2);
+        set_handler(8'hD0 + r, make_entry(r, 4'hF, 64));
+      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int n = 0; n < 24; n++)
+          send(random_message(p, 8'hD0 + rng.range(0, 7), 1, 4));
+      drain(40000);
+
+      // Every register bridge: port counters, WORDS_OUT, top counters and a
+      // handler map read through the op slot
+      check_all_counters();
+      reg_write(0, REG_HMAP_INDEX, 32'hD3);
+      reg_expect(0, REG_HMAP_DATA, make_entry(3, 4'hF, 64), '1, "HMAP_DATA at another clock ratio");
+      check_heads(0, 7);
     endtask
 
     // ========================================================================
@@ -1289,12 +1512,96 @@ package amq_tb_runs_pkg;
       ring_reset_window = 0;
     endtask
 
+    // Core-domain read at a node, with core_rst_n released 1 ns before the
+    // ring_clk rising edge release_cycle edges after the one at which the top
+    // takes the frame's first byte. The node hands its access to the bridge
+    // at edge 7 + node, so release_cycle 7 + node puts the access in the first
+    // ring cycle after the release.
+    task automatic access_at_core_release(int node, int release_cycle, bit expect_error);
+      amq_reg_request request;
+      realtime frame_start;
+      int address;
+      address = (node == 0) ? REG_CONTROL : REG_WORDS_OUT;
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      #(RESET_NS);
+      frame_start = host_frame_start;
+      request = new({4'b0100, 4'(node)}, address, 32'(rng.next64()), 200);
+      reg_requests.push_back(request);
+      wait (host_frame_start != frame_start);
+      #1.0;
+      repeat (release_cycle)
+        @(ring_tick);
+      #4.0;
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      while (!request.done)
+        @(ring_tick);
+      request.check_reply(expect_error);
+      if (!expect_error)
+        request.check_value((node == 0) ? 32'(AGE_TICK_RESET) : 32'd0, '1, "register read after core reset");
+      wait_core_ready(2000);
+    endtask
+
+    // Read whose first byte the DUT takes at the first scan_clk edge after
+    // ring_rst_n rises, in test mode
+    task automatic read_at_ring_release(int node, int address, logic [31:0] expected, bit expect_error);
+      amq_reg_request request;
+      realtime frame_start;
+      ring_reset_drive = 1'b0;
+      ring_reset_window = 1;
+      #(RESET_NS);
+      frame_start = host_frame_start;
+      request = new({4'b0100, 4'(node)}, address, '0, 200);
+      reg_requests.push_back(request);
+      wait (host_frame_start != frame_start);
+      #0.5;
+      ring_reset_drive = 1'b1;
+      while (!request.done)
+        @(ring_tick);
+      ring_reset_window = 0;
+      request.check_reply(expect_error);
+      if (!expect_error)
+        request.check_value(expected, '1, $sformatf("register %04h read at the ring reset's release in test mode",
+                                                    address));
+    endtask
+
+    // Capture mode: every clock mux selects scan_clk and every reset passes
+    // raw, so a domain is out of reset at the first edge after its release.
+    // The ports stay in reset, because the MACs do not run on scan_clk.
+    task automatic capture_mode_access();
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        scoreboard.port_reset(p, $realtime, IN_FLIGHT_NS);
+        port_reset_drive[p] = 1'b0;
+      end
+      #(RESET_NS);
+      test_mode_drive = 1'b1;
+      #(RESET_NS);
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      read_at_ring_release(0, REG_ID, TOP_ID_VALUE, 0);
+      read_at_ring_release(1, REG_ID, PORT_ID_VALUE, 0);
+      read_at_ring_release(0, REG_CONTROL, 32'(AGE_TICK_RESET), 0);
+      read_at_ring_release(2, REG_WORDS_OUT, 32'd0, 0);
+      read_at_ring_release(3, REG_MSG_COUNT, 32'd0, 1);
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      ring_reset_drive = 1'b0;
+      #(RESET_NS);
+      test_mode_drive = 1'b0;
+    endtask
+
     // ========================================================================
     // resets: each reset alone in mid-traffic at its minimum length
     // ========================================================================
 
     task automatic run_resets();
       logic [31:0] value;
+      logic [31:0] counts_before [NUM_PORTS];
       amq_reg_request request;
 
       start_up();
@@ -1309,10 +1616,12 @@ package amq_tb_runs_pkg;
         check_port_counters(p);
       end
 
-      // A port-domain register read while its port is in reset
+      // A port-domain register read while its port is in reset, twice
       port_reset_drive[2] = 1'b0;
       scoreboard.port_reset(2, $realtime, IN_FLIGHT_NS);
       reg_access(3, 0, REG_MSG_COUNT, '0, 1, value);
+      ring_cycles(1);
+      reg_access(3, 0, REG_CRC_ERR, '0, 1, value);
       reg_expect(3, REG_ID, PORT_ID_VALUE, '1, "ID during port reset");
       port_reset_drive[2] = 1'b1;
       port_cycles(2, 60);
@@ -1330,16 +1639,55 @@ package amq_tb_runs_pkg;
       queue_traffic(20, 20);
       drain(20000);
 
-      // A core register read while the core is in reset
+      // Core reset inside a stream of one-beat messages on every port. The
+      // beat in the input register when the port side sees the reset is cut
+      // off by the flush and counts nowhere. The rest count once each, both
+      // those committed before the flush and those stored during the reset.
+      for (int p = 0; p < NUM_PORTS; p++)
+        mac_gap_percent[p] = 0;
+      wait_credits(400);
+      for (int p = 0; p < NUM_PORTS; p++)
+        reg_read(p + 1, REG_MSG_COUNT, counts_before[p]);
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int n = 0; n < 12; n++)
+          send(new_message(p, 8'hC0 + n % 8, 1, 16));
+      port_cycles(0, 3);
+      #0.3;
+      core_reset_pulse(RESET_NS, 0);
+      wait_sent(2000);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        reg_read(p + 1, REG_MSG_COUNT, value);
+        check(value == counts_before[p] + 11,
+              $sformatf("port %0d MSG_COUNT moved by %0d over 12 messages cut by a core reset, expected 11", p,
+                        value - counts_before[p]));
+      end
+      configure_reset_traffic(8);
+      drain(20000);
+
+      // Core-domain register reads at every node while the core is in reset,
+      // each twice with one ring cycle between, so that they meet the ring
+      // side of the bridge in both phases of any two-cycle pattern
       core_in_reset = 1;
       core_reset_drive = 1'b0;
       scoreboard.core_reset($realtime, IN_FLIGHT_NS);
-      reg_access(0, 0, REG_CONTROL, '0, 1, value);
+      for (int node = 0; node <= NUM_PORTS; node++)
+        for (int shift = 0; shift < 2; shift++) begin
+          ring_cycles(shift);
+          reg_access(node, 0, (node == 0) ? REG_CONTROL : REG_WORDS_OUT, '0, 1, value);
+        end
       reg_expect(0, REG_ID, TOP_ID_VALUE, '1, "ID during core reset");
       core_reset_drive = 1'b1;
       core_in_reset = 0;
       wait_core_ready(2000);
       reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL after core reset");
+
+      // A read that reaches its node in the first ring cycle after the core
+      // reset ends finds the core domain still in reset. One that arrives four
+      // ring cycles after the release is served.
+      for (int node = 0; node <= NUM_PORTS; node++) begin
+        access_at_core_release(node, 7 + node, 1);
+        access_at_core_release(node, 3 + node, 0);
+      end
       configure_reset_traffic(8);
 
       // Ring alone, in the middle of a frame, with traffic running
@@ -1373,6 +1721,7 @@ package amq_tb_runs_pkg;
 
       check_all_counters();
       check_heads(0, 7);
+      capture_mode_access();
     endtask
 
     // ========================================================================
@@ -1482,6 +1831,27 @@ package amq_tb_runs_pkg;
           check(request.reply_data == control || request.reply_data == 32'(AGE_TICK_RESET),
                 $sformatf("CONTROL read across a core reset gave %0d", request.reply_data));
         control = 32'(AGE_TICK_RESET);
+      end
+
+      // The same over each partition's WORDS_OUT read, whose node lies one
+      // ring cycle further along per partition. WORDS_OUT reads zero, because
+      // the core resets above cleared it and no traffic has run since.
+      for (int step = 0; step < 12; step++) begin
+        int node;
+        node = 1 + step % NUM_PORTS;
+        fork
+          ring_request({4'b0100, 4'(node)}, REG_WORDS_OUT, '0, 400, request);
+          begin
+            ring_cycles(8 + node);
+            #(2.5 * real'(step));
+            core_reset_pulse(RESET_NS, 0);
+          end
+        join
+        check(!request.timed_out, $sformatf("WORDS_OUT read at node %0d cut by a core reset was not answered",
+                                            node));
+        if (!request.timed_out && request.reply_command[4] == 1'b0)
+          check(request.reply_data == 0, $sformatf("WORDS_OUT read at node %0d across a core reset gave %0d", node,
+                                                   request.reply_data));
       end
 
       // Port reset swept over a counter read waiting in its handshake

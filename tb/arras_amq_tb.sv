@@ -32,6 +32,11 @@ module arras_amq_tb;
 
   bit  clocks_configured = 0;
 
+  // Time of each clock's latest rising edge, set by its generator
+  realtime core_rise_time = 0.0;
+  realtime ring_rise_time = 0.0;
+  realtime port_rise_time [NUM_PORTS];
+
   function automatic realtime ps(int value);
     return real'(value) / 1000.0;
   endfunction
@@ -41,6 +46,7 @@ module arras_amq_tb;
     wait (clocks_configured);
     #(ps(core_phase_ps));
     forever begin
+      core_rise_time = $realtime;
       core_clk = 1'b1;
       #(ps(core_period_ps / 2));
       core_clk = 1'b0;
@@ -53,6 +59,7 @@ module arras_amq_tb;
     wait (clocks_configured);
     #(ps(ring_phase_ps));
     forever begin
+      ring_rise_time = $realtime;
       ring_clk = 1'b1;
       #(ps(ring_period_ps / 2));
       ring_clk = 1'b0;
@@ -60,7 +67,8 @@ module arras_amq_tb;
     end
   end
 
-  // The scan clock runs in every functional run; test_mode keeps it away from the flops
+  // The scan clock runs in every run; test_mode keeps it away from the flops
+  // except in the capture step of the resets run
   initial begin
     scan_clk = 1'b0;
     wait (clocks_configured);
@@ -75,9 +83,11 @@ module arras_amq_tb;
 
     initial begin
       clock = 1'b0;
+      port_rise_time[p] = 0.0;
       wait (clocks_configured);
       #(ps(port_phase_ps[p]));
       forever begin
+        port_rise_time[p] = $realtime;
         clock = 1'b1;
         #(ps(port_period_ps[p] / 2));
         clock = 1'b0;
@@ -96,7 +106,7 @@ module arras_amq_tb;
   // ==========================================================================
 
   logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
+  logic         test_mode;
   logic [7:0]   scan_in = 8'h00;
   logic [7:0]   scan_out;
 
@@ -203,6 +213,29 @@ module arras_amq_tb;
   );
 
   // ==========================================================================
+  // Output timing
+  // ==========================================================================
+
+  // Every output comes from a flop on the rising edge of its own clock, so in
+  // this zero-delay simulation it changes only at that edge. A change half a
+  // cycle later would already miss its output budget. Test mode runs every
+  // flop on scan_clk and is left out.
+  always @(db_valid or db_data or axi_arready or axi_rid or axi_rdata or axi_rresp or axi_rlast or axi_rvalid or
+           cons_ready)
+    if (!test_mode_drive && $realtime != core_rise_time)
+      fail("a core_clk output changed away from the rising edge of core_clk");
+
+  always @(ring_out_valid or ring_out_data)
+    if (!test_mode_drive && $realtime != ring_rise_time)
+      fail("a ring_clk output changed away from the rising edge of ring_clk");
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_credit_timing
+    always @(credit[p])
+      if (!test_mode_drive && $realtime != port_rise_time[p])
+        fail($sformatf("port %0d credit changed away from the rising edge of its port clock", p));
+  end
+
+  // ==========================================================================
   // Agents
   // ==========================================================================
 
@@ -259,6 +292,7 @@ module arras_amq_tb;
 
   assign core_rst_n = core_reset_drive;
   assign ring_rst_n = ring_reset_drive;
+  assign test_mode  = test_mode_drive;
   assign port_rst_n = port_reset_drive;
 
   always @(negedge core_clk)
@@ -302,6 +336,7 @@ module arras_amq_tb;
       port_phase_ps[p] = 370 + p * port_period_ps[p] * 2 / 7;
       mac_gap_percent[p] = 0;
       force_overrun[p] = 0;
+      overrun_beats[p] = 0;
     end
     for (int r = 0; r < NUM_RINGS; r++) begin
       hold_head[r] = 0;
