@@ -63,8 +63,12 @@ set_load 3.0 [all_outputs]
 # Port streams and credits, port_clk0 to port_clk3
 # ----------------------------------------------------------------------------
 
+# The registers of each port stream sit inside its partition, where
+# at_mean_arrival does not look, so the budgets count from the clock at the
+# partition's pin. The partition's own insertion stays in its timing view,
+# and the flat timing across both levels checks the sum.
 foreach port {0 1 2 3} {
-  set outside [at_mean_arrival port_clk$port]
+  set outside [list -clock port_clk$port -reference_pin [get_pins u_port$port/port_clk]]
   set_input_delay  {*}$outside -max 2300 [get_ports port${port}_axis_*]
   set_input_delay  {*}$outside -min 0    [get_ports port${port}_axis_*]
   set_output_delay {*}$outside -max 2050 [get_ports port${port}_credit]
@@ -120,6 +124,10 @@ set_input_delay -clock core_clk 0 [get_ports {scan_in[*]}]
 # scan_in reaches only scan inputs, which no flop selects in this mode. The
 # chains are timed in the shift mode.
 set_false_path -from [get_ports {scan_in[*]}]
+# scan_out takes the shift mode's quarter of the period on the ring_clk tree,
+# where the chains end, so that every output has a delay.
+set_output_delay {*}[at_mean_arrival ring_clk] -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0    [get_ports {scan_out[*]}]
 # scan_out follows the last element of each chain, which nothing samples in this mode
 set_false_path -to [get_ports {scan_out[*]}]
 

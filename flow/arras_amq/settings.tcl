@@ -49,6 +49,9 @@ set north_band_units    {u_axi_read* u_doorbell* u_consume* u_top_regs* u_ring_n
 # Pins
 # ----------------------------------------------------------------------------
 
+# Inputs bounded by set_max_delay instead of a port delay
+set asynchronous_inputs {core_rst_n port_rst_n0 port_rst_n1 port_rst_n2 port_rst_n3 ring_rst_n}
+
 set pin_layer_across    M5
 set pin_layer_along     M4
 set pin_depth           0.30
@@ -111,6 +114,61 @@ set m9_resistance       8.9e-3
 set place_density       0.55
 set place_padding       1
 set place_seed          1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Buffers of the first flavour, as for the flops. The tree builder reads each
+# partition's own insertion from its timing view and drives its clock pin
+# that much earlier than the top's registers.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set tree_skew           20
+set clock_entries       {core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk}
+
+# Repeaters on the scan_clk wires from its pin to the muxes
+set scan_clock_port     scan_clk
+set scan_repeater       BUFx12f_ASAP7_75t_L
+set scan_repeater_step  90.0
+
+# Memory clock pins and the partitions' core_clk pins leave the tree builder
+# and hang on the register tree afterwards, each instance behind a buffer of
+# its own. A memory is clocked the lead ahead of the registers that drive
+# its inputs; 45 ps at the slow corner keeps it above 20 ps at the fast one.
+set memory_masters      {fakeram* fakeregfile*}
+set memory_clock_lead   45
+set memory_lead_window  {20 60}
+set hang_buffer         BUFx4_ASAP7_75t_L
+set port_buffer         BUFx4_ASAP7_75t_L
+set hang_radius         300.0
+set hang_wire_cost      0.1
+
+# Limits reported after the tree, in ps
+set skew_limit          100
+set interface_skew      30
+set insertion_limits    {core_clk 595 port_clk* 350}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin        10
+set hold_margin         2
+set hold_share_limit    10.0
+set hold_buffer_percent 30
+
+# The router's hold repair names its buffers hold1, hold2 and so on, which
+# the hold-buffer check counts by this prefix.
+set hold_prefix         hold
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back for the router's own detours, by layer
+set route_adjustments   {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.25 M7 0.25}
+set route_threads       4
 
 # ----------------------------------------------------------------------------
 # Scan
