@@ -30,13 +30,13 @@ capture in the next. Tightening -max_skew from 60 to 10 ps gave the same tree, s
 the lever. The stitch now orders each clock tree's flops gate group by gate group (setting
 scan_group_by_clock_net).
 
-====================================  ============  ==========  =====
-Run                                   Hold buffers  Area (um2)  Share
-====================================  ============  ==========  =====
-serpentine chains, after the tree     4,970         301.7       8.43%
-grouped by clock gate, after the tree 370           31.1        0.94%
-grouped, after route repair           726           52.2        1.57%
-====================================  ============  ==========  =====
+======================================  ============  ==========  =====
+Run                                     Hold buffers  Area (um2)  Share
+======================================  ============  ==========  =====
+serpentine chains, after the tree       4,970         301.7       8.43%
+grouped by clock gate, after the tree   370           31.1        0.94%
+grouped, after route repair             726           52.2        1.57%
+======================================  ============  ==========  =====
 
 3 First sign-off and fixes
 ==========================

@@ -13,7 +13,10 @@ amq_port    place      +263.7     0       -        -         -       3,177.0    
 arras_amq   place      +104.6     0       -        -         -       42,561 (a)    first_synthesis.rst
 amq_port    cts        +138.4     0       +6.0     -         -       3,579.8 (b)   amq_port_signoff.rst
 amq_port    final      +160.7     0       +7.0     0         0       3,327.8       amq_port_signoff.rst
+amq_port    final      +154.4     0       +5.8     0         0       - (c)         amq_port_early_inputs.rst
+arras_amq   final      +6.4       0       +5.8     0         0       13,416        arras_amq_first_signoff.rst
 ==========  =========  =========  ======  =======  ========  ======  ============  ========================
 
 (a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
 before the chain order was changed; the run that followed used chains grouped by clock gate.
+(c) The early-branch trial, built apart and not taken into the flow.

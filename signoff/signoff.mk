@@ -55,3 +55,15 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Every level to GDS, the sign-off command on each, then the own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory amq_port-final amq_port-views
+	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory arras_amq-final
+	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck

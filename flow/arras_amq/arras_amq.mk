@@ -68,6 +68,9 @@ $(eval $(call stage_chain,arras_amq,$(BUILD)/arras_amq/synth.v,$(arras_amq_STAGE
 
 arras_amq_FINAL     := $(BUILD)/arras_amq/final
 
+# The placed database, which the floorplan and scan checks read, as in the partition
+arras_amq_LAST      := $(BUILD)/arras_amq/place
+
 $(arras_amq_FINAL).v: $(arras_amq_FINAL).odb
 	@test -s $@ || { echo "arras_amq finish wrote no netlist"; exit 1; }
 
