@@ -20,7 +20,7 @@ signoff-bench:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff-early
-signoff-early: $(amq_port_LAST).odb $(BUILD)/arras_amq/synth.v
+signoff-early: $(amq_port_LAST).odb $(amq_port_VIEWS) $(BUILD)/arras_amq/synth.v
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --early $(amq_port_LAST).def --out $(SIGNOFF_OUT)/amq_port.early
 	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/arras_amq/synth.v --out $(SIGNOFF_OUT)/arras_amq.early
 
