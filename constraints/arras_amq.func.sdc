@@ -121,9 +121,12 @@ set_case_analysis 0 [get_ports scan_clk]
 # that every input has one.
 set_input_delay -clock core_clk 0 [get_ports {scan_in[*]}]
 
-# scan_in reaches only scan inputs, which no flop selects in this mode. The
-# chains are timed in the shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan_in reaches only scan inputs, which no flop selects in this mode, and
+# the chains are timed in the shift mode. Before stitching it runs straight to
+# u_port0, so it is bounded by the core period as a crossing, without hold.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# No hold check on an input that only shift mode uses
+set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan_out takes the shift mode's quarter of the period on the ring_clk tree,
 # where the chains end, so that every output has a delay.
 set_output_delay {*}[at_mean_arrival ring_clk] -max 2500 [get_ports {scan_out[*]}]

@@ -62,5 +62,6 @@ Router violations, DRC           0, 0 (markers of rules that stock blocks also b
 
 The power and IR figures of the top were not produced, because the netlist did not read. The
 flow's scripts were changed after this run (the second slew repair taken out, the ECO limited to
-setup and hold); the committed flow was not re-run to the end in this session, so the next run
+setup and hold, and scan_in bounded as a crossing in the functional constraints, since the early
+check with the partition's views found its path into u_port0 unbounded behind a false path); the committed flow was not re-run to the end in this session, so the next run
 starts from it.
