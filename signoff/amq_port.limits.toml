@@ -38,3 +38,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.120]
+
+# outline at RTL freeze: 62% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5280

@@ -90,3 +90,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_ingest_gbps"
 min = 460
+
+# outline at RTL freeze: partition row with 10 um channels, macro row and bands
+[[goal]]
+figure = "die_area_um2"
+max = 74000
