@@ -32,6 +32,7 @@ module amq_doorbell
 
   localparam int INDEX_BITS = $clog2(NUM_RINGS);
   localparam int SLOT_BITS  = DB_REASON_LSB + 2 - DB_START_LSB;
+  localparam int SEND_BITS  = SLOT_BITS + DB_START_LSB;
 
   logic [NUM_RINGS-1:0]                slot_ready;
   logic [NUM_RINGS-1:0][SLOT_BITS-1:0] slot_offer;
@@ -42,8 +43,11 @@ module amq_doorbell
   logic [NUM_RINGS-1:0]                send_pick;
   logic [INDEX_BITS-1:0]               send_index;
   logic [SLOT_BITS-1:0]                send_descriptor;
-  logic                                output_load;
+  logic                                output_free;
   logic                                send;
+  logic [SEND_BITS-1:0]                send_data;
+  logic                                skid_valid;
+  logic [SEND_BITS-1:0]                skid_data;
 
   // ==========================================================================
   // Slots
@@ -99,7 +103,7 @@ module amq_doorbell
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (slot_ready),
-    .advance     (output_load),
+    .advance     (!skid_valid),
     .grant_valid (send_any),
     .grant       (send_pick),
     .grant_index (send_index)
@@ -112,21 +116,35 @@ module amq_doorbell
     end
   end
 
-  // db_ready arrives late in the cycle and only enables the loads
-  assign output_load = !db_valid || db_ready;
-  assign send        = output_load && send_any;
+  assign send_data = {send_descriptor, DB_START_LSB'(send_index)};
+
+  // Output register with one skid entry. The arbiter sees only the
+  // registered skid_valid, so db_ready steers these two registers alone and
+  // never reaches the slots or the arbiter.
+  assign output_free = !db_valid || db_ready;
+  assign send        = !skid_valid && send_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      db_valid <= 1'b0;
-    end else if (output_load) begin
-      db_valid <= send_any;
+      db_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      db_valid   <= skid_valid || send_any;
+      skid_valid <= 1'b0;
+    end else if (send) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      db_data <= {11'd0, send_descriptor, 8'(send_index)};
+    if (!skid_valid) begin
+      skid_data <= send_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      db_data <= 64'(skid_valid ? skid_data : send_data);
     end
   end
 
@@ -139,5 +157,6 @@ module amq_doorbell
   assert property (@(posedge clk) disable iff (!rst_n) (slot_ready & ~slot_full) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) db_valid |-> db_data[DB_MSGS_LSB +: 8] != 8'd0);
   assert property (@(posedge clk) disable iff (!rst_n) db_valid |-> db_data[DB_WORDS_LSB +: 8] != 8'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> db_valid);
 
 endmodule
