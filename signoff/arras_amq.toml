@@ -226,19 +226,6 @@ from   = ["core_rst_n", "port_rst_n*", "ring_rst_n"]
 to     = ["u_port*.core_rst_n", "u_port*.port_rst_n", "u_port*.ring_rst_n"]
 reason = "each partition takes the raw resets only into reset synchronizers of its own, which the partition's crossing check verifies as reset schemes"
 
-# Core reset bypass
-# Synthesis maps the test bypass of u_core_reset to an OA222 whose consensus
-# term keeps a timing arc from core_rst_n to the synchronized reset while
-# test_mode is 0, so every core_clk register on that reset shows as a crossing.
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["core_rst_n"]
-to     = ["g_word_rx[*].u_word_rx.*", "u_ingest_arb.*", "u_update_pipe.*", "u_payload_store.*", "u_seal_timers.*",
-          "u_seal_arb.*", "u_doorbell.*", "u_axi_read.*", "u_consume.*", "u_top_regs.*",
-          "u_reg_bridge.target_req", "u_reg_bridge.ack_level", "u_reg_bridge.u_request_sync.*"]
-reason = "these registers take the synchronized core reset, whose cell keeps an arc from core_rst_n that cannot change its output while test_mode is 0. The equivalence check proves the netlist equal to the RTL, in which the synchronized reset does not depend on core_rst_n while test_mode is 0"
-
 # Scan hops into the partitions
 [[crossing]]
 scheme = "other"

@@ -10,6 +10,7 @@ module amq_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       test_mode_n;
 
   // Asserted at once, released on the second clock edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -20,7 +21,17 @@ module amq_reset_sync (
     end
   end
 
-  // Scan controls the reset directly in test mode
-  assign rst_sync_n = test_mode ? rst_n : stage[1];
+  // Scan controls the reset directly in test mode. The bypass is a kit cell,
+  // so that synthesis cannot add a consensus term, which would keep a path
+  // from rst_n to the synchronized reset while test_mode is 0.
+  assign test_mode_n = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y  (rst_sync_n),
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (stage[1])
+  );
 
 endmodule
