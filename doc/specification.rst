@@ -72,7 +72,7 @@ update pipeline   stages I0 to I4, two ring state macros, one-deep bypass, initi
 payload store     4-to-8 crossbar, eight 256 x 128 banks, bank arbitration
 seal timers       time base, per-ring deadline, open and due flags
 seal arbiter      round robin over rings that request a seal, one grant per cycle
-doorbell          per-ring doorbell slot, round robin doorbell arbiter, output register
+doorbell          per-ring doorbell slot, round robin doorbell arbiter, output register with one skid entry
 AXI4 read         AR and R channels, bank pair reads, R register with a two-entry skid
 consume           head returns, per-ring head and closed-end registers
 ring node         top registers and per-ring limits, bridge to core_clk
@@ -115,7 +115,10 @@ scan_clk      both         10000   10 / 120                  not limited        
 Each domain has an active-low reset port (core_rst_n, port_rst_n0 to port_rst_n3, ring_rst_n). It is asserted
 asynchronously and released through a two-flop reset synchronizer of its own domain. Every other flop takes the
 synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. In test_mode the raw reset
-passes through the synchronizer so that scan controls it. Section 16 gives what each reset does and its minimum length.
+passes through the synchronizer so that scan controls it. The bypass is one kit AND-OR cell (AO22x1) inside the
+synchronizer's wrapper, so that synthesis cannot add a consensus term. Such a term kept a timing arc from the raw
+reset to the synchronized one while test_mode is 0, and the crossing check then saw every register on that reset as
+an unsynchronized crossing. Section 16 gives what each reset does and its minimum length.
 
 2.3 Modes
 ~~~~~~~~~
@@ -520,10 +523,17 @@ arbiter takes the seal.
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each ring has one doorbell slot, whose flag is set at the end of the I3 that closes a batch and whose descriptor is
-written at the following I4. The doorbell arbiter picks one full slot per cycle, round robin over rings, and moves its
-descriptor into the db_data output register when that register is empty or is being taken by db_ready. The slot flag
-is cleared then. A slot takes part in the arbitration from the cycle after its I4, when its descriptor is in place.
-One doorbell leaves per cycle while db_ready is high.
+written at the following I4. The doorbell arbiter picks one full slot per cycle, round robin over rings, whenever the
+skid entry is empty. The slot flag is cleared then. A slot takes part in the arbitration from the cycle after its I4,
+when its descriptor is in place.
+
+The picked descriptor goes into the db_data output register when that register is empty or is being taken, and into
+the skid entry otherwise. A full skid entry moves into the output register at the next transfer, ahead of any new
+pick, and stops the arbiter until then. So db_ready only steers the output register and the skid entry, and its path
+from the port is one gate deep; the earlier design let it reach the arbiter and the 32 slot flags, which set the
+top's worst setup path. While db_ready stays high, the skid entry stays empty and the latency is as before. One
+doorbell leaves per cycle while db_ready is high. Under back-pressure one more descriptor leaves its slot, so a ring's
+slot can refill one batch earlier, and the doorbells of one ring still leave in order.
 
 12.2 Doorbell format
 ~~~~~~~~~~~~~~~~~~~~
