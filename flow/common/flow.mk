@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD      ?= build
-FLOW_SETUP := flow/common/setup.tcl flow/common/libraries.tcl
+FLOW_SETUP := flow/common/setup.tcl flow/common/libraries.tcl flow/common/cut_resistance.tcl
 
 .PHONY: FORCE
 FORCE:
