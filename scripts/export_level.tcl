@@ -69,7 +69,6 @@ foreach net [$block getNets] {
 }
 
 if {$routed} {
-  set_cut_resistances [file join $kit_dir setRC.tcl]
   define_process_corner -ext_model_index 0 kit
   extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
   set spef [file join $out $level.extracted.spef]

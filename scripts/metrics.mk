@@ -56,7 +56,7 @@ define metrics_export_rules
 $(METRICS_OUT)/stamps/$(1).md5: FORCE
 	@mkdir -p $$(@D)
 	@{ md5sum $(foreach stage,$(call metrics_layouts,$(1)),$(BUILD)/$(1)/$(stage).def) 2>/dev/null; \
-	  md5sum scripts/export_level.tcl scripts/metrics_setup.tcl flow/common/cut_resistance.tcl; echo '$(METRICS_$(1))'; } > $$@.new
+	  md5sum scripts/export_level.tcl scripts/metrics_setup.tcl; echo '$(METRICS_$(1))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
 $(METRICS_OUT)/export/$(1).export: $(METRICS_OUT)/stamps/$(1).md5

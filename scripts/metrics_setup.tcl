@@ -4,7 +4,6 @@
 
 set metrics_dir [file dirname [file normalize [info script]]]
 source [file join $metrics_dir .. flow common libraries.tcl]
-source [file join $metrics_dir .. flow common cut_resistance.tcl]
 
 set metric_failures {}
 

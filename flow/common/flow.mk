@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD      ?= build
-FLOW_SETUP := flow/common/setup.tcl flow/common/libraries.tcl flow/common/cut_resistance.tcl
+FLOW_SETUP := flow/common/setup.tcl flow/common/libraries.tcl
 
 .PHONY: FORCE
 FORCE:

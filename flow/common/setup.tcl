@@ -4,7 +4,6 @@
 
 set flow_common [file dirname [file normalize [info script]]]
 source [file join $flow_common libraries.tcl]
-source [file join $flow_common cut_resistance.tcl]
 
 # A session that must hold one corner alone (a timing view) names it
 if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
@@ -338,7 +337,6 @@ proc report_clock_trees {} {
 # since extraction drops the router's patches.
 proc time_extracted {spef} {
   global kit_dir
-  set_cut_resistances [file join $kit_dir setRC.tcl]
   define_process_corner -ext_model_index 0 kit
   extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
   write_spef $spef
