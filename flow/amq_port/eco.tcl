@@ -5,20 +5,16 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
+# The routed stage's extraction, since extracting here would drop the
+# router's patches from the database that this stage writes
+set spef [file join $results_dir route.spef]
+
 set_mode func
-load_stage $::env(STAGE_INPUT) 1
+load_stage $::env(STAGE_INPUT) 1 $spef
 read_shift_mode
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-
-# The routed stage's extraction, since extracting here would drop the
-# router's patches from the database that this stage writes
-set spef [file join $results_dir route.spef]
-if {![file exists $spef]} {
-  error "eco: $spef is missing; the route stage writes it"
-}
-read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Violations left after routing
@@ -64,6 +60,7 @@ set total [report_violations "after routing" $before]
 if {$total == 0} {
   puts "eco: nothing to repair, the routed database passes unchanged"
   save_stage
+  file copy -force $spef [file join $results_dir eco.spef]
   exit 0
 }
 

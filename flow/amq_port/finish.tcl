@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 set_mode func
-load_stage $::env(STAGE_INPUT) 1
+load_stage $::env(STAGE_INPUT) 1 [file join $results_dir eco.spef]
 read_shift_mode
 
 # Database and DEF first, since extraction drops the router's patches

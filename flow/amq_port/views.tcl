@@ -26,7 +26,7 @@ if {[llength $kept] == [llength [split $sdc_text \n]]} {
 }
 set ::env(SDC_FILE) $view_sdc
 
-load_stage $::env(STAGE_INPUT) 1
+load_stage $::env(STAGE_INPUT) 1 [file rootname $::env(STAGE_INPUT)].spef
 time_extracted [file join $views_dir amq_port_$tag.spef]
 
 # ----------------------------------------------------------------------------

@@ -6,8 +6,12 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# The routed stage's extraction, since extracting here would drop the
+# router's patches from the database that this stage writes
+set spef [file join $results_dir route.spef]
+
 set_mode func
-load_stage $::env(STAGE_INPUT) 1
+load_stage $::env(STAGE_INPUT) 1 $spef
 read_shift_mode
 set_thread_count $route_threads
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -17,8 +21,9 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 # Setup ends below the ECO's setup margin and hold ends below zero, in any
-# scene of either mode. Sign-off's own extraction read a port path 15.6 ps
-# worse than this stage (db_ready, fifth top run), so setup keeps a margin.
+# scene of either mode. The margin is the setup that the design keeps at SS
+# in sign-off's figure. With the constraints read after the wires, this
+# stage reads port paths within a few ps of sign-off, mostly on the safe side.
 set eco_setup_margin 20
 proc violations {} {
   set found {}
@@ -48,7 +53,6 @@ proc electrical {} {
   return $found
 }
 
-time_extracted [file join $results_dir eco.spef]
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports_dir eco.electrical.rpt]
 set before [violations]
@@ -57,6 +61,7 @@ set limits [electrical]
 if {![llength $before] && ![llength $limits]} {
   puts "eco: nothing left to repair; the routed design is saved as it stands"
   save_stage
+  file copy -force $spef [file join $results_dir eco.spef]
   report_stage
   exit
 }

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 set_mode func
-load_stage $::env(STAGE_INPUT) 1
+load_stage $::env(STAGE_INPUT) 1 [file join $results_dir eco.spef]
 read_shift_mode
 
 # ----------------------------------------------------------------------------

@@ -146,12 +146,28 @@ proc check_stage {{legal 0}} {
 
 # Stages behind the clock tree pass tree_built 1, so that clocks are
 # propagated and port budgets follow the tree.
-proc load_stage {input {tree_built 0}} {
+# A routed stage also passes the SPEF of its input. It is read ahead of the
+# constraints, so that the port budgets' reference pins (at_mean_arrival) are
+# chosen on extracted wires, as sign-off chooses them. Read without wires,
+# the top's budgets took a memory clock pin that routing puts 19 ps ahead of
+# the registers' mean, and the flow read port paths up to 20 ps better than
+# sign-off. The SPEF is read again after the constraints, because nets timed
+# while they were read keep the model they had then.
+proc load_stage {input {tree_built 0} {spef ""}} {
   if {![file exists $input]} {
     error "load_stage: $input is missing; run the stage before $::stage first"
   }
   read_db $input
+  if {$spef ne ""} {
+    if {![file exists $spef]} {
+      error "load_stage: $spef is missing; the stage before $::stage writes it"
+    }
+    read_spef $spef
+  }
   read_constraints $tree_built
+  if {$spef ne ""} {
+    read_spef $spef
+  }
 }
 
 # The database takes the stage's name, or STAGE_DB where make gives one
