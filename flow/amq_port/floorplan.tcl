@@ -54,6 +54,18 @@ foreach steps [list [expr {floor($ideal)}] [expr {ceil($ideal)}]] {
   }
 }
 lassign $best -> die_width die_height
+
+# The outline is frozen once the RTL is: a later netlist keeps that die as
+# long as its starting utilization stays within the bound, so that the top's
+# partition row and its channels do not move with a small RTL change.
+if {[llength $frozen_die]} {
+  lassign $frozen_die die_width die_height
+  set frozen_utilization [expr {$cell_area / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]
+  if {$frozen_utilization > $frozen_limit} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core, over %.1f%%; derive the outline again" \
+      [expr {100 * $frozen_utilization}] [expr {100 * $frozen_limit}]]
+  }
+}
 set core_width  [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 

@@ -10,6 +10,11 @@ set core_utilization    0.62
 set die_aspect          1.6
 set core_margin         1.08
 
+# Outline at RTL freeze, which the two values above gave the frozen netlist
+# (die area 5,240.4 um2, the specification's goal being 5,280 at most)
+set frozen_die          {89.856 58.320}
+set frozen_limit        0.64
+
 # Die sizes are multiples of the common grid of sites (0.054) and M5 tracks
 # (0.048) across, and of rows (0.27) and M4 tracks (0.048) up, so that the
 # top can place the partition with its pins on the top's tracks.
