@@ -158,6 +158,7 @@ proc load_stage {input {tree_built 0} {spef ""}} {
     error "load_stage: $input is missing; run the stage before $::stage first"
   }
   read_db $input
+  set ::stage_spef $spef
   if {$spef ne ""} {
     if {![file exists $spef]} {
       error "load_stage: $spef is missing; the stage before $::stage writes it"
@@ -274,6 +275,12 @@ proc read_shift_mode {} {
   set unmatched [lsearch -all -inline -regexp [split [read_text $log] \n] {not found}]
   if {[llength $unmatched]} {
     error "read_shift_mode: names in $::env(SHIFT_SDC_FILE) match nothing: [join $unmatched {; }]"
+  }
+
+  # The shift scenes are new, so the stage's SPEF is read again for them.
+  # Without it they were timed without wires and showed 100 ps hold misses.
+  if {[info exists ::stage_spef] && $::stage_spef ne ""} {
+    read_spef $::stage_spef
   }
   set_mode func
 }
