@@ -69,6 +69,10 @@ foreach net [$block getNets] {
 }
 
 if {$routed} {
+  # The kit's RC file sets the cut layers' resistances, which the extraction
+  # reads from the database; without it the extractor takes its own, 60%
+  # higher on V1, where sign-off takes the kit's.
+  source [file join $kit_dir setRC.tcl]
   define_process_corner -ext_model_index 0 kit
   extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
   set spef [file join $out $level.extracted.spef]
