@@ -24,6 +24,7 @@ include flow/arras_amq/arras_amq.mk
 
 include scripts/checks.mk
 include scripts/metrics.mk
+include scripts/handoff.mk
 include tools/checks_tools.mk
 include model/murphi/model.mk
 include tb/bench.mk

@@ -1,0 +1,250 @@
+# ============================================================================
+# handoff.mk  Hand-off views, their read-back and the hold reports
+# ============================================================================
+
+HANDOFF_OUT      := $(BUILD)/handoff
+HANDOFF_LEVELS   := amq_port arras_amq
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_MODES    := func shift
+HANDOFF_SIGNOFF  := $(BUILD)/signoff
+HANDOFF_CHECKS   := $(HANDOFF_OUT)/checks
+HANDOFF_HOLD     := $(HANDOFF_OUT)/hold
+HANDOFF_CASES    := $(HANDOFF_OUT)/cases
+
+# Run record that the build belongs to, named in every generated table
+HANDOFF_RUN      ?=
+
+HANDOFF_KIT_LIBS := $(arras_amq_MEM_LIBS)
+HANDOFF_KIT_LEFS := $(arras_amq_MEM_LEFS)
+
+# The router's own extraction does not match sign-off's, so the parasitics
+# are extracted by OpenROAD from the DEF, as sign-off extracts them.
+HANDOFF_EXTRACT   = $(METRICS_OPENROAD)
+
+# Lines of the hand-off's own scripts, which make prints from their logs
+HANDOFF_SAY      := ^[A-Za-z][A-Za-z ]{13} |: (PASS|FAIL)
+
+# $(call handoff_cmd,LOG,COMMAND): runs a script, keeps its log, prints the
+# script's own lines and passes on its status
+handoff_cmd = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -E '$(HANDOFF_SAY)' $(1); \
+  test $$status = 0 || { tail -5 $(1); echo "failed: $(1)"; false; }; }
+
+# $(call handoff_expect,LOG,COMMAND,PATTERNS): the command must fail, and its
+# log must hold a line for each pattern
+handoff_expect = mkdir -p $(dir $(1)) && { if $(2) > $(1) 2>&1; then grep -E '$(HANDOFF_SAY)' $(1); \
+  echo "passed on a bad input: $(1)"; exit 1; fi; grep -E '$(HANDOFF_SAY)' $(1); \
+  for pattern in $(3); do grep -q -E "$$pattern" $(1) || { echo "no line matches '$$pattern' in $(1)"; exit 1; }; done; }
+
+# ----------------------------------------------------------------------------
+# Inputs from the flow
+# ----------------------------------------------------------------------------
+
+# The hand-off never starts a flow stage. It takes each level's final files
+# as they stand, after checking that every stage stamp of the level still
+# matches its input files, so that no stage would run again.
+handoff_finals = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds
+
+HANDOFF_amq_port_VIEWS  := $(arras_amq_PORT_LEF) $(arras_amq_PORT_LIBS)
+HANDOFF_arras_amq_VIEWS :=
+
+# $(call handoff_input_rules,LEVEL)
+define handoff_input_rules
+$(HANDOFF_OUT)/stamps/$(1).md5: FORCE
+	@for file in $(call handoff_finals,$(1)) $(HANDOFF_$(1)_VIEWS); do \
+	  test -s $$$$file || { echo "$$$$file is missing: build the level's final layout and views first"; exit 1; }; \
+	done
+	@for stamp in $(BUILD)/$(1)/stamps/*.md5; do \
+	  stale=$$$$(grep -v ' -$$$$' $$$$stamp | md5sum -c --quiet 2>/dev/null | sed 's/: FAILED.*//'); \
+	  test -z "$$$$stale" || { echo "$$$$stamp no longer matches $$$$stale: the layout of $(1) is stale"; exit 1; }; \
+	done
+	@for file in $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds; do \
+	  test ! $(BUILD)/$(1)/final.def -nt $$$$file || { echo "$$$$file is older than the final DEF"; exit 1; }; \
+	done
+	$$(call write_stamp,$(call handoff_finals,$(1)) $(HANDOFF_$(1)_VIEWS),$(1))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_input_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Files of each level
+# ----------------------------------------------------------------------------
+
+# $(call handoff_level_rules,LEVEL,MACRO LEFS)
+define handoff_level_rules
+HANDOFF_$(1)_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).spef)
+HANDOFF_$(1)_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib)
+HANDOFF_$(1)_FILES := $(foreach suffix,odb def v gds lef,$(HANDOFF_OUT)/$(1)/$(1).$(suffix)) \
+                      $$(HANDOFF_$(1)_LIBS) $$(HANDOFF_$(1)_SPEFS) $(HANDOFF_OUT)/$(1)/$(1).func.sdc
+
+# Database, DEF, netlist and GDS as the flow wrote them
+$(HANDOFF_OUT)/$(1)/$(1).%: $(HANDOFF_OUT)/stamps/$(1).md5
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.$$* $$@
+
+# One extraction serves every corner, since the kit has one set of wire
+# rules; the corner files are links to it.
+$(HANDOFF_OUT)/$(1)/$(1)_SS.spef: $(HANDOFF_OUT)/stamps/$(1).md5 scripts/handoff_spef.tcl scripts/metrics_setup.tcl $(2)
+	@mkdir -p $$(@D) $(HANDOFF_OUT)/logs
+	@echo "$(1): parasitics"
+	@$$(call handoff_cmd,$(HANDOFF_OUT)/logs/$(1)_spef.log,\
+	  LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def SPEF=$$@ MACRO_LEFS="$(2)" $$(HANDOFF_EXTRACT) scripts/handoff_spef.tcl)
+
+$(HANDOFF_OUT)/$(1)/$(1)_TT.spef $(HANDOFF_OUT)/$(1)/$(1)_FF.spef: $(HANDOFF_OUT)/$(1)/$(1)_SS.spef
+	ln -f $$< $$@
+
+# Each mode's constraints as the level's sign-off configuration names them
+$(HANDOFF_OUT)/$(1)/$(1).func.sdc: signoff/$(1).toml $(HANDOFF_OUT)/stamps/$(1).md5 scripts/handoff_inputs.py
+	python3 -B scripts/handoff_inputs.py sdc --config signoff/$(1).toml --level $(1) --out $$(@D)
+	@test -s $$@ || { echo "signoff/$(1).toml names no func mode"; exit 1; }
+endef
+
+$(eval $(call handoff_level_rules,amq_port,))
+$(eval $(call handoff_level_rules,arras_amq,$(HANDOFF_KIT_LEFS) $(HANDOFF_OUT)/amq_port/amq_port.lef))
+
+# The partition's abstract and timing views are those the top was built
+# with, copied unchanged.
+$(HANDOFF_OUT)/amq_port/amq_port.lef: $(HANDOFF_OUT)/stamps/amq_port.md5
+	@mkdir -p $(@D)
+	cp $(arras_amq_PORT_LEF) $@
+
+$(HANDOFF_OUT)/amq_port/amq_port_%.lib: $(HANDOFF_OUT)/stamps/amq_port.md5
+	@mkdir -p $(@D)
+	cp $(filter %_$*.lib,$(arras_amq_PORT_LIBS)) $@
+
+# The top's views, one corner a session, from the top's functional
+# constraints without their port drivers and with the hand-off's parasitics.
+# The slow session also writes the abstract.
+$(HANDOFF_OUT)/arras_amq/arras_amq_%.lib: $(HANDOFF_OUT)/stamps/arras_amq.md5 $(HANDOFF_OUT)/arras_amq/arras_amq_%.spef \
+                                          scripts/handoff_views.tcl $(FLOW_SETUP)
+	@mkdir -p $(@D) $(HANDOFF_OUT)/logs
+	@echo "arras_amq: views $*"
+	@DESIGN=arras_amq STAGE=views_$* STAGE_INPUT=$(arras_amq_FINAL).odb VIEW_CORNER=$* VIEWS_DIR=$(@D) \
+	  VIEW_SPEF=$(HANDOFF_OUT)/arras_amq/arras_amq_$*.spef RESULTS_DIR=$(HANDOFF_OUT)/work/arras_amq $(arras_amq_ENV) \
+	  $(PNR_RUN) scripts/handoff_views.tcl > $(HANDOFF_OUT)/logs/arras_amq_views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_OUT)/logs/arras_amq_views_$*.log; echo "arras_amq views $* failed"; exit 1; }
+	@test -s $@ || { echo "arras_amq views $* wrote no Liberty"; exit 1; }
+
+$(HANDOFF_OUT)/arras_amq/arras_amq.lef: $(HANDOFF_OUT)/arras_amq/arras_amq_SS.lib
+	@test -s $@ || { echo "arras_amq views SS wrote no abstract"; exit 1; }
+
+.PRECIOUS: $(HANDOFF_OUT)/%.lib $(HANDOFF_OUT)/%.spef
+
+# ----------------------------------------------------------------------------
+# Read-back of every view by what consumes it
+# ----------------------------------------------------------------------------
+
+# Liberty of the level's macros at a corner: the kit's memories, and at the
+# top the partition's view from the hand-off
+handoff_macro_libs = $(if $(filter arras_amq,$(1)),$(HANDOFF_KIT_LIBS) $(HANDOFF_OUT)/amq_port/amq_port_$(2).lib)
+handoff_macro_lefs = $(if $(filter arras_amq,$(1)),$(HANDOFF_KIT_LEFS) $(HANDOFF_OUT)/amq_port/amq_port.lef)
+
+# Commands of the read-back. A file named without a folder is taken from the
+# level's hand-off folder, so that a bad copy can stand in by its path.
+handoff_file = $(if $(findstring /,$(2)),$(2),$(HANDOFF_OUT)/$(1)/$(2))
+
+# $(call handoff_link_run,LEVEL,LEF,LIB,PIN LIST)
+handoff_link_run = LEVEL=$(1) VIEW_LEF=$(call handoff_file,$(1),$(2)) VIEW_LIB=$(call handoff_file,$(1),$(3)) \
+  PIN_LIST=$(4) $(PNR_RUN) scripts/handoff_link.tcl
+
+# $(call handoff_pins_run,LEVEL,PIN LISTS)
+handoff_pins_run = python3 -B scripts/handoff_pins.py --level $(1) --interface doc/interface.rst --pins $(2)
+
+# $(call handoff_netlist_run,LEVEL,NETLIST,PIN LIST)
+handoff_netlist_run = LEVEL=$(1) NETLIST=$(call handoff_file,$(1),$(2)) PIN_LIST=$(3) \
+  MACRO_LEFS="$(call handoff_macro_lefs,$(1))" $(PNR_RUN) scripts/handoff_netlist.tcl
+
+# $(call handoff_spef_run,LEVEL,CORNER,NETLIST,SPEF)
+handoff_spef_run = LEVEL=$(1) CORNER=$(2) NETLIST=$(call handoff_file,$(1),$(3)) SPEF=$(call handoff_file,$(1),$(4)) \
+  MACRO_LIBS="$(call handoff_macro_libs,$(1),$(2))" $(PNR_RUN) scripts/handoff_parasitics.tcl
+
+# $(call handoff_gds_run,LEVEL,GDS,LEF)
+handoff_gds_run = python3 -B scripts/handoff_gds.py --level $(1) --gds $(call handoff_file,$(1),$(2)) \
+  --lef $(call handoff_file,$(1),$(3))
+
+# $(call handoff_check_rules,LEVEL)
+define handoff_check_rules
+.PHONY: handoff-check-$(1)
+handoff-check-$(1): $$(HANDOFF_$(1)_FILES) $(if $(filter arras_amq,$(1)),$$(HANDOFF_amq_port_FILES))
+	@mkdir -p $(HANDOFF_CHECKS)/$(1)
+	@echo "=== $(1): abstract and timing view of each corner linked as one instance"
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $$(call handoff_cmd,$(HANDOFF_CHECKS)/$(1)/link_$$$$corner.log,\
+	    $$(call handoff_link_run,$(1),$(1).lef,$(1)_$$$$corner.lib,$(HANDOFF_CHECKS)/$(1)/$(1)_$$$$corner.pins)) \
+	    || status=1; \
+	done; exit $$$$status
+	@echo "=== $(1): pins of the views against the interface document"
+	@$$(call handoff_cmd,$(HANDOFF_CHECKS)/$(1)/pins.log,\
+	  $$(call handoff_pins_run,$(1),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/$(1)_$(corner).pins)))
+	@echo "=== $(1): netlist linked against the abstracts"
+	@$$(call handoff_cmd,$(HANDOFF_CHECKS)/$(1)/netlist.log,\
+	  $$(call handoff_netlist_run,$(1),$(1).v,$(HANDOFF_CHECKS)/$(1)/$(1)_SS.pins))
+	@echo "=== $(1): parasitics of each corner read onto the netlist"
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  signoff=$$$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(HANDOFF_SIGNOFF)/$(1) --level $(1) \
+	    --def $(BUILD)/$(1)/final.def --corner $$$$corner); \
+	  $$(call handoff_cmd,$(HANDOFF_CHECKS)/$(1)/parasitics_$$$$corner.log,\
+	    SIGNOFF_SPEF=$$$$signoff $$(call handoff_spef_run,$(1),$$$$corner,$(1).v,$(1)_$$$$corner.spef)) || status=1; \
+	done; exit $$$$status
+	@echo "=== $(1): GDS against the abstract"
+	@$$(call handoff_cmd,$(HANDOFF_CHECKS)/$(1)/gds.log,\
+	  $$(call handoff_gds_run,$(1),$(1).gds,$(1).lef))
+	@python3 -B scripts/handoff_inputs.py manifest --dir $(HANDOFF_OUT)/$(1) --level $(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_check_rules,$(level))))
+
+# The partition's views must be the files that the top was built with
+HANDOFF_SAME := $(HANDOFF_OUT)/amq_port/amq_port.lef $(arras_amq_PORT_LEF) \
+                $(foreach corner,$(HANDOFF_CORNERS),\
+                  $(HANDOFF_OUT)/amq_port/amq_port_$(corner).lib $(filter %_$(corner).lib,$(arras_amq_PORT_LIBS)))
+handoff_same_run = python3 -B scripts/handoff_inputs.py same $(1)
+
+.PHONY: handoff handoff-views-same
+handoff-views-same: $(HANDOFF_amq_port_FILES)
+	@echo "=== amq_port: hand-off views against those the top read"
+	@$(call handoff_cmd,$(HANDOFF_CHECKS)/amq_port/same.log,$(call handoff_same_run,$(HANDOFF_SAME)))
+
+handoff: handoff-check-amq_port handoff-check-arras_amq handoff-views-same
+	@echo "hand-off of $(HANDOFF_LEVELS) in $(HANDOFF_OUT)"
+
+# ----------------------------------------------------------------------------
+# Read-back on bad copies
+# ----------------------------------------------------------------------------
+
+# Each read-back must fail on a copy with one fault: a pin renamed in the
+# top's abstract and in its timing view, a cell of the partition's netlist
+# renamed, one net left out of the partition's SPEF, a timing view that is
+# not the one handed on, and the partition's GDS with its top cell renamed.
+.PHONY: check-handoff-negative
+check-handoff-negative: $(HANDOFF_arras_amq_FILES) $(HANDOFF_amq_port_FILES)
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@python3 -B tests/cases/handoff/faults.py --out $(HANDOFF_CASES) \
+	  --lef $(HANDOFF_OUT)/arras_amq/arras_amq.lef --lib $(HANDOFF_OUT)/arras_amq/arras_amq_SS.lib --pin db_ready \
+	  --netlist $(HANDOFF_OUT)/amq_port/amq_port.v --cell DLLx1_ASAP7_75t_L \
+	  --spef $(HANDOFF_OUT)/amq_port/amq_port_FF.spef --net 'ring_in_data[1]' \
+	  --gds $(HANDOFF_OUT)/amq_port/amq_port.gds --top amq_port
+	@$(call handoff_expect,$(HANDOFF_CASES)/link_lef.log,\
+	  $(call handoff_link_run,arras_amq,$(HANDOFF_CASES)/arras_amq.lef,arras_amq_SS.lib,$(HANDOFF_CASES)/bad_lef.pins),\
+	  '^FAIL +1612 signal pins in the abstract. 1612 in the timing view; only in the abstract: db_ready_renamed; only in the timing view: db_ready$$')
+	@$(call handoff_expect,$(HANDOFF_CASES)/link_lib.log,\
+	  $(call handoff_link_run,arras_amq,arras_amq.lef,$(HANDOFF_CASES)/arras_amq_SS.lib,$(HANDOFF_CASES)/bad_lib.pins),\
+	  '^FAIL +1612 signal pins .* only in the abstract: db_ready; only in the timing view: db_ready_renamed$$')
+	@$(call handoff_expect,$(HANDOFF_CASES)/pins.log,\
+	  $(call handoff_pins_run,arras_amq,$(HANDOFF_CASES)/bad_lef.pins),\
+	  '^FAIL +lef of .*: 1 missing. such as ..db_ready..; 1 not in the interface tables. such as ..db_ready_renamed' \
+	  '^ok +liberty of ')
+	@$(call handoff_expect,$(HANDOFF_CASES)/netlist.log,\
+	  $(call handoff_netlist_run,amq_port,$(HANDOFF_CASES)/amq_port.v,$(HANDOFF_CHECKS)/amq_port/amq_port_SS.pins),\
+	  '^FAIL +link of .*amq_port.v' 'DLLx1_renamed')
+	@$(call handoff_expect,$(HANDOFF_CASES)/parasitics.log,\
+	  SIGNOFF_SPEF=$(HANDOFF_OUT)/amq_port/amq_port_FF.spef \
+	  $(call handoff_spef_run,amq_port,FF,amq_port.v,$(HANDOFF_CASES)/amq_port_FF.spef),\
+	  '^FAIL +parasitics on every driven net: 1 without. such as .ring_in_data.1..' \
+	  '^FAIL +equal to sign-off.s .* but for the date: differs from line')
+	@$(call handoff_expect,$(HANDOFF_CASES)/same.log,\
+	  $(call handoff_same_run,$(HANDOFF_CASES)/arras_amq_SS.lib $(HANDOFF_OUT)/arras_amq/arras_amq_SS.lib),\
+	  '^FAIL +.*arras_amq_SS.lib is not .*arras_amq_SS.lib$$')
+	@$(call handoff_expect,$(HANDOFF_CASES)/gds.log,\
+	  $(call handoff_gds_run,amq_port,$(HANDOFF_CASES)/amq_port.gds,amq_port.lef),\
+	  '^FAIL +top cells of the GDS: amq_port_renamed$$')
+	@echo "each read-back of the hand-off failed on its bad copy, as it must"
