@@ -17,21 +17,22 @@ set share_limit_pct [dict create \
 set hold_prefix [optional HOLD_PREFIX hold]
 
 # Need per interface in um2, from the specification's hold-buffer budget.
-# What the interfaces leave of the level's budget goes to internal paths.
+# What the interfaces leave of the level's budget (244 and 840 um2) goes to
+# internal paths. The hand-off's tables compare these with the specification.
 set interface_budgets [dict create \
   amq_port {
     "stream inputs"                46.4
     "word_ready, ring_in, scan_in"  2.9
-    "scan shift pairs"             80.0
-    "internal"                    167.0
+    "scan shift pairs"             83.2
+    "internal"                    111.5
   } \
   arras_amq {
     "macro inputs"                 73.6
     "word interface in"            34.8
     "core and ring inputs"         12.3
     "scan_in"                       1.3
-    "scan shift pairs"            160.0
-    "internal"                    183.0
+    "scan shift pairs"            221.8
+    "internal"                    496.2
   }]
 
 # Input ports of each interface, by level
@@ -206,18 +207,45 @@ proc interface_of {inst} {
   return "internal"
 }
 
+# Shift mode needs the buffers between scan flops and those behind scan_in,
+# which only shift mode times with a hold check; functional mode the rest.
+proc mode_of {inst interface} {
+  if {$interface in {"scan shift pairs" "scan_in"}} {
+    return shift
+  }
+  set source [chain_source $inst]
+  if {$source ne "" && [$source getObjectType] == $::odb::dbBTermObj && [string match scan_in* [$source getName]]} {
+    return shift
+  }
+  return func
+}
+
 set budgets [dict get $interface_budgets $level]
 set by_interface [dict create]
 foreach name [dict keys $budgets] {
   dict set by_interface $name [list 0 0.0]
 }
+set by_mode [dict create func {0 0.0} shift {0 0.0}]
 foreach inst $holds {
   set name [interface_of $inst]
   if {![dict exists $budgets $name]} {
     set name internal
   }
-  lassign [dict get $by_interface $name] count area
-  dict set by_interface $name [list [incr count] [expr {$area + [master_area [$inst getMaster]]}]]
+  set area [master_area [$inst getMaster]]
+  lassign [dict get $by_interface $name] count total
+  dict set by_interface $name [list [incr count] [expr {$total + $area}]]
+  set mode [mode_of $inst $name]
+  lassign [dict get $by_mode $mode] count total
+  dict set by_mode $mode [list [incr count] [expr {$total + $area}]]
+}
+
+# Delay cells under other names, such as port buffers that were sized to
+# delay cells, are listed apart and stay out of the share.
+set other_delay [dict create]
+foreach inst [$block getInsts] {
+  if {[is_hold $inst] || ![string match HB* [[$inst getMaster] getName]]} continue
+  regexp {^[A-Za-z_]*} [$inst getName] stem
+  dict lappend other_delay $stem [master_area [$inst getMaster]]
 }
 
 # ----------------------------------------------------------------------------
@@ -238,9 +266,38 @@ dict for {name budget} $budgets {
 }
 puts [format "%-30s %8d %10.2f %10.1f" total [llength $holds] $hold_area [expr {$level_limit / 100.0 * $cell_area}]]
 puts ""
+dict for {mode figures} $by_mode {
+  lassign $figures count area
+  say $mode [format "%d buffers, %.2f um2, %.2f%% of standard-cell area" $count $area [expr {100.0 * $area / $cell_area}]]
+}
+dict for {stem areas} $other_delay {
+  say "other delay" [format "%d delay cells named %s*, %.2f um2, not counted" [llength $areas] $stem [::tcl::mathop::+ 0.0 {*}$areas]]
+}
 set over [lmap {name figures} $by_interface {expr {[lindex $figures 1] > [dict get $budgets $name] ? $name : [continue]}}]
 if {[llength $over]} {
   say note "over the specification's need: [join $over {, }]. The need is an estimate that traces an overrun, and the verdict rests on the share."
+}
+
+# Rows for the hand-off's tables
+set table [optional HOLD_TABLE ""]
+if {$table ne ""} {
+  file mkdir [file dirname $table]
+  set file [open $table w]
+  puts $file [join [list level $level $stage [format %.2f $cell_area] [llength $holds] [format %.2f $hold_area] \
+    [format %.2f $share] $level_limit] \t]
+  dict for {name figures} $by_interface {
+    lassign $figures count area
+    puts $file [join [list interface $name $count [format %.2f $area] [dict get $budgets $name]] \t]
+  }
+  dict for {mode figures} $by_mode {
+    lassign $figures count area
+    puts $file [join [list mode $mode $count [format %.2f $area] [format %.2f [expr {100.0 * $area / $cell_area}]]] \t]
+  }
+  dict for {stem areas} $other_delay {
+    puts $file [join [list other $stem [llength $areas] [format %.2f [::tcl::mathop::+ 0.0 {*}$areas]]] \t]
+  }
+  close $file
+  say table $table
 }
 
 # ----------------------------------------------------------------------------

@@ -86,13 +86,14 @@ check-hold-buffers:
 	  esac; \
 	done; exit $$status
 
-# Five hold buffers on the partition's interfaces in a layout of two flops
+# Five hold buffers on the partition's interfaces in a layout of two flops,
+# two of them on shift paths (scan_in and the scan pair)
 check-hold-buffers-negative:
 	@$(call metrics_expect,$(METRICS_OUT)/logs/hold_buffers_negative.log,\
 	  METRIC_LEVEL=amq_port LAYOUT_DIR=$(METRICS_CASES)/hold_buffers LAYOUT_STAGES="place cts" TREE_STAGE=cts \
 	  HOLD_PREFIX=hold $(METRICS_OPENROAD) scripts/hold_buffers.tcl,\
 	  '^FAIL +hold-buffer share 33.33%' '^stream inputs +2 ' '^word_ready. ring_in. scan_in +1 ' \
-	  '^scan shift pairs +1 ' '^internal +1 ')
+	  '^scan shift pairs +1 ' '^internal +1 ' '^func +3 buffers' '^shift +2 buffers')
 	@echo "the hold-buffer check failed on its bad input, as it must"
 
 # ----------------------------------------------------------------------------
