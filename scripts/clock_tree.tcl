@@ -69,56 +69,8 @@ sta::worst_slack_cmd max
 # Clock arrival at every sink
 # ----------------------------------------------------------------------------
 
-# Sinks are the clock pins of edge-triggered registers and macros. Lockup
-# latches and clock gates are left out, because they are tree pins, not
-# timing endpoints of the balance.
-set sinks [all_registers -clock_pins -edge_triggered]
-set macro_cells {}
-foreach pattern $kit_macros {
-  lappend macro_cells {*}[get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *]
-}
-foreach cell $macro_cells {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[sta::is_clock $pin]} {
-      lappend sinks $pin
-    }
-  }
-}
-# A macro whose view models its registers is found both ways
-set sinks [lsort -unique $sinks]
-if {![llength $sinks]} {
-  error "no register or macro clock pin found"
-}
-
-# {clock {scene {pin arrival}}} of the rising edge at each sink, in ps and
-# midway between the early and the late arrival, so that the timing
-# derates, which model no skew of the tree itself, cancel.
-set arrivals [dict create]
-set unclocked {}
-foreach pin $sinks {
-  set vertex [lindex [$pin vertices] 0]
-  set times [dict create]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene clock mark]} continue
-      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
-      dict lappend times [list $clock $scene] $time
-    }
-    $paths finish
-  }
-  dict for {key values} $times {
-    if {[llength $values] < 2} continue
-    lassign $key clock scene
-    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-    dict set arrivals $clock $scene [get_full_name $pin] $middle
-  }
-  if {![dict size $times]} {
-    lappend unclocked [get_full_name $pin]
-  }
-}
+set sinks [clock_sinks $kit_macros]
+lassign [clock_arrivals $sinks] arrivals unclocked
 judge [expr {![llength $unclocked]}] "[llength $sinks] sinks with a clock arrival[expr {[llength $unclocked] ? ": [llength $unclocked] without, such as [lrange $unclocked 0 2]" : ""}]"
 
 # ----------------------------------------------------------------------------

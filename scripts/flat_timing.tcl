@@ -51,23 +51,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 judge [expr {![llength $unclocked]}] "every register clocked[expr {[llength $unclocked] ? ": [llength $unclocked] without a clock, such as [lrange $unclocked 0 2]" : ""}]"
 
 # Crossings inside the partitions
-# The top's constraints time the partitions through their timing views, so
-# they bound no crossing inside them. Flat, each crossing between a port clock
-# and core_clk or ring_clk gets the bound of the partition's own constraints:
-# the faster clock's period without latency, and no hold check.
-set port_clocks [lmap clock [all_clocks] { expr {[string match port_clk* [get_name $clock]] ? $clock : [continue]} }]
-foreach port_clock $port_clocks {
-  foreach other [get_clocks -quiet {core_clk ring_clk}] {
-    set bound [expr {min([$port_clock period], [$other period])}]
-    foreach {from to} [list $port_clock $other $other $port_clock] {
-      set_max_delay [sta::time_sta_ui $bound] -ignore_clock_latency -from $from -to $to
-      set_false_path -hold -from $from -to $to
-    }
-  }
-}
-if {[llength $port_clocks]} {
-  say crossings "bounded inside the partitions for [join [lmap clock $port_clocks {get_name $clock}] {, }]"
-}
+bound_partition_crossings
 
 # ----------------------------------------------------------------------------
 # Slack per corner

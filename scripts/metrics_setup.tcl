@@ -305,3 +305,87 @@ proc report_clock_gates {} {
     say scan_en "held at $value on $count scan flop SE pins, not at the port, to keep the clock gates open"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Flat timing of the partitions' crossings and clock arrivals
+# ----------------------------------------------------------------------------
+
+# The top's constraints time the partitions through their timing views, so
+# they bound no crossing inside them. Flat, each crossing between a port clock
+# and core_clk or ring_clk gets the bound of the partition's own constraints:
+# the faster clock's period without latency, and no hold check. Returns the
+# port clocks so bounded.
+proc bound_partition_crossings {} {
+  set port_clocks [lmap clock [all_clocks] { expr {[string match port_clk* [get_name $clock]] ? $clock : [continue]} }]
+  foreach port_clock $port_clocks {
+    foreach other [get_clocks -quiet {core_clk ring_clk}] {
+      set bound [expr {min([$port_clock period], [$other period])}]
+      foreach {from to} [list $port_clock $other $other $port_clock] {
+        set_max_delay [sta::time_sta_ui $bound] -ignore_clock_latency -from $from -to $to
+        set_false_path -hold -from $from -to $to
+      }
+    }
+  }
+  if {[llength $port_clocks]} {
+    say crossings "bounded inside the partitions for [join [lmap clock $port_clocks {get_name $clock}] {, }]"
+  }
+  return $port_clocks
+}
+
+# Clock pins of edge-triggered registers and of the macros named by the
+# patterns. Lockup latches and clock gates are left out, because they are
+# tree pins, not timing endpoints of the balance.
+proc clock_sinks {macro_patterns} {
+  set sinks [all_registers -clock_pins -edge_triggered]
+  set macro_cells {}
+  foreach pattern $macro_patterns {
+    lappend macro_cells {*}[get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *]
+  }
+  foreach cell $macro_cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[sta::is_clock $pin]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  # A macro whose view models its registers is found both ways
+  set sinks [lsort -unique $sinks]
+  if {![llength $sinks]} {
+    error "no register or macro clock pin found"
+  }
+  return $sinks
+}
+
+# Rising-edge arrival at each sink in ps, midway between the early and the
+# late arrival, so that the timing derates, which model no skew of the tree
+# itself, cancel. Returns {arrivals unclocked}, where arrivals is
+# {clock {scene {pin arrival}}}.
+proc clock_arrivals {sinks} {
+  set arrivals [dict create]
+  set unclocked {}
+  foreach pin $sinks {
+    set vertex [lindex [$pin vertices] 0]
+    set times [dict create]
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene clock mark]} continue
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+        dict lappend times [list $clock $scene] $time
+      }
+      $paths finish
+    }
+    dict for {key values} $times {
+      if {[llength $values] < 2} continue
+      lassign $key clock scene
+      set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+      dict set arrivals $clock $scene [get_full_name $pin] $middle
+    }
+    if {![dict size $times]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  return [list $arrivals $unclocked]
+}
