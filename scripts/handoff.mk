@@ -2,27 +2,28 @@
 # handoff.mk  Hand-off views, their read-back and the hold reports
 # ============================================================================
 
-HANDOFF_OUT      := $(BUILD)/handoff
-HANDOFF_LEVELS   := amq_port arras_amq
-HANDOFF_CORNERS  := SS TT FF
-HANDOFF_MODES    := func shift
-HANDOFF_SIGNOFF  := $(BUILD)/signoff
-HANDOFF_CHECKS   := $(HANDOFF_OUT)/checks
-HANDOFF_HOLD     := $(HANDOFF_OUT)/hold
-HANDOFF_CASES    := $(HANDOFF_OUT)/cases
+HANDOFF_OUT       := $(BUILD)/handoff
+HANDOFF_LEVELS    := amq_port arras_amq
+HANDOFF_PARTITION := amq_port
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
+HANDOFF_SIGNOFF   := $(BUILD)/signoff
+HANDOFF_CHECKS    := $(HANDOFF_OUT)/checks
+HANDOFF_HOLD      := $(HANDOFF_OUT)/hold
+HANDOFF_CASES     := $(HANDOFF_OUT)/cases
 
 # Run record that the build belongs to, named in every generated table
-HANDOFF_RUN      ?=
+HANDOFF_RUN       ?=
 
-HANDOFF_KIT_LIBS := $(arras_amq_MEM_LIBS)
-HANDOFF_KIT_LEFS := $(arras_amq_MEM_LEFS)
+HANDOFF_KIT_LIBS  := $(arras_amq_MEM_LIBS)
+HANDOFF_KIT_LEFS  := $(arras_amq_MEM_LEFS)
 
 # The router's own extraction does not match sign-off's, so the parasitics
 # are extracted by OpenROAD from the DEF, as sign-off extracts them.
-HANDOFF_EXTRACT   = $(METRICS_OPENROAD)
+HANDOFF_EXTRACT    = $(METRICS_OPENROAD)
 
 # Lines of the hand-off's own scripts, which make prints from their logs
-HANDOFF_SAY      := ^[A-Za-z][A-Za-z ]{13} |: (PASS|FAIL)
+HANDOFF_SAY       := ^[A-Za-z][A-Za-z ]{13} |: (PASS|FAIL)
 
 # $(call handoff_cmd,LOG,COMMAND): runs a script, keeps its log, prints the
 # script's own lines and passes on its status
@@ -157,9 +158,10 @@ handoff_netlist_run = LEVEL=$(1) NETLIST=$(call handoff_file,$(1),$(2)) PIN_LIST
 handoff_spef_run = LEVEL=$(1) CORNER=$(2) NETLIST=$(call handoff_file,$(1),$(3)) SPEF=$(call handoff_file,$(1),$(4)) \
   MACRO_LIBS="$(call handoff_macro_libs,$(1),$(2))" $(PNR_RUN) scripts/handoff_parasitics.tcl
 
-# $(call handoff_gds_run,LEVEL,GDS,LEF)
+# $(call handoff_gds_run,LEVEL,GDS,LEF); the top's GDS must hold the partition's layout
 handoff_gds_run = python3 -B scripts/handoff_gds.py --level $(1) --gds $(call handoff_file,$(1),$(2)) \
-  --lef $(call handoff_file,$(1),$(3))
+  --lef $(call handoff_file,$(1),$(3)) \
+  $(if $(filter arras_amq,$(1)),--block $(HANDOFF_PARTITION) $(HANDOFF_OUT)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef)
 
 # $(call handoff_check_rules,LEVEL)
 define handoff_check_rules

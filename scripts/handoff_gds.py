@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("NAME", "LEF"),
+                        help="a hardened block whose layout the GDS must hold")
     args = parser.parse_args()
     failures = []
 
@@ -78,6 +80,16 @@ def main():
           f"{len(labels)} pin labels for {len(pins)} pins of the abstract"
           + (f"; unlabelled: {missing[:4]}" if missing else "")
           + (f"; labels of no pin: {extra[:4]}" if extra else ""))
+
+    # Hardened blocks merged in with their own layout, not as empty cells
+    for name, lef in args.block:
+        (block_width, block_height), _, _ = lef_macro(lef, name)
+        cell = layout.cell(name)
+        extent = None if cell is None else cell.bbox()
+        block_outline = kdb.DBox(0, 0, block_width, block_height).to_itype(layout.dbu)
+        judge(cell is not None and not cell.is_empty() and extent == block_outline,
+              f"block {name} merged with its layout, extent "
+              f"{'none' if extent is None else extent.to_dtype(layout.dbu)}, abstract {block_outline.to_dtype(layout.dbu)}")
 
     print(f"handoff gds {args.level}: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0

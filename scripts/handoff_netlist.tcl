@@ -38,6 +38,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells whose outputs reach nothing, which repair can leave behind
+set unloaded {}
+foreach inst [$block getInsts] {
+  set outputs [lmap iterm [$inst getITerms] { expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]} }]
+  if {![llength $outputs] || [[$inst getMaster] isBlock]} continue
+  set reached 0
+  foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      set reached 1
+    }
+  }
+  if {!$reached} {
+    lappend unloaded [$inst getName]
+  }
+}
+say unloaded "[llength $unloaded] cells whose outputs reach nothing[expr {[llength $unloaded] ? ", such as [lrange $unloaded 0 3]" : ""}]"
+
 set blocks [lmap {name count} $masters { expr {[[[ord::get_db] findMaster $name] isBlock] ? "$name $count" : [continue]} }]
 say instances "[llength [$block getInsts]] of [dict size $masters] masters; blocks: [expr {[llength $blocks] ? [join $blocks {, }] : "none"}]"
 judge [expr {![llength $open]}] "every input pin of every instance is on a net[expr {[llength $open] ? ": [llength $open] open, such as [lrange $open 0 2]" : ""}]"
