@@ -250,3 +250,93 @@ check-handoff-negative: $(HANDOFF_arras_amq_FILES) $(HANDOFF_amq_port_FILES)
 	  $(call handoff_gds_run,amq_port,$(HANDOFF_CASES)/amq_port.gds,amq_port.lef),\
 	  '^FAIL +top cells of the GDS: amq_port_renamed$$')
 	@echo "each read-back of the hand-off failed on its bad copy, as it must"
+
+# ----------------------------------------------------------------------------
+# Hold reports
+# ----------------------------------------------------------------------------
+
+HANDOFF_HOLD_EXPORT := $(HANDOFF_HOLD)/export
+
+# Timer of the hold sessions; any that runs OpenSTA's Tcl can stand in
+HANDOFF_HOLD_RUN    ?= $(PNR_RUN)
+
+# Final netlist and parasitics for the timing sessions. Each corner takes
+# sign-off's parasitics where sign-off has read this layout, else the
+# hand-off's, which are extracted the same way.
+# $(call handoff_export_rules,LEVEL)
+define handoff_export_rules
+$(HANDOFF_HOLD_EXPORT)/$(1).export: $(HANDOFF_OUT)/$(1)/$(1).v $(HANDOFF_$(1)_SPEFS) scripts/handoff_inputs.py
+	@mkdir -p $$(@D)
+	@ln -sf $$(abspath $(HANDOFF_OUT)/$(1)/$(1).v) $$(@D)/$(1).v
+	@sources=; for corner in $(HANDOFF_CORNERS); do \
+	  spef=$$$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(HANDOFF_SIGNOFF)/$(1) --level $(1) \
+	    --def $(BUILD)/$(1)/final.def --corner $$$$corner 2>/dev/null); \
+	  if [ -n "$$$$spef" ]; then sources="$$$$sources $$$$corner:sign-off"; \
+	  else spef=$(HANDOFF_OUT)/$(1)/$(1)_$$$$corner.spef; sources="$$$$sources $$$$corner:hand-off"; fi; \
+	  ln -sf $$$$(realpath $$$$spef) $$(@D)/$(1).$$$$(echo $$$$corner | tr A-Z a-z).spef; \
+	done; \
+	printf '%-11s %s\n' level $(1) stage final def $(BUILD)/$(1)/final.def \
+	  parasitics "$$$${sources# }" tree yes > $$@
+	@echo "$(1): parasitics by corner, $$$$(grep '^parasitics' $$@ | cut -c13-)"
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_export_rules,$(level))))
+
+# One session for each level, mode and corner. The partition is timed
+# alone, and the top flat with the partition's netlist and parasitics under
+# each instance, as the flat timing check does.
+# $(call handoff_hold_rules,LEVEL,MODE,CORNER)
+define handoff_hold_rules
+$(HANDOFF_HOLD)/$(1).$(2).$(3).hold.tsv: $(HANDOFF_HOLD_EXPORT)/$(1).export $(HANDOFF_OUT)/$(1)/$(1).func.sdc \
+    $(if $(filter arras_amq,$(1)),$(HANDOFF_HOLD_EXPORT)/$(HANDOFF_PARTITION).export) \
+    scripts/hold_report.tcl scripts/metrics_setup.tcl scripts/flat_spef.py
+	@$$(call handoff_cmd,$(HANDOFF_HOLD)/logs/$(1).$(2).$(3).log,\
+	  METRIC_LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(HANDOFF_OUT)/$(1)/$(1).$(2).sdc \
+	  $(if $(filter arras_amq,$(1)),PARTITION=$(HANDOFF_PARTITION) MACRO_LIBS="$(HANDOFF_KIT_LIBS)") \
+	  EXPORT_DIR=$(HANDOFF_HOLD_EXPORT) REPORT_DIR=$(HANDOFF_HOLD) $(HANDOFF_HOLD_RUN) scripts/hold_report.tcl)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,\
+  $(eval $(call handoff_hold_rules,$(level),$(mode),$(corner))))))
+
+# The top's sessions of one corner write the same joined SPEF, so the shift
+# session waits for the functional one.
+$(foreach corner,ss tt ff,$(eval $(HANDOFF_HOLD)/arras_amq.shift.$(corner).hold.tsv: \
+  $(HANDOFF_HOLD)/arras_amq.func.$(corner).hold.tsv))
+
+# Hold buffers of the final layout by interface and mode
+# $(call handoff_buffer_rules,LEVEL)
+define handoff_buffer_rules
+$(HANDOFF_HOLD)/$(1).hold_buffers.tsv: $(HANDOFF_OUT)/stamps/$(1).md5 scripts/hold_buffers.tcl scripts/metrics_setup.tcl
+	@mkdir -p $(HANDOFF_HOLD)
+	@$$(call handoff_cmd,$(HANDOFF_HOLD)/$(1).hold_buffers.rpt,\
+	  $$(METRICS_$(1)) HOLD_PREFIX=$$(METRICS_HOLD_PREFIX) HOLD_TABLE=$$@ $$(METRICS_OPENROAD) scripts/hold_buffers.tcl)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_buffer_rules,$(level))))
+
+HANDOFF_HOLD_TABLES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,\
+                         $(HANDOFF_HOLD)/$(level).$(mode).$(corner).hold.tsv))) \
+                       $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_HOLD)/$(level).hold_buffers.tsv)
+
+# Tables for a run record, from the reports and the specification's budget
+$(HANDOFF_HOLD)/hold_tables.rst: $(HANDOFF_HOLD_TABLES) scripts/hold_tables.py doc/specification.rst FORCE
+	@python3 -B scripts/hold_tables.py --reports $(HANDOFF_HOLD) --specification doc/specification.rst \
+	  --run "$(HANDOFF_RUN)" --out $@
+
+.PHONY: hold-reports
+hold-reports: $(HANDOFF_HOLD)/hold_tables.rst
+	@echo "hold reports of $(HANDOFF_LEVELS) in $(HANDOFF_HOLD), tables in $<"
+
+# A specification whose need for one interface differs from the hold-buffer
+# check's must stop the tables.
+.PHONY: check-hold-reports-negative
+check-hold-reports-negative: $(HANDOFF_HOLD_TABLES)
+	@mkdir -p $(HANDOFF_CASES)
+	@sed 's/^\(top: macro inputs .*\) 73\.6$$/\1 73.7/' doc/specification.rst > $(HANDOFF_CASES)/specification.rst
+	@! cmp -s doc/specification.rst $(HANDOFF_CASES)/specification.rst || { echo "the need of the macro inputs was not changed"; exit 1; }
+	@$(call handoff_expect,$(HANDOFF_CASES)/hold_tables.log,\
+	  python3 -B scripts/hold_tables.py --reports $(HANDOFF_HOLD) --specification $(HANDOFF_CASES)/specification.rst \
+	    --run negative --out $(HANDOFF_CASES)/hold_tables.rst,\
+	  "gives arras_amq 'macro inputs' 73.6 um2. the specification 73.7 um2")
+	@echo "the hold tables stopped on a need that the check does not share, as they must"
