@@ -340,3 +340,34 @@ check-hold-reports-negative: $(HANDOFF_HOLD_TABLES)
 	    --run negative --out $(HANDOFF_CASES)/hold_tables.rst,\
 	  "gives arras_amq 'macro inputs' 73.6 um2. the specification 73.7 um2")
 	@echo "the hold tables stopped on a need that the check does not share, as they must"
+
+# ----------------------------------------------------------------------------
+# Generated tables of the integration notes
+# ----------------------------------------------------------------------------
+
+HANDOFF_NOTES := doc/integration.rst
+
+# Pin order from each level's final DEF
+.PHONY: pin-order
+pin-order: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/stamps/$(level).md5)
+	@python3 -B scripts/integration_tables.py --doc $(HANDOFF_NOTES) --run "$(HANDOFF_RUN)" --target pin-order \
+	  --pin-order $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/final.def)
+
+# Supply pins and IR drop, clock insertion from the hold reports' sessions,
+# and the scan chains. The chain reports come with the scan stitch stage and
+# the capture masks with make capture-mask, which the target checks, not runs.
+# The layout stamps already hold the constraints, so a mask is current when
+# it is not older than the placed layout it was read from.
+.PHONY: integration-tables
+integration-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/stamps/$(level).md5) $(HANDOFF_HOLD_TABLES)
+	@for level in $(HANDOFF_LEVELS); do \
+	  test -s $(BUILD)/$$level/scan/chains.txt || { echo "$(BUILD)/$$level/scan/chains.txt is missing"; exit 1; }; \
+	  mask=$(BUILD)/$$level/scan/capture_mask.txt; \
+	  test -s $$mask || { echo "$$mask is missing: run make capture-mask"; exit 1; }; \
+	  test ! $(BUILD)/$$level/place.odb -nt $$mask || { echo "$$mask is older than its layout: run make capture-mask"; exit 1; }; \
+	done
+	@python3 -B scripts/integration_tables.py --doc $(HANDOFF_NOTES) --run "$(HANDOFF_RUN)" --target integration-tables \
+	  --supplies $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/final.def) --signoff $(HANDOFF_SIGNOFF) \
+	  --clocks $(HANDOFF_HOLD) \
+	  --chains $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/scan/chains.txt) \
+	  --masks $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/scan/capture_mask.txt)
