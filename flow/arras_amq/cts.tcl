@@ -81,18 +81,29 @@ detailed_placement
 # clock pins and the partitions' core_clk pins are taken off here and hung
 # on the register tree once it stands.
 set hung_pins {}
+set hung_nets {}
 foreach inst [memory_instances] {
   foreach iterm [clock_iterms $inst] {
     dict lappend hung_pins $inst $iterm
+    lappend hung_nets [[$iterm getNet] getName]
     $iterm disconnect
   }
 }
 foreach inst [partition_instances] {
   set iterm [$inst findITerm core_clk]
   dict lappend hung_pins $inst $iterm
+  lappend hung_nets [[$iterm getNet] getName]
   $iterm disconnect
 }
 puts "cts: [llength [concat {*}[dict values $hung_pins]]] clock pins of memories and partitions taken off the tree"
+
+# The pins are hung again only below the net that they were taken from, the
+# clock mux's output. A tap ahead of the mux would take them off scan_clk.
+set hung_nets [lsort -unique $hung_nets]
+if {[llength $hung_nets] != 1} {
+  error "cts: the memory and partition clock pins sit on [llength $hung_nets] nets ([join $hung_nets {, }]), not on one"
+}
+set hung_source [lindex $hung_nets 0]
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -168,10 +179,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Nets of the free-running part of a tree: those behind buffers alone, from
-# the port through its clock mux, with the arrival at their driver.
-proc tree_taps {port} {
+# the source net down, with the arrival at their driver.
+proc tree_taps {source} {
   set block [ord::get_db_block]
-  set queue [list [[$block findBTerm $port] getNet]]
+  set queue [list [$block findNet $source]]
   set taps {}
   set seen {}
   while {[llength $queue]} {
@@ -213,7 +224,7 @@ proc net_distance {net point} {
 }
 
 set taps {}
-foreach tap [tree_taps core_clk] {
+foreach tap [tree_taps $hung_source] {
   lassign $tap net output
   set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
   set time [clock_arrival $pin $setup_corner core_clk]
