@@ -774,8 +774,8 @@ ring_clk   61    45    37
 
 The top's core_clk tree reaches each partition's core_clk pin early by that insertion, read from the partition's timing
 view, so that flops on both levels see the same arrival. The word interface registers on both levels are balanced
-within 30 ps. The macros' clock pins hang on the register tree and arrive 20 to 60 ps (40 ps nominal) ahead of the
-flops that drive their inputs. Their write and address paths keep at least 1111 - 30 - 50 - 60 = 971 ps of the period
+within 30 ps. The macros' clock pins hang on the register tree, only below the core_clk/scan_clk mux, and arrive 20 to
+60 ps (40 ps nominal) ahead of the flops that drive their inputs. Their write and address paths keep at least 1111 - 30 - 50 - 60 = 971 ps of the period
 before the macro's setup, which a registered address or a four-way crossbar needs only a fraction of. Register clock
 pins at ports lie within 30 ps of their clock's mean arrival.
 
@@ -833,7 +833,8 @@ The partition is a rectangle, wide side horizontal, sized from its synthesized n
 Each flop counts at the area of the scan flop that replaces it right after the floorplan, so the figure holds for the
 scan netlist. Die sizes are whole steps of a 0.432 x 2.16 um grid, shared with the top so that the partition's pins
 land on the top's tracks. Of the two die heights next to the ideal one, the floorplan takes the one whose die comes
-nearer to 1.6:1. The outline is derived below.
+nearer to 1.6:1. The outline was derived below for the netlist at RTL freeze, and it is kept for a later netlist
+while that fills at most 64% of its core, so that the top's partition row does not move with a small RTL change.
 
 =================================  =================  ==================================================
 Item                               Value              Derivation
@@ -850,8 +851,10 @@ core                               4,925.0 um2        87.696 x 56.16, 1.56:1
 utilization                        61.9%              3,050.5 / 4,925.0, and 62.4% with the taps
 =================================  =================  ==================================================
 
-After layout the partition holds 3,327.8 um2 of cells, 68.1% of its core with the taps (the run record 'amq_port to
-GDS and sign-off').
+After layout the partition held 3,327.8 um2 of cells, 68.1% of its core with the taps (the run record 'amq_port to
+GDS and sign-off'). The netlist with the kit cells in the reset bypass (section 2.2) has 13,459 cells and 3,035.8 um2
+with scan flops, 61.6% of the frozen core. Derived afresh it would have taken the other die height and a die 3 um
+wider, which widened the top by 12 um and put it over its area goal.
 
 Port stream and credit pins are on the south edge in bit order, with port_clk at their centre. The word interface and
 core_clk are on the north edge. The register ring enters on the west and leaves on the east, and scan, ring_clk,
