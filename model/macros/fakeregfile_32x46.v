@@ -30,6 +30,26 @@ module fakeregfile_32x46 (
     end
   end
 
+  // Both ports take core_clk in this design, so every write edge is also a
+  // read edge. The times are compared at the falling edge, after both rising
+  // edges of one instant have been seen in either order.
+  realtime read_rise = 0.0;
+  realtime write_rise = 0.0;
+
+  always @(posedge rclk) begin
+    read_rise = $realtime;
+  end
+
+  always @(posedge wclk) begin
+    write_rise = $realtime;
+  end
+
+  always @(negedge wclk) begin
+    assert (write_rise == read_rise)
+      else $error("fakeregfile_32x46: write clock rose at %0t, away from the read clock (last rise %0t)", write_rise,
+                  read_rise);
+  end
+
   // Control known while enabled
   always @(posedge wclk) begin
     if (wen_in !== 1'b0) begin
