@@ -456,6 +456,13 @@ A handler map access from the register ring takes the op slot with the highest p
 request is seen. It reads or writes the macro at the end of its I1 stage, and no other op uses the macro at that edge.
 The acknowledge, with the read data, reaches the register block 3 cycles after the grant.
 
+The macro is enabled only at the edges at which it is read or written. These are the end of I1 of every granted
+message, which reads the message's entry whether the message then commits, is dropped or is refused, the end of I1 of
+every handler map access, and the 256 writes of the initialization walk (section 8.6). A refused message is read again
+at each later grant. Age seals do not use the macro. The enable is low at every other edge, core reset included,
+because the macro's power is set by its enabled cycles. No port shows the enable, so the testbench does not check this
+rule.
+
 8.6 Initialization walk
 ~~~~~~~~~~~~~~~~~~~~~~~
 
