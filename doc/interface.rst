@@ -45,6 +45,31 @@ edge.
 The clock muxes are mapped from plain logic, so the clock that they do not select must be still. scan_clk must be held
 low in func mode, and core_clk, port_clk0..3 and ring_clk must be stopped low during shift.
 
+In func mode a synchronizer releases its output at the second rising edge of its clock after the reset port rises, and
+the logic behind it runs from the third. The first effect of each release is listed below, counted in rising edges of
+the given clock, with edge 1 the first edge after the release. The counts hold for a release that meets the setup time
+of edge 1, with the other domains out of reset.
+
+===========  =========  ====  ===========================================================================================
+Reset        Clock      Edge  First effect
+===========  =========  ====  ===========================================================================================
+port_rst_nN  port_clkN  19    first pulse on portN_credit, after the 16 cycles of wait of section 4.3 of the
+                              specification (edges 3 to 18). With the port's FIFO empty the 16 credits come at edges 19
+                              to 34.
+core_rst_n   core_clk   259   cons_ready and axi_arready high, after the 256 cycles of the initialization walk (edges 3 to
+                              258)
+ring_rst_n   ring_clk   3     the top takes a frame byte. Bytes at edges 1 and 2 are ignored, so a frame that starts
+                              earlier loses them and its remaining bytes are taken as a new frame.
+port_rst_nN  ring_clk   3     a port-domain register of partition N is accessed. An access handed over at edge 1 or 2
+                              is answered with the error bit.
+core_rst_n   ring_clk   3     a core-domain register of any node is accessed. An access handed over at edge 1 or 2 is
+                              answered with the error bit.
+===========  =========  ====  ===========================================================================================
+
+A node hands an access over to the register's domain at the ring_clk edge after the one at which it takes the frame's
+last byte. The domain's own logic leaves reset long before the access reaches it, because its clock is faster than
+ring_clk.
+
 1.2 Port streams and credits
 ----------------------------
 

@@ -44,6 +44,8 @@ module amq_tb_core (
   bit           beat_follows;
   int           first_beat_wait;
   int           rready_phase;
+  realtime      release_time;
+  int           edges_since_release;
 
   // Outputs must be idle from the first edge after the reset is asserted
   function void check_idle_in_reset();
@@ -84,6 +86,15 @@ module amq_tb_core (
       return;
     end
     cycles_in_reset = 0;
+
+    // First edges since the release with cons_ready and axi_arready high
+    if (core_rise_time > release_time && edges_since_release < 1000) begin
+      edges_since_release++;
+      if (cons_ready === 1'b1 && cons_ready_edge == 0)
+        cons_ready_edge = edges_since_release;
+      if (axi_arready === 1'b1 && arready_edge == 0)
+        arready_edge = edges_since_release;
+    end
 
     // Valids taken at the last rising edge fall now
     if (address_taken)
@@ -167,7 +178,16 @@ module amq_tb_core (
     core_agent.cons_busy = cons_valid && !head_return_taken;
   endtask
 
+  always @(posedge core_rst_n) begin
+    release_time = $realtime;
+    edges_since_release = 0;
+    cons_ready_edge = 0;
+    arready_edge = 0;
+  end
+
   initial begin
+    release_time = 0.0;
+    edges_since_release = 1000;
     db_ready = 1'b0;
     axi_arvalid = 1'b0;
     axi_arid = '0;

@@ -28,6 +28,8 @@ module amq_tb_mac #(
   int          gap;
   int          beat_index;
   amq_message  current;
+  realtime     release_time;
+  int          edges_since_release;
 
   // ==========================================================================
   // Credits
@@ -55,6 +57,14 @@ module amq_tb_mac #(
     cycles_in_reset = 0;
     if (cycles_since_release < 1000000)
       cycles_since_release++;
+
+    // Credit pulses by port_clk edge since the release, for the release timing
+    if (port_rise_time[PORT] > release_time && edges_since_release < 64) begin
+      edges_since_release++;
+      if (axis_credit === 1'b1)
+        credit_edges[PORT].push_back(edges_since_release);
+    end
+
     if (core_in_reset)
       core_reset_after_release = 1;
     if (axis_credit !== 1'b0 && axis_credit !== 1'b1)
@@ -171,7 +181,15 @@ module amq_tb_mac #(
     idle();
   endfunction
 
+  always @(posedge port_rst_n) begin
+    release_time = $realtime;
+    edges_since_release = 0;
+    credit_edges[PORT].delete();
+  end
+
   initial begin
+    release_time = 0.0;
+    edges_since_release = 64;
     credits = 0;
     pulses_since_release = 0;
     core_reset_cycles = 0;

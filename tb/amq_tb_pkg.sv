@@ -197,7 +197,19 @@ package amq_tb_pkg;
   bit         test_mode_drive = 0;
   bit         core_ready = 0;
   int         core_period_ps = 1111;
+  int         ring_period_ps = 10000;
   int         port_period_ps [NUM_PORTS];
+
+  // Falling edges of each clock, for steps that must land between two edges
+  longint     core_falls = 0;
+  longint     ring_falls = 0;
+  longint     port_falls [NUM_PORTS] = '{default: 0};
+
+  // Edges counted from each reset's release by the agents, edge 1 being the
+  // first rising edge after it
+  int         credit_edges [NUM_PORTS][$];
+  int         cons_ready_edge = 0;
+  int         arready_edge = 0;
 
   int         db_ready_percent = 100;
   bit         db_hold = 0;
@@ -213,6 +225,11 @@ package amq_tb_pkg;
   longint     doorbells_seen = 0;
   longint     doorbell_bytes = 0;
 
+  // Latest rising edge of each clock, set by its generator ahead of the edge
+  realtime    core_rise_time = 0.0;
+  realtime    ring_rise_time = 0.0;
+  realtime    port_rise_time [NUM_PORTS] = '{default: 0.0};
+
   // ==========================================================================
   // Register ring requests
   // ==========================================================================
@@ -225,6 +242,7 @@ package amq_tb_pkg;
     logic [31:0] data;
     int          timeout_cycles;
     int          frame_bytes;
+    realtime     start_time;
     logic [7:0]  reply_command;
     logic [15:0] reply_address;
     logic [31:0] reply_data;
@@ -242,6 +260,7 @@ package amq_tb_pkg;
       data = request_data;
       timeout_cycles = timeout;
       frame_bytes = 7;
+      start_time = 0.0;
       follow = null;
       follow_gap = 0;
       reply_command = '0;

@@ -70,6 +70,9 @@ module amq_tb_ring_host (
     frame = {request.data, 8'(request.address), 8'(request.address >> 8), request.command};
     for (int i = 0; i < request.frame_bytes; i++) begin
       @(negedge ring_clk);
+      if (i == 0)
+        while ($realtime < request.start_time - 0.001)
+          @(negedge ring_clk);
       ring_in_valid = 1'b1;
       ring_in_data = frame[8*i +: 8];
       if (i == 0)

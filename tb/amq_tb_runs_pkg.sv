@@ -22,6 +22,13 @@ package amq_tb_runs_pkg;
   // doorbell's transfer
   localparam realtime LATENCY_BOUND_NS = 5 * 5.12 + 18 * 1.111;
 
+  // First effect of each reset's release, in edges of the clock that sees
+  // it, edge 1 being the first rising edge after the release
+  localparam int CREDIT_FIRST_EDGE = 19;
+  localparam int CORE_READY_EDGE   = 259;
+  localparam int RING_FIRST_EDGE   = 3;
+  localparam int HANDOVER_EDGE     = 3;
+
   class amq_tb_runs;
 
     int reset_rings = 8;
@@ -43,6 +50,25 @@ package amq_tb_runs_pkg;
     task automatic ring_cycles(int count);
       repeat (count)
         @(ring_tick);
+    endtask
+
+    // Waits for the next falling edge, never one already past
+    task automatic next_core_fall();
+      longint seen;
+      seen = core_falls;
+      wait (core_falls != seen);
+    endtask
+
+    task automatic next_port_fall(int port);
+      longint seen;
+      seen = port_falls[port];
+      wait (port_falls[port] != seen);
+    endtask
+
+    task automatic next_ring_fall();
+      longint seen;
+      seen = ring_falls;
+      wait (ring_falls != seen);
     endtask
 
     // ========================================================================
@@ -1766,36 +1792,130 @@ package amq_tb_runs_pkg;
       ring_reset_window = 0;
     endtask
 
-    // Core-domain read at a node, with core_rst_n released 1 ns before the
-    // ring_clk rising edge release_cycle edges after the one at which the top
-    // takes the frame's first byte. The node hands its access to the bridge
-    // at edge 7 + node, so release_cycle 7 + node puts the access in the first
-    // ring cycle after the release.
-    task automatic access_at_core_release(int node, int release_cycle, bit expect_error);
+    // Read at a node whose register domain (the core, or the node's port)
+    // leaves reset around the access. The top takes the frame's first byte
+    // at ring edge 0 and the node hands the access over at edge 7 + node.
+    // The release is placed 1 ns before a ring_clk rising edge, so that the
+    // hand-over falls on the given edge counted from the release.
+    task automatic access_at_release(int node, bit port_domain, int handover_edge);
       amq_reg_request request;
       realtime frame_start;
       int address;
-      address = (node == 0) ? REG_CONTROL : REG_WORDS_OUT;
-      core_in_reset = 1;
-      core_reset_drive = 1'b0;
-      scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      int port;
+      logic [31:0] expected;
+      bit expect_error;
+      port = node - 1;
+      if (port_domain) begin
+        address = REG_MSG_COUNT;
+        expected = 32'd0;
+        scoreboard.port_reset(port, $realtime, IN_FLIGHT_NS);
+        port_reset_drive[port] = 1'b0;
+      end else begin
+        address = (node == 0) ? REG_STATUS : REG_WORDS_OUT;
+        expected = 32'd0;
+        core_in_reset = 1;
+        core_reset_drive = 1'b0;
+        scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      end
       #(RESET_NS);
       frame_start = host_frame_start;
       request = new({4'b0100, 4'(node)}, address, 32'(rng.next64()), 200);
       reg_requests.push_back(request);
       wait (host_frame_start != frame_start);
-      #1.0;
-      repeat (release_cycle)
-        @(ring_tick);
-      #4.0;
-      core_reset_drive = 1'b1;
-      core_in_reset = 0;
+      #(host_frame_start + real'((8 + node - handover_edge) * ring_period_ps) / 1000.0 - 1.0 - $realtime);
+      if (port_domain) begin
+        port_reset_drive[port] = 1'b1;
+      end else begin
+        core_reset_drive = 1'b1;
+        core_in_reset = 0;
+      end
       while (!request.done)
         @(ring_tick);
+
+      // STATUS still reads its reset value, because the walk has just begun
+      expect_error = handover_edge < HANDOVER_EDGE;
       request.check_reply(expect_error);
       if (!expect_error)
-        request.check_value((node == 0) ? 32'(AGE_TICK_RESET) : 32'd0, '1, "register read after core reset");
-      wait_core_ready(2000);
+        request.check_value(expected, '1, $sformatf("register %04h read at hand-over edge %0d after the %s reset",
+                                                    address, handover_edge, port_domain ? "port" : "core"));
+      if (port_domain)
+        port_cycles(port, 48);
+      else
+        wait_core_ready(2000);
+    endtask
+
+    // Credits of an idle port after its reset alone: 16 pulses, one per
+    // cycle, from edge 19 after the release
+    task automatic port_release_timing(int port);
+      string seen;
+      bit exact;
+      scoreboard.port_reset(port, $realtime, IN_FLIGHT_NS);
+      port_reset_drive[port] = 1'b0;
+      #(RESET_NS);
+      next_port_fall(port);
+      #1.0;
+      port_reset_drive[port] = 1'b1;
+      port_cycles(port, CREDIT_FIRST_EDGE + PORT_CREDITS + 4);
+      exact = credit_edges[port].size() == PORT_CREDITS;
+      seen = "";
+      foreach (credit_edges[port][i]) begin
+        seen = {seen, $sformatf(" %0d", credit_edges[port][i])};
+        if (credit_edges[port][i] != CREDIT_FIRST_EDGE + i)
+          exact = 0;
+      end
+      check(exact, $sformatf("port %0d credits after its reset at port_clk edges%s, expected %0d to %0d", port, seen,
+                             CREDIT_FIRST_EDGE, CREDIT_FIRST_EDGE + PORT_CREDITS - 1));
+    endtask
+
+    // Core reset alone on an idle block: cons_ready and axi_arready rise at
+    // edge 259
+    task automatic core_release_timing();
+      core_in_reset = 1;
+      core_reset_drive = 1'b0;
+      scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+      #(RESET_NS);
+      next_core_fall();
+      #(real'(core_period_ps) / 4000.0);
+      core_reset_drive = 1'b1;
+      core_in_reset = 0;
+      core_cycles(CORE_READY_EDGE + 40);
+      check(cons_ready_edge == CORE_READY_EDGE && arready_edge == CORE_READY_EDGE,
+            $sformatf("cons_ready rose at core_clk edge %0d and axi_arready at edge %0d after core reset, expected %0d",
+                      cons_ready_edge, arready_edge, CORE_READY_EDGE));
+      reg_expect(0, REG_STATUS, 32'h1, '1, "STATUS after the walk");
+    endtask
+
+    // Top ID read whose first byte enters at the given ring_clk edge after
+    // ring_rst_n is released. Bytes before edge 3 meet the node in reset, and
+    // the rest of the frame, all zero bytes, is too short to be answered.
+    task automatic ring_release_timing(int first_edge);
+      amq_reg_request request;
+      realtime period;
+      realtime before_edge_one;
+      bit expect_answer;
+      ring_reset_window = 1;
+      ring_reset_drive = 1'b0;
+      #(RESET_NS);
+      next_ring_fall();
+      period = real'(ring_period_ps) / 1000.0;
+      before_edge_one = $realtime + 4.0 * period;
+      request = new({4'b0100, 4'd0}, REG_ID, '0, 130);
+      request.start_time = before_edge_one + real'(first_edge - 1) * period;
+      reg_requests.push_back(request);
+      #(before_edge_one + 1.0 - $realtime);
+      ring_reset_drive = 1'b1;
+      while (!request.done)
+        @(ring_tick);
+      expect_answer = first_edge >= RING_FIRST_EDGE;
+      if (expect_answer) begin
+        request.check_reply(0);
+        request.check_value(TOP_ID_VALUE, '1, $sformatf("ID read from ring_clk edge %0d after ring reset", first_edge));
+      end else begin
+        check(request.timed_out, $sformatf("a frame from ring_clk edge %0d after ring reset was answered",
+                                           first_edge));
+      end
+      ring_cycles(12);
+      ring_reset_window = 0;
     endtask
 
     // Read whose first byte the DUT takes at the first scan_clk edge after
@@ -1935,13 +2055,21 @@ package amq_tb_runs_pkg;
       wait_core_ready(2000);
       reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL after core reset");
 
-      // A read that reaches its node in the first ring cycle after the core
-      // reset ends finds the core domain still in reset. One that arrives four
-      // ring cycles after the release is served.
-      for (int node = 0; node <= NUM_PORTS; node++) begin
-        access_at_core_release(node, 7 + node, 1);
-        access_at_core_release(node, 3 + node, 0);
-      end
+      // Release timing of each reset on an idle block. A register access
+      // handed to its domain up to the second ring_clk edge after that
+      // domain's release finds it in reset, and one at the third is served.
+      core_release_timing();
+      for (int p = 0; p < NUM_PORTS; p++)
+        port_release_timing(p);
+      for (int edge_index = 1; edge_index <= RING_FIRST_EDGE; edge_index++)
+        ring_release_timing(edge_index);
+      for (int node = 0; node <= NUM_PORTS; node++)
+        for (int edge_index = HANDOVER_EDGE - 1; edge_index <= HANDOVER_EDGE; edge_index++) begin
+          access_at_release(node, 0, edge_index);
+          if (node > 0)
+            access_at_release(node, 1, edge_index);
+        end
+      wait_credits(400);
       configure_reset_traffic(8);
 
       // Ring alone, in the middle of a frame, with traffic running

@@ -24,18 +24,12 @@ module arras_amq_tb;
   logic ring_rst_n;
   logic [3:0] port_rst_n;
 
-  int  ring_period_ps;
   int  scan_period_ps;
   int  port_phase_ps [NUM_PORTS];
   int  core_phase_ps;
   int  ring_phase_ps;
 
   bit  clocks_configured = 0;
-
-  // Time of each clock's latest rising edge, set by its generator
-  realtime core_rise_time = 0.0;
-  realtime ring_rise_time = 0.0;
-  realtime port_rise_time [NUM_PORTS];
 
   function automatic realtime ps(int value);
     return real'(value) / 1000.0;
@@ -295,15 +289,21 @@ module arras_amq_tb;
   assign test_mode  = test_mode_drive;
   assign port_rst_n = port_reset_drive;
 
-  always @(negedge core_clk)
+  always @(negedge core_clk) begin
+    core_falls++;
     -> core_tick;
+  end
 
-  always @(negedge ring_clk)
+  always @(negedge ring_clk) begin
+    ring_falls++;
     -> ring_tick;
+  end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_tick
-    always @(negedge port_clk[p])
+    always @(negedge port_clk[p]) begin
+      port_falls[p]++;
       -> port_tick[p];
+    end
   end
 
   // ==========================================================================
