@@ -1086,23 +1086,80 @@ package amq_tb_runs_pkg;
       reg_access(node, 1, address, 32'h1234_5678, 1, reply);
     endtask
 
-    task automatic check_read_write(int node, int address, logic [31:0] mask, string name);
-      logic [31:0] pattern;
-      pattern = 32'(rng.next64());
-      reg_write(node, address, pattern);
-      reg_expect(node, address, pattern & mask, 32'hFFFF_FFFF, name);
-      reg_write(node, address, ~pattern);
-      reg_expect(node, address, ~pattern & mask, 32'hFFFF_FFFF, name);
+    // ========================================================================
+    // Register map, as the ARRAS-AMQ interface lists it in section 4
+    // ========================================================================
+
+    typedef struct {
+      string       name;
+      int          address;
+      bit          writable;
+      logic [31:0] reset_value;
+      logic [31:0] fields;
+    } amq_register_t;
+
+    // Reset values are read first. Then every writable field is written once
+    // with a random pattern whose top field bit and reserved bits are set, and
+    // a write to a read-only register must return the error bit. The written
+    // values are read back after the whole group, so that a narrower field or
+    // a write that reached another register shows. STATUS
+    // reads its walk-done bit, since start-up waits for the walk, and its
+    // reset value is read in the resets run. HMAP_DATA has no reset value and
+    // is checked on its own.
+    task automatic check_register_group(int node, amq_register_t group [$]);
+      logic [31:0] written [$];
+      logic [31:0] reply;
+      foreach (group[i])
+        reg_expect(node, group[i].address, group[i].reset_value, '1, $sformatf("%s reset value", group[i].name));
+      foreach (group[i]) begin
+        logic [31:0] pattern;
+        pattern = 32'(rng.next64()) | ~group[i].fields | (group[i].fields & ~(group[i].fields >> 1));
+        reg_access(node, 1, group[i].address, pattern, !group[i].writable, reply);
+        written.push_back(pattern & group[i].fields);
+      end
+      foreach (group[i])
+        if (group[i].writable)
+          reg_expect(node, group[i].address, written[i], '1, $sformatf("%s after its write", group[i].name));
     endtask
 
-    // One random pattern, with every reserved bit set so that it must read zero
-    task automatic check_write_read(int node, int address, logic [31:0] mask, string name,
-                                    output logic [31:0] kept);
-      logic [31:0] pattern;
-      pattern = 32'(rng.next64()) | ~mask;
-      reg_write(node, address, pattern);
-      reg_expect(node, address, pattern & mask, 32'hFFFF_FFFF, name);
-      kept = pattern & mask;
+    task automatic register_map();
+      amq_register_t top [$];
+      amq_register_t rings [$];
+      amq_register_t partition [$];
+
+      top = '{
+        '{"ID",           16'h0000, 0, 32'h414D_5101, 32'h0000_0000},
+        '{"CONTROL",      16'h0004, 1, 32'h0000_0384, 32'h0000_FFFF},
+        '{"STATUS",       16'h0008, 0, 32'h0000_0001, 32'h0000_0000},
+        '{"HMAP_INDEX",   16'h000C, 1, 32'h0000_0000, 32'h0000_00FF},
+        '{"DROP_HANDLER", 16'h0014, 0, 32'h0000_0000, 32'h0000_0000},
+        '{"DROP_LENGTH",  16'h0018, 0, 32'h0000_0000, 32'h0000_0000},
+        '{"CONS_ERR",     16'h001C, 0, 32'h0000_0000, 32'h0000_0000},
+        '{"AXI_ERR",      16'h0020, 0, 32'h0000_0000, 32'h0000_0000}
+      };
+      check_register_group(0, top);
+
+      // The time base loads the written period at its next tick, so the
+      // reset period goes back before that period has run out
+      set_tick_period(AGE_TICK_RESET);
+
+      for (int r = 0; r < NUM_RINGS; r++) begin
+        rings.push_back('{$sformatf("RING_LIMITS %0d", r), 16'h0100 + 16 * r, 1, 32'h0, 32'h000F_FFFF});
+        rings.push_back('{$sformatf("RING_AGE %0d", r),    16'h0104 + 16 * r, 1, 32'h0, 32'h0000_FFFF});
+        rings.push_back('{$sformatf("RING_HEAD %0d", r),   16'h0108 + 16 * r, 0, 32'h0, 32'h0000_0000});
+      end
+      check_register_group(0, rings);
+
+      partition = '{
+        '{"ID",           16'h0000, 0, 32'h414D_5001, 32'h0000_0000},
+        '{"MSG_COUNT",    16'h0004, 0, 32'h0000_0000, 32'h0000_0000},
+        '{"CRC_ERR",      16'h0008, 0, 32'h0000_0000, 32'h0000_0000},
+        '{"HDR_ERR",      16'h000C, 0, 32'h0000_0000, 32'h0000_0000},
+        '{"CREDIT_ERR",   16'h0010, 0, 32'h0000_0000, 32'h0000_0000},
+        '{"WORDS_OUT",    16'h0014, 0, 32'h0000_0000, 32'h0000_0000}
+      };
+      for (int node = 1; node <= NUM_PORTS; node++)
+        check_register_group(node, partition);
     endtask
 
     task automatic check_bad_command(int node, int address);
@@ -1159,30 +1216,11 @@ package amq_tb_runs_pkg;
       logic [31:0] value;
       logic [31:0] old_entry;
       logic [31:0] new_entry;
-      logic [31:0] limits_kept [NUM_RINGS];
-      logic [31:0] age_kept [NUM_RINGS];
       bit          answered;
       int          dropped;
 
       start_up();
-
-      // Top identity, control and status
-      reg_expect(0, REG_ID, TOP_ID_VALUE, '1, "ID");
-      check_read_only(0, REG_ID);
-      reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL");
-      check_read_write(0, REG_CONTROL, 32'h0000_FFFF, "CONTROL");
-      reg_expect(0, REG_STATUS, 32'h1, '1, "STATUS");
-      check_read_only(0, REG_STATUS);
-      reg_expect(0, REG_HMAP_INDEX, 32'h0, '1, "HMAP_INDEX");
-      check_read_write(0, REG_HMAP_INDEX, 32'h0000_00FF, "HMAP_INDEX");
-      reg_expect(0, REG_DROP_HANDLER, 0, '1, "DROP_HANDLER");
-      check_read_only(0, REG_DROP_HANDLER);
-      reg_expect(0, REG_DROP_LENGTH, 0, '1, "DROP_LENGTH");
-      check_read_only(0, REG_DROP_LENGTH);
-      reg_expect(0, REG_CONS_ERR, 0, '1, "CONS_ERR");
-      check_read_only(0, REG_CONS_ERR);
-      reg_expect(0, REG_AXI_ERR, 0, '1, "AXI_ERR");
-      check_read_only(0, REG_AXI_ERR);
+      register_map();
 
       // Handler map: zero after the walk, then written and read back
       for (int i = 0; i < 3; i++) begin
@@ -1197,25 +1235,6 @@ package amq_tb_runs_pkg;
         scoreboard.map.entry[handler] = 32'h0;
       end
 
-      // Per-ring registers of every ring; the limits keep their last pattern
-      for (int r = 0; r < NUM_RINGS; r += NUM_RINGS - 1) begin
-        reg_expect(0, reg_ring_limits(r), 0, '1, "RING_LIMITS after reset");
-        reg_expect(0, reg_ring_age(r), 0, '1, "RING_AGE after reset");
-      end
-      for (int r = 0; r < NUM_RINGS; r++) begin
-        check_write_read(0, reg_ring_limits(r), 32'h000F_FFFF, "RING_LIMITS", limits_kept[r]);
-        check_write_read(0, reg_ring_age(r), 32'h0000_FFFF, "RING_AGE", age_kept[r]);
-        reg_expect(0, reg_ring_head(r), 0, '1, "RING_HEAD");
-        check_read_only(0, reg_ring_head(r));
-      end
-
-      // Read again after every other ring's accesses, so that an access that
-      // reached the wrong ring, or a read that wrote, shows
-      for (int r = 0; r < NUM_RINGS; r++) begin
-        reg_expect(0, reg_ring_limits(r), limits_kept[r], '1, $sformatf("RING_LIMITS %0d kept", r));
-        reg_expect(0, reg_ring_age(r), age_kept[r], '1, $sformatf("RING_AGE %0d kept", r));
-      end
-
       // Top addresses that hold no register
       check_unmapped(0, 16'h0024);
       check_unmapped(0, 16'h00FC);
@@ -1224,16 +1243,9 @@ package amq_tb_runs_pkg;
       check_unmapped(0, 16'h0102);
       check_unmapped(0, 16'hFFFC);
 
-      // Partitions
-      for (int node = 1; node <= NUM_PORTS; node++) begin
-        reg_expect(node, REG_ID, PORT_ID_VALUE, '1, "ID");
-        check_read_only(node, REG_ID);
-        for (int address = REG_MSG_COUNT; address <= REG_WORDS_OUT; address += 4) begin
-          reg_expect(node, address, 0, '1, $sformatf("counter %04h", address));
-          check_read_only(node, address);
-        end
+      // Partition addresses that hold no register
+      for (int node = 1; node <= NUM_PORTS; node++)
         check_unmapped(node, (node == 1) ? 16'h0018 : (node == 2) ? 16'h0100 : (node == 3) ? 16'h0006 : 16'hFFFC);
-      end
 
       // Commands with both or neither of the read and write bits
       for (int node = 0; node <= NUM_PORTS; node++)
