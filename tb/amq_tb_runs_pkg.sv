@@ -1101,8 +1101,9 @@ package amq_tb_runs_pkg;
     // Reset values are read first. Then every writable field is written once
     // with a random pattern whose top field bit and reserved bits are set, and
     // a write to a read-only register must return the error bit. The written
-    // values are read back after the whole group, so that a narrower field or
-    // a write that reached another register shows. STATUS
+    // values are read back twice after the whole group, so that a narrower
+    // field, a write that reached another register or a read that writes
+    // shows. STATUS
     // reads its walk-done bit, since start-up waits for the walk, and its
     // reset value is read in the resets run. HMAP_DATA has no reset value and
     // is checked on its own.
@@ -1117,9 +1118,10 @@ package amq_tb_runs_pkg;
         reg_access(node, 1, group[i].address, pattern, !group[i].writable, reply);
         written.push_back(pattern & group[i].fields);
       end
-      foreach (group[i])
-        if (group[i].writable)
-          reg_expect(node, group[i].address, written[i], '1, $sformatf("%s after its write", group[i].name));
+      for (int pass = 0; pass < 2; pass++)
+        foreach (group[i])
+          if (group[i].writable)
+            reg_expect(node, group[i].address, written[i], '1, $sformatf("%s after its write", group[i].name));
     endtask
 
     task automatic register_map();
