@@ -29,6 +29,9 @@ package amq_tb_runs_pkg;
   localparam int RING_FIRST_EDGE   = 3;
   localparam int HANDOVER_EDGE     = 3;
 
+  // Core reset held in test mode, above the 259 scan_clk cycles of a walk
+  localparam realtime CAPTURE_HOLD_NS = 3000.0;
+
   class amq_tb_runs;
 
     int reset_rings = 8;
@@ -1968,7 +1971,10 @@ package amq_tb_runs_pkg;
       end
       #(RESET_NS);
       test_mode_drive = 1'b1;
-      #(RESET_NS);
+
+      // The core reset is held for longer than a walk on scan_clk, so that a
+      // core side that leaves reset in test mode shows at cons_ready
+      #(CAPTURE_HOLD_NS);
       core_reset_drive = 1'b1;
       core_in_reset = 0;
       read_at_ring_release(0, REG_ID, TOP_ID_VALUE, 0);
