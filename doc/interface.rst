@@ -357,7 +357,9 @@ message to it is refused and kept in its port's assembly buffer, and later messa
 behind it. Those ports then stop taking words, and their MACs run out of credits.
 
 An HMAP_DATA access waits for the op slot. During the initialization walk it waits until the walk ends, and its
-response then follows within the bound of section 3.6.
+response then follows within the bound of section 3.6. HMAP_DATA holds the macro's whole 32-bit entry, so the entry's
+reserved bits (the specification's section 8.1) are stored and read back as written, unlike the reserved bits of other
+registers. Software must write them as 0.
 
 4.2 Partition (nodes 1 to 4)
 ----------------------------

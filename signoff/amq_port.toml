@@ -150,3 +150,12 @@ scheme = "qualified"
 from   = ["u_ring_node.frame"]
 to     = ["u_regs.u_port_bridge.target_addr"]
 reason = "the request is held in ring_clk until the synchronized request level is seen"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "amq_ring_node"
+text   = ["default: begin"]
+reason = "node_state takes five of its eight codes, each written only by the other arms under a synchronous reset, so no input reaches the default arm"

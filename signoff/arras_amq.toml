@@ -233,3 +233,12 @@ modes  = ["func"]
 from   = ["scan_lockup_*", "u_port*.scan_out"]
 to     = ["u_port*.scan_in"]
 reason = "the hops carry chain data only while scan_en is 1, when every flop is clocked by scan_clk. With scan_en at 0 no scan flop selects its scan input, which the partition's equivalence check proves with scan_en held at 0 against its RTL, where scan_in is not read"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "amq_ring_node"
+text   = ["default: begin"]
+reason = "node_state takes five of its eight codes, each written only by the other arms under a synchronous reset, so no input reaches the default arm"
