@@ -6,10 +6,11 @@ ARRAS-AMQ design review
 ========
 
 The plan was reviewed before design work by working concrete cases through it. Findings R1 to R12 come from that review,
-R13 to R17 are cases found while the specification was written, and R18 and R19 were found while the RTL was written.
-Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
-their plusarg (test=NAME), flow runs by their stage or their run record's title, and the protocol models and the
-capture mask by their make targets. Section numbers refer to the ARRAS-AMQ specification.
+R13 to R17 are cases found while the specification was written, R18 and R19 were found while the RTL was written, and
+R20 to R26 were found while both levels were closed for hand-off. Each finding is listed with its failing case,
+severity, fix and the run that covers it. Testbench runs are named by their plusarg (test=NAME), flow runs by their
+stage or their run record's title, and the protocol models and the capture mask by their make targets. Section numbers
+refer to the ARRAS-AMQ specification.
 
 The findings and their state are listed below.
 
@@ -89,4 +90,38 @@ R19  medium    RING_AGE is 40,000. The signed 16-bit deadline compare sees  Age 
                the time base minus the deadline as +25,536 when the batch   for none), and the effect of larger values  limits 32,767, 32,770, 40,000
                opens, so the batch is sealed at once instead of after       stated (section 10).                        and 65,535
                40,000 ticks.
+R20  high      The flow read the top's db_ready and doorbell port paths 15  Routed stages read their input's SPEF       make correlate-arras_amq on the
+               to 20 ps better than sign-off did, so the ECO stage aimed    before the constraints, so that             worst 20 endpoints, run record
+               at a figure that sign-off did not read (+22.2 ps in the      at_mean_arrival picks the port budgets'     'clean-checkout sign-off run'
+               flow against +5.8 ps at sign-off, fifth top run).            reference pins on extracted wires, as
+                                                                            sign-off does. The metrics export extracts
+                                                                            with the kit's via resistances.
+R21  high      db_ready reached the doorbell arbiter's pointer and its 32   One skid entry behind the doorbell output   tb runs with db_ready low
+               slot flags in the same cycle, the top's worst setup path at  register. The arbiter sees only the         (per-ring order and the stall
+               sign-off (+5.8 ps at SS).                                    registered skid flag, and db_ready steers   check of the scoreboard),
+                                                                            the two registers alone (section 12.1).     sign-off slack
+R22  medium    Synthesis mapped the test bypass of the top's core reset     The bypass is a kit AO22x1 cell inside the  sign-off crossings and equiv at
+               synchronizer to an OA222 whose consensus term kept an arc    synchronizer wrapper at both levels, which  both levels, with no 'other'
+               from core_rst_n while test_mode is 0, so 4,617 crossings     synthesis keeps (section 2.2).              entry for the bypass
+               stood under scheme 'other'.
+R23  medium    Three mutants survived the bench at RTL freeze: test_mode    The bench checks each reset's release to    tb test=resets and test=regs,
+               inverted at a reset synchronizer's bypass, the handler       the edge (interface document, section 1.1)  sign-off mutants (run record
+               map's chip enable stuck at 1, and an inverted write clock    and the whole register map. The ring-state  'clean-checkout sign-off run')
+               at a ring-state macro.                                       macro model requires its write clock to
+                                                                            rise with its read clock. The handler
+                                                                            map's enable is specified (section 8.5)
+                                                                            but shows at no port, so that mutant stays
+                                                                            a survivor.
+R24  medium    The kept bypass cells moved the partition's synthesized      The outline is frozen at RTL freeze and     sign-off goals (die_area_um2) at
+               area by 0.5%. Its derived outline then took the other die    kept while the netlist fills at most 64%    both levels
+               height and a die 3 um wider, which widened the top by 12 um  of its core (section 20.1).
+               and put it over its 74,000 um2 goal.
+R25  high      The search for a tap on the register tree also offered the   Taps are taken only below the net that the  sign-off equiv (macro inputs) at
+               core_clk root net ahead of the core_clk/scan_clk mux.        pins were taken from, the mux's output,     the top
+               Partition 2's core_clk pin was hung there, so it no longer   and the stage stops if that is more than
+               took scan_clk.                                               one net (section 17.5).
+R26  medium    Once the SPEF was read before the constraints, the shift     The stage's SPEF is read again once the     ECO stage report (shift hold
+               scenes, defined later, were timed without wires. The top's   shift scenes exist.                         equal to the route stage's),
+               ECO stage then repaired false shift hold misses of -86 to                                                hold-buffer own check
+               -103 ps with 4,485 buffers.
 ===  ========  ===========================================================  ==========================================  ================================
