@@ -3,33 +3,33 @@ amq_port,bench_cycles,44050
 amq_port,bench_doorbell_latency_ns,27.4
 amq_port,bench_ingest_gbps,460.8
 amq_port,bench_line_gbps,200
-amq_port,cell_area_um2,3327.77
+amq_port,cell_area_um2,3306.23
 amq_port,core_area_um2,4925.01
 amq_port,die_area_um2,5240.4
-amq_port,excepted_endpoints,824
+amq_port,excepted_endpoints,830
 amq_port,exceptions,22
-amq_port,hold_slack_ns,0.007021
+amq_port,hold_slack_ns,0.006228
 amq_port,max_delays_ns,16.231
 amq_port,period_ns,1.111
-amq_port,power_mw,1.51433
-amq_port,setup_slack_ns,0.160703
-amq_port,synth_cells,13187
-amq_port,timed_endpoints,23301
-amq_port,wire_length_um,126755
+amq_port,power_mw,1.47448
+amq_port,setup_slack_ns,0.187796
+amq_port,synth_cells,13459
+amq_port,timed_endpoints,23304
+amq_port,wire_length_um,121451
 arras_amq,bench_cycles,44050
 arras_amq,bench_doorbell_latency_ns,27.4
 arras_amq,bench_ingest_gbps,460.8
 arras_amq,bench_line_gbps,200
-arras_amq,cell_area_um2,10234
+arras_amq,cell_area_um2,10276.3
 arras_amq,core_area_um2,72764.5
 arras_amq,die_area_um2,73388
-arras_amq,excepted_endpoints,24798
+arras_amq,excepted_endpoints,15608
 arras_amq,exceptions,19
-arras_amq,hold_slack_ns,0.00607
+arras_amq,hold_slack_ns,0.005283
 arras_amq,max_delays_ns,16.231
 arras_amq,period_ns,1.111
-arras_amq,power_mw,106.677
-arras_amq,setup_slack_ns,0.005756
-arras_amq,synth_cells,39766
-arras_amq,timed_endpoints,51746
-arras_amq,wire_length_um,999939
+arras_amq,power_mw,100.675
+arras_amq,setup_slack_ns,0.040374
+arras_amq,synth_cells,40091
+arras_amq,timed_endpoints,51903
+arras_amq,wire_length_um,1.01756e+06
