@@ -30,11 +30,9 @@ arras_amq_SDC       := constraints/arras_amq.func.sdc
 arras_amq_SYNTH_ENV := SYNTH_BLACKBOXES=amq_port \
                        SYNTH_BOX_LIBS="$(arras_amq_MEM_LIBS) $(filter %_SS.lib,$(arras_amq_PORT_LIBS))"
 
-$(eval $(call synth_rules,arras_amq,$(arras_amq_RTL),$(arras_amq_SDC),$(arras_amq_SYNTH_ENV)))
-
 # Synthesis times the paths into the partitions from their slow view, so the
-# partition's views come first.
-$(BUILD)/arras_amq/stamps/synth.md5: $(filter %_SS.lib,$(arras_amq_PORT_LIBS))
+# partition's views come first, and a new view synthesizes the top again.
+$(eval $(call synth_rules,arras_amq,$(arras_amq_RTL),$(arras_amq_SDC),$(arras_amq_SYNTH_ENV),$(filter %_SS.lib,$(arras_amq_PORT_LIBS))))
 
 # ----------------------------------------------------------------------------
 # Layout stages

@@ -26,8 +26,10 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call synth_rules,DESIGN,RTL FILES,SDC,WORDS)
+# $(call synth_rules,DESIGN,RTL FILES,SDC,WORDS,VIEWS)
 # WORDS go to the synthesis script's environment (SYNTH_BLACKBOXES and so on).
+# VIEWS are the timing views that synthesis reads besides the kit's, such as a
+# partition's, which the stamp must hash like the RTL.
 define synth_rules
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.md5
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -37,8 +39,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.md5
 	  || { tail -40 $(BUILD)/$(1)/logs/synth.log; echo "synthesis of $(1) failed: $(BUILD)/$(1)/logs/synth.log"; exit 1; }
 	@grep -h 'FLOW-040' $(BUILD)/$(1)/logs/synth.log || true
 
-$(BUILD)/$(1)/stamps/synth.md5: $(2) $(3) $$(SYNTH_SCRIPT) flow/common/libraries.tcl FORCE
-	$$(call write_stamp,$(2) $(3) $$(SYNTH_SCRIPT) flow/common/libraries.tcl,$(4) $$(SYNTH_RUN))
+$(BUILD)/$(1)/stamps/synth.md5: $(2) $(3) $(5) $$(SYNTH_SCRIPT) flow/common/libraries.tcl FORCE
+	$$(call write_stamp,$(2) $(3) $(5) $$(SYNTH_SCRIPT) flow/common/libraries.tcl,$(4) $$(SYNTH_RUN))
 
 .PHONY: $(1)-synth
 $(1)-synth: $(BUILD)/$(1)/synth.v
