@@ -36,6 +36,35 @@ foreach port $clock_entries {
   puts "cts: clock mux [$mux getName] of $port beside its pin"
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+
+# The placer leaves clock nets out, so nothing pulls a clock gate toward the
+# registers that it clocks. One assembly buffer word's gate stood 56 um from
+# its 128 registers, and its branch took 100 ps of wire, the latest arrival
+# of the level. Each gate moves to the mean place of its registers.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr moved_gates
+}
+puts "cts: $moved_gates clock gates moved to the mean place of their registers"
+
 # scan_clk is a clock in shift mode alone, so neither the tree builder nor
 # the repairs buffer its long wires to the muxes. Each mux gets a chain of
 # repeaters of its own from the scan_clk pin, at least one, which is also
