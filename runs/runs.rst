@@ -19,10 +19,16 @@ arras_amq   final      +8.8       0       +4.4     0         0       13,544.9   
 arras_amq   final      +63.3      0       +5.8     0         0       10,244.1      arras_amq_third_signoff.rst
 arras_amq   final      +12.9      0       +4.5     0         0       10,268.6      arras_amq_fourth_signoff.rst
 arras_amq   final      +5.8       0       +6.1     0         0       10,234.0      arras_amq_fifth_signoff.rst
+amq_port    final      +187.8     0       +6.2     0         0       3,306.2       clean_checkout_signoff.rst
+arras_amq   final      +74.5      0       +5.7     0         0       10,251 (d)    clean_checkout_signoff.rst
+arras_amq   final      +52.0      0       +3.8     0         0       10,334.1      clean_checkout_signoff.rst
 ==========  =========  =========  ======  =======  ========  ======  ============  ========================
 
 (a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
 before the chain order was changed; the run that followed used chains grouped by clock gate.
 (c) The early-branch trial, built apart and not taken into the flow. From the second top run on,
 WNS and hold are sign-off's own figures, and the area is the top's standard cells alone. The RTL
-freeze is recorded in rtl_freeze.rst.
+freeze is recorded in rtl_freeze.rst. (d) The first layout of the clean checkout, which passed
+sign-off but missed the own check of core_clk skew across the levels; the row below it is the
+release layout, rebuilt from the clock tree stage in the same checkout. The hand-off and its hold
+reports are recorded in hold_closure.rst and release_1_0.rst.
