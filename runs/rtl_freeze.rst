@@ -48,3 +48,25 @@ A later change to ``rtl/`` needs a reason from a sign-off report, a review findi
 test, and a record in this folder that names it, with the runs that it repeats: the bench,
 coverage and mutants at both levels, equivalence, and the layout of every level whose netlist
 changes.
+
+4 Changes after the freeze
+==========================
+
+Two changes were made after the freeze, each for a sign-off report, and every run that the rule
+above names was repeated on them in the run 'clean-checkout sign-off run', where both levels
+were built again from RTL and signed off.
+
+================================  ===============================================================
+Change                            Reason
+================================  ===============================================================
+Doorbell output skid entry        sign-off's worst setup path of the fifth top run, db_ready into
+(rtl/top/amq_doorbell.sv)         the doorbell arbiter at +5.8 ps (design review, R21)
+Reset synchronizer bypass as a    the weakness of section 2 and its 4,617 crossings under scheme
+kept AO22x1 kit cell              'other' in the top's sign-off configuration (R22)
+(rtl/common/amq_reset_sync.sv)
+================================  ===============================================================
+
+The bench gained exact reset-release and register-map checks and a write-edge check in the
+ring-state macro's model (R23). Of the three survivors of section 1, the test_mode inversion and
+the inverted write clock are now caught; the handler map's chip enable stuck at 1 still
+survives, since no port shows it.
