@@ -74,5 +74,6 @@ pin-order`` and ``make integration-tables``.
 =========
 
 Silicon, a chip-level timing run with these views, and an LVS with devices (ASAP7 has no LVS
-deck here; sign-off traced the metal to the cells' pins) were not run. CI took 1,513 s on a
-clean clone of b9a472a with an empty HOME and passed all 11 steps.
+deck here; sign-off traced the metal to the cells' pins) were not run. CI passed all 11 steps on a
+clean clone of c154801 with an empty HOME in 1,106 s (and on b9a472a in 1,513 s, with a sign-off
+run beside it).
