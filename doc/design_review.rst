@@ -7,10 +7,11 @@ ARRAS-AMQ design review
 
 The plan was reviewed before design work by working concrete cases through it. Findings R1 to R12 come from that review,
 R13 to R17 are cases found while the specification was written, R18 and R19 were found while the RTL was written, and
-R20 to R26 were found while both levels were closed for hand-off. Each finding is listed with its failing case,
-severity, fix and the run that covers it. Testbench runs are named by their plusarg (test=NAME), flow runs by their
-stage or their run record's title, and the protocol models and the capture mask by their make targets. Section numbers
-refer to the ARRAS-AMQ specification.
+R20 to R26 were found while both levels were closed for hand-off. R27 to R37 come from the review of the spread top
+floorplan of release 1.1, given only the requirements, the specification and the plan, and R38 was found in its runs.
+Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
+their plusarg (test=NAME), flow runs by their stage or their run record's title, and the protocol models and the capture
+mask by their make targets. Section numbers refer to the ARRAS-AMQ specification.
 
 The findings and their state are listed below.
 
@@ -47,7 +48,7 @@ R8   medium    Four ports at line rate offer 200 Gb/s, about 0.29           A ru
                messages per cycle, so ingest capacity cannot be measured    ingest, a line-rate run measures the line   and test=workload (line_gbps)
                at the specified clocks.                                     (section 19).
 R9   medium    Cells in a 10 um channel beside a macro get no well tap,     Every row segment is tapped, channels       top floorplan stage, which found
-               because the flow skips rows under 14 um.                     included (section 20.3).                    a tap in each of its 3,296 row
+               because the flow skips rows under 14 um.                     included (section 20.4).                    a tap in each of its 3,296 row
                                                                                                                         pieces, and the sign-off early
                                                                                                                         placement check of the top
 R10  medium    With the handler map in its own band, 61 um partitions,      Handler map and ring state macros move      top floorplan stage (die height
@@ -124,4 +125,44 @@ R26  medium    Once the SPEF was read before the constraints, the shift     The 
                scenes, defined later, were timed without wires. The top's   shift scenes exist.                         equal to the route stage's),
                ECO stage then repaired false shift hold misses of -86 to                                                hold-buffer own check
                -103 ps with 4,485 buffers.
+R27  high      Word receive units in the east end column, which the first   The pairs stand at the die's ends and all   top global route, run record
+               spread plan allowed as overflow, put 512 message bits        the top's logic between the inner pairs,    'top area recovery', attempts 2
+               across banks 4 to 7: 1,736 signals against 1,353 tracks      so no unit lies beyond a pair (section      to 6
+               over bank 4 (128%).                                          20.2).
+R28  medium    The first spread plan compared its tracks with the 447 word  Demand is counted with every bus and        run record 'top area recovery',
+               interface bits alone. With the bank buses a cut over bank 3  supply layer by layer, the logic band is    attempts 1 and 6
+               carries about 1,220 signals, 101% of the plan's 1,213        6.48 um, and the pin channels carry soft
+               tracks. The first trial then failed global routing with      placement blockages (section 20.2).
+               2,074 nets against 1,291 tracks at x = 130.5 um.
+R29  medium    The west flank and the east end of the first plan were too   The columns are gone: one logic region of   placement and route of the
+               small for their units (66% and 77% of their rows before      203.5 um between the inner pairs holds      spread floorplan
+               layout growth), while the pair columns stayed nearly empty.  every unit, 48.5% full after layout
+                                                                            (section 20.2).
+R30  medium    The seal arbiter in the east end stood 208 um from the       Both arbiters lie in the one logic region   sign-off slack at SS
+               ingest arbiter on a one-cycle loop, about 40 ps of slack by  (section 20.2).
+               estimate.
+R31  medium    The pin channels inside the pairs are wider than 10 um       No change: the limit applies to the         own floorplan check (channels
+               (10.064 um as placed), against the 10 um channel limit.      channels between the partitions, and        between partitions)
+                                                                            release 1.0 had the same pin channels
+                                                                            (section 20.2).
+R32  medium    Section 22 gave the release 1.0 die's feed points, power     Section 22 gives the spread die's 40 VDD    sign-off ir on the spread layout
+               density and current per feed point.                          and 36 VSS points, 1.70 W/mm2 and 3.8 mA a
+                                                                            VDD point.
+R33  low       The orientation of the centre macros was not stated. Placed  Handler map R0, ring state macros MY and    own floorplan check (macro
+               R0, a ring state macro would face its pins into a gap that   stacked 2.16 um apart (section 20.2).       orientation)
+               lies wholly inside the halos.
+R34  low       The first plan called its macro row centred and every        The placed origins of the partitions and    floorplan stage report
+               position rounded up, which its own figures contradict.       pairs are given (section 20.2).
+R35  low       Section 20.4 gave release 1.0's 3,296 row pieces.            Both floorplans' counts are given.          floorplan stage (tap in every
+                                                                                                                        row piece)
+R36  low       Section 21.2 took the scan flop's hold as 0 ps, where        5 ps is used. The rows of one HB1 then      hold reports of both levels
+               falling data needs +2 to +6 ps at FF.                        need 12 ps, which one HB1 still covers
+                                                                            (section 21.3).
+R37  low       Section 21.1 said that the top had no result, while section  Reworded.                                   none needed
+               21.3 gave one.
+R38  high      In the spread floorplan the far banks and partitions hang    The tree stage takes 0.0040 ps per um       own check of skew across levels,
+               on wires of 90 to 190 um, which the placement estimate       squared off a memory's hang estimate and    run record 'top area recovery',
+               reads 40 to 75 ps slower than routed. The far banks were     0.0015 off a partition's before it chooses  attempt 6
+               clocked 64 to 82 ps ahead of their drivers and the skew      a tap (section 17.5).
+               across the levels reached 128.7 ps at SS (own check).
 ===  ========  ===========================================================  ==========================================  ================================

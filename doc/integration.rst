@@ -561,11 +561,11 @@ The limits below are known and not mended in this hand-off.
 4. The router's own extraction gives 8.5% (top) to 11% (partition) more net capacitance than sign-off's, so the
    layout stages read the worst setup endpoints 3 to 15 ps below sign-off's figure, on the safe side (the run record
    'clean-checkout sign-off run'). The hand-off's SPEF and hold reports use sign-off's extraction.
+5. The hold-buffer share counts the buffers that hold repair names. The port buffers that hold repair turned into
+   delay cells keep their own names and stay out of the share. The hold tables list them apart.
+6. Repair left a few buffers in the top whose outputs reach nothing. The netlist read-back counts them.
 7. The handler map macro's enable is specified (the specification's section 8.5) but shows at no port, so no test
    checks it, and a mutant that holds it at 1 survives. Three survive at the partition: a FIFO entry gate's clock
    inverted and the port bridge's acknowledge stuck at 1, whose effect no port shows, and the port reset held at 1
    at the header check's held position, whose equivalence proof did not finish.
-5. The hold-buffer share counts the buffers that hold repair names. The port buffers that hold repair turned into
-   delay cells keep their own names and stay out of the share. The hold tables list them apart.
-6. Repair left a few buffers in the top whose outputs reach nothing. The netlist read-back counts them.
 

@@ -786,6 +786,14 @@ within 30 ps. The macros' clock pins hang on the register tree, only below the c
 before the macro's setup, which a registered address or a four-way crossbar needs only a fraction of. Register clock
 pins at ports lie within 30 ps of their clock's mean arrival.
 
+Each hung pin takes one buffer, placed at the driver of its tap, which drives the wire to the pin. In the spread
+floorplan (section 20.2) the outer banks and the outer partitions hang on wires of 90 to 190 um, which the placement
+estimate reads slower than routing brings them in, by about 0.0040 ps per um squared for a memory's wire and 0.0015 for
+a partition's (7.6 ps at 22 um to 74.7 ps at 130 um for the memories and 12.9 to 61.7 ps at 61 to 190 um for the
+partitions, the run record 'top area recovery'). The tree stage takes that share off each estimate before it chooses
+a tap. Uncorrected, the far banks were clocked 64 to 82 ps ahead of their drivers and the skew across the levels, the
+memories' clock pins included, reached 128.7 ps at SS.
+
 18 Latency
 ==========
 
@@ -873,17 +881,17 @@ are its M6 straps.
 ~~~~~~~~
 
 The four partitions sit in a row along the top's south edge, u_port0 in the west, with channels of at most 10 um
-between them. Above them lie, from south to north, a logic band, one macro row, and a north band with the AXI4,
-doorbell and consume logic under their pins. The macro row holds the handler map and the two ring state macros at its
-centre, flanked by the update pipeline, and the eight banks in four mirrored pairs. Every kit macro has its pins on its
-west edge on M4, so the west bank of each pair is placed MY and the east one R0, and both pin edges face a shared
-channel. Pair k holds banks 2k and 2k+1, which form one AXI beat. Macros keep their M4 supply stripes horizontal (R0 or
-MY only).
+between them. Above them lie a logic band, one macro row that spans the die, and a north band under the doorbell,
+AXI4 and consume pins. Bank pairs 0 and 1 stand at the west end of the macro row and pairs 2 and 3 at its east end.
+The top's logic fills the region between the inner pairs, with the handler map and the two ring state macros at its
+centre. The floorplan is selected by the make variable TOP_FLOORPLAN: spread is the floorplan described here, and
+centred is the floorplan of release 1.0 (section 20.3).
 
-The logic band is sized for the word receive units and the ingest arbiter, but the word receive units are not fenced
-over their partitions. The placer keeps them beside the ingest arbiter at the centre, because a fence would push the
-4 x 1,024 assembly-buffer bits sideways through the narrow band.
-
+Every kit macro has its pins on its west edge on M4 and blocks M1 to M4, so the top's wires cross the macros on M5 to
+M7. In each pair the west bank is placed MY and the east one R0, so that both pin edges face the pin channel between
+them, and the backs of neighbouring pairs abut. Pair k holds banks 2k and 2k+1, which form one AXI beat. The handler
+map is placed R0 with its pins toward the west half of the logic region, and the two ring state macros MY, stacked
+2.16 um apart, with their pins toward the east half. Macros keep their M4 supply stripes horizontal (R0 or MY only).
 The macro sizes are those of the kit's abstracts, listed below.
 
 =================  ===================  =====  ========
@@ -894,22 +902,122 @@ fakeram7_256x32    8.36 x 42.0          1      handler map
 fakeregfile_32x46  6.08 x 16.8          2      ring state
 =================  ===================  =====  ========
 
-The die's width is set by the partition row and its height by the bands, as derived below. Each band is sized from the
-cell area of its own units at 50% density over the partition row's width, and every position is rounded up to the
-grid of 0.432 um across and 2.16 um up.
+The banks stand at the ends because every wire between a bank and the logic then crosses only the banks of its own
+side. That crossing sets the die's height, since over a bank only M6 runs horizontally. The buses that the plan sends
+across the cut at the east edge of pair 1, the worst one, are listed below.
+
+================================================  ======  =================================================
+Wires across the cut at the east edge of pair 1   Count   Source
+================================================  ======  =================================================
+bank inputs of banks 0 to 3                       552     4 x (128 data, 8 address, write and enable)
+bank outputs of banks 0 to 3                      512     4 x 128, before the read mux
+word interface of u_port0                         150     149 into the top and word_ready
+west pins to the logic                            41      register ring, scan, clocks and resets
+total                                             1,255
+================================================  ======  =================================================
+
+The supply across that cut is estimated below from the layer pitches, with the router's adjustments of 0.50 on M2,
+0.30 on M4 and 0.25 on M6, which leave the rest of each layer to the router's detours.
+
+=========================================  ==========  ================  ==============================
+Part of the cut                            Height, um  Tracks, adjusted  Layers
+=========================================  ==========  ================  ==============================
+south margin under the partitions          4.32        174               M2, M4, M6
+logic band with both halos                 10.8        434               M2, M4, M6
+macro row                                  84.0        866               M6, less 12% for its straps
+north band with the halo                   4.02        161               M2, M4, M6
+total                                      103.14      1,635
+=========================================  ==========  ================  ==============================
+
+The plan's buses take 77% of that estimate. The router counts fewer tracks than the estimate (1,291 where it gives
+1,570 on the first trial's die, about 82%), and the routed layout crosses the cut with 1,699 nets, since the ring node,
+the bridge and some per-ring registers stand west of it and the logic band under the west pairs holds cells too. The
+router then uses part of the adjusted-away capacity, as it did in release 1.0, whose cuts through the inner pairs
+carried 2,395 to 2,666 nets over bands of 12.05 and 19.84 um. With the bands of the first trial (4.32 um and 1.86 um)
+and logic spread over columns on both sides of every pair, 2,074 nets had to cross a cut through bank 3 and global
+routing failed (the run record 'top area recovery'). No cell may therefore stand beside a bank but those that serve
+it: the four pin channels carry soft placement blockages, which keep the global placer out and leave them to the
+banks' own input buffers and the buffers that repair adds.
+
+The die's width is set by the partition row and its height by the partition, the bank height and the two bands, as
+derived below. Every position is rounded to the grid of 0.432 um across and 2.16 um up.
 
 ============================================  ================  ==============================================
 Item                                          um                Derivation
 ============================================  ================  ==============================================
 partition row                                 386.424           4 x 89.856 + 3 x 9.0 (channels)
 die width                                     390.528           row plus 2.0 each side, rounded up
-channels                                      8.64, 9.072,      9.0 each, partitions rounded down to the grid
+partition origins                             2.16, 100.656,    row centred and each origin rounded down,
+                                              199.584, 298.512  u_port0 rounded up to keep its halo on the die
+channels                                      8.64, 9.072,      between the partitions as placed
                                               9.072
-west and east margins                         1.728, 2.592      row centred, rounded down to the grid
 south margin                                  4.32              port input buffers in rows outside the
                                                                 partition halo
 partition                                     58.32
 halo above the partitions                     2.16
+logic band                                    6.48              the word interface's buffers and 434 tracks
+                                                                across the bank cuts with the halos
+macro halo                                    2.16
+macro row base                                73.44             sum of the above, 34 grid steps
+macro row                                     84.0              bank height
+macro halo                                    2.16
+north band                                    1.86              what the rounding to the grid leaves, 6 rows
+                                                                for the north pins' buffers
+core margin                                   0.54
+die height                                    162.0             sum, 75 grid steps
+die area                                      63,266 um2        13.8% below release 1.0's 73,388 um2
+west column                                   11.124            core edge to pair 0 at x = 11.664, for the
+                                                                ring node, bridge and resets at the west pins
+pair width                                    43.632            two banks and the pin channel, rounded up
+pairs 0 to 3                                  11.664, 55.296,   pairs 0 and 1 from the west column, pairs 2
+                                              302.4, 346.032    and 3 from the east core edge, rounded down
+logic region                                  98.928 to 302.4   between the inner pairs, 203.5 um
+centre macros                                 192.24 to         16.848 wide, centred in the logic region
+                                              209.088
+============================================  ================  ==============================================
+
+The pin channels are 10.064 um wide as placed, the pair width less two banks after the east bank is rounded down to
+the grid. The specification's 10 um limit on channels applies to the channels between the partitions, and release 1.0
+had the same pin channels.
+
+The rows hold the top's own cells at the utilization listed below. The figures of release 1.0 come from the run
+record 'clean-checkout sign-off run', those of the spread floorplan from its run in the run record 'top area
+recovery'.
+
+=========================================  ==============  ==============
+Item                                       centred (1.0)   spread
+=========================================  ==============  ==============
+die area, um2                              73,388          63,266
+row area between partitions and macros     34,124          24,182
+row pieces                                 3,296           2,872
+top cells after placement, um2             9,123           9,192
+top cells after layout, um2                10,334          10,155
+utilization after layout, taps included    31.1%           42.9%
+=========================================  ==============  ==============
+
+The logic region holds 19,282 um2 of the rows, and 9,353 um2 of the top's cells stand in it after layout (48.5%). The placer
+is not fenced. It keeps the word receive units beside the ingest arbiter, the per-ring registers beside the update
+pipeline and the seal arbiter beside the ingest arbiter, so the one-cycle loop between the two arbiters stays inside
+the logic region.
+
+Pins are placed as follows: the doorbell, AXI4 and consume pins on the north edge, centred over the die at a pitch of
+0.384 um (399 pins over 153 um, above the logic region); the register ring, core_clk, ring_clk, scan_clk, scan_en,
+test_mode, scan and the core and ring resets on the west edge, above the partition row; and each port's stream,
+credit, clock and reset pins on the south edge under its partition, in the partition's pin order.
+
+20.3 Release 1.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centred floorplan of release 1.0 places the macro row at the die's centre, with flanks of 21.6 um beside the
+centre macros and no column between the pairs, between a logic band and a north band. Each band was sized from the
+cell area of its own units at 50% density over the partition row's width. It is derived below.
+
+============================================  ================  ==============================================
+Item                                          um                Derivation
+============================================  ================  ==============================================
+partition row and die width                   386.424, 390.528  as in section 20.2
+south margin, partition, halo                 4.32, 58.32,
+                                              2.16
 logic band                                    12.05             word receive and ingest arbiter, about
                                                                 2,330 um2 at 50% over 386.4 um
 macro halo                                    2.16
@@ -920,26 +1028,18 @@ north band                                    19.84             AXI4, doorbell, 
                                                                 node, about 3,830 um2 at 50%
 core margin                                   0.54
 die height                                    187.92            sum, 186.46, rounded up
-macro row width                               234.576           4 x 43.632 (two banks and a 10 um pin
-                                                                channel) + 2 x 21.6 (flanks) + 16.848
-                                                                (handler map, 2.16 gap, ring state)
+macro row width                               234.576           4 x 43.632 + 2 x 21.6 (flanks) + 16.848
 ============================================  ================  ==============================================
 
-The die is 390.528 x 187.92 um, inside the plan's 432 x 190 um because the partition came out narrower than its
-estimate. The flanks are at their least width of 21.6 um, and the macro row leaves 154.9 um of the core's width free,
-about 77 um at each end. The handler map (42 um tall) lies in the macro row, so it costs no band of its own.
+The die is 390.528 x 187.92 um (73,388 um2). The macro row leaves 154.9 um of the core's width free, about 77 um at
+each end, which the placer filled only with the per-ring registers and part of the word receive units.
 
-Pins are placed as follows: the doorbell, AXI4 and consume pins on the north edge; the register ring, core_clk,
-ring_clk, scan_clk, scan_en, test_mode, scan and the core and ring resets on the west edge, above the partition row;
-and each port's stream, credit, clock and reset pins on the south edge under its partition, in the partition's pin
-order.
-
-20.3 Rows, taps and layers
+20.4 Rows, taps and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every row segment gets well taps, those in channels narrower than 14 um included, because the flow leaves such rows
 without them and a cell there would be more than 30 um from a tap. The top's floorplan stops if one of its row pieces
-(3,296 at 64 rings) has no tap. Macros get a 2.16 um halo. The top routes signals on M1 to M7, and M8 and M9 carry
+(2,872 in the spread floorplan and 3,296 in the centred one, at 64 rings) has no tap. Macros get a 2.16 um halo. The top routes signals on M1 to M7, and M8 and M9 carry
 power only.
 
 21 Hold-buffer budget
@@ -953,7 +1053,7 @@ macros do not count. At the start of layout, with every flop at its scan flop's 
 and the top's own cells about 8,400 um2 (7,295 um2 after synthesis), which gives budgets of 244 um2 and 840 um2.
 
 The partition ended with 726 hold buffers, 52.2 um2 or 1.57% of its final 3,327.8 um2 of cells (the run record
-'amq_port to GDS and sign-off'). The top has no result yet.
+'amq_port to GDS and sign-off'). The top's result is given at the end of section 21.3.
 
 21.2 Unit figures
 ~~~~~~~~~~~~~~~~~
@@ -965,7 +1065,7 @@ cell delays. The macro figures rest on the typical-only views and are estimates.
 Figure                                              Value        Source
 ==================================================  ===========  =======================================
 scan flop clock to output (SDFHx1, FF, derated)     33 ps        Liberty
-scan flop hold                                      0 ps         Liberty gives -3 to -9 ps, rounded up
+scan flop hold                                      5 ps         Liberty, falling data at FF (+2 to +6 ps)
 macro input hold                                    50 ps        typical-only view, estimate
 hold uncertainty                                    10 ps        clock table
 delay cell HB1xp67 (FF)                             13 ps        0.058 um2
@@ -984,22 +1084,23 @@ need that remains is derived below, taking every endpoint of an interface as nee
 Interface                  Endpoints              Need, ps  Cells each                           um2
 =========================  =====================  ========  ===================================  ========
 top: macro inputs          1,262                  7         one HB1 (50 + 10 - 20 - 33)          73.6
-top: word interface in     596 (4 x 149)          7         one HB1 (30 + 10 - 33)               34.8
+top: word interface in     596 (4 x 149)          12        one HB1 (30 + 10 + 5 - 33)           34.8
 top: core and ring inputs  77                     40        HB4 + HB1 (30 ps port register       12.3
                                                             window + 10)
 top: scan_in               8                      40        HB4 + HB1                            1.3
-top: scan shift pairs      3,804 (a quarter of    7         one HB1                              221.8
+top: scan shift pairs      3,804 (a quarter of    12        one HB1                              221.8
                            15,216)
 top: total                                                                                       343.8
 partition: stream inputs   290                    40        HB4 + HB1                            46.4
 partition: word_ready,     18                     40        HB4 + HB1                            2.9
 ring_in, scan_in
-partition: scan shift      1,426 (a quarter of    7         one HB1                              83.2
+partition: scan shift      1,426 (a quarter of    12        one HB1                              83.2
 pairs                      5,703)
 partition: total                                                                                 132.5
 =========================  =====================  ========  ===================================  ========
 
-The 1,262 macro inputs are the address, data, write and enable pins of the eight banks (8 x 138), the handler map (42)
+A flop endpoint needs the scan flop's 5 ps of hold on top, so the rows of one HB1 need 12 ps, which one HB1 gives
+(13 ps, 12.35 ps after the 5% early derate). The 1,262 macro inputs are the address, data, write and enable pins of the eight banks (8 x 138), the handler map (42)
 and the two ring state macros (2 x 58). Their 92 write-mask pins are tied high and need none. The review counted 524
 word interface bits, and the interface carries 149 into the top per port. The quarter of the shift pairs is an
 estimate from a placed ASAP7 block in which about a quarter of the flops took a hold buffer.
@@ -1025,7 +1126,8 @@ stream inputs, whose hold the partition's view asks for at its pins (57 to 70 ps
 Each level has M1 and M2 rails with M5 and M6 straps, and M5 straps over every macro's M4 supply stripes. The top adds
 an M8 and M9 mesh, joined to the partitions' M6 supply pins through M7. The top is fed from a bump grid on M9: each
 rail's feed points lie 40 um apart in both directions, VDD at x = 16 + 40i and VSS at x = 36 + 40i, both at
-y = 15 + 40j, which gives 50 VDD and 45 VSS points on the 390.528 x 187.92 um die. Each point spreads over the three
+y = 15 + 40j, which gives 40 VDD and 36 VSS points on the spread floorplan's 390.528 x 162.0 um die (four rows,
+at y = 15 to 135 um) and 50 VDD and 45 VSS points on the centred one's 187.92 um die. Each point spreads over the three
 M9 straps under a 16 um pad.
 
 The top's straps are listed below. M8 stays under 1.805 um, the width from which every via to it needs two cuts, and
@@ -1065,7 +1167,7 @@ payload banks                          68.5      8 x 8.56 mW, Liberty power and 
 handler map and ring state macros      18.5      4.55 + 2 x 6.98 mW, Liberty power and 2 mW each
 top logic and clock trees              14.6      the top's cells on the workload
 partitions                             6.1       4 x 1.51 mW, the partition on the workload
-total                                  107.65    about 1.47 W/mm2 over 0.073 mm2
+total                                  107.65    1.70 W/mm2 over the spread die's 0.063 mm2
 =====================================  ========  ==================================================
 
 The budget per level is listed below at the 0.7 V typical supply.
@@ -1078,7 +1180,8 @@ partition  1%      7      0.18%, the partition alone on the workload
 total      3%      21
 =========  ======  =====  =====================================================================
 
-At 107.65 mW each VDD point carries about 3.1 mA. The drop builds mostly in the M8 and M9 mesh between the pads and in
+At 107.65 mW each of the spread die's 40 VDD points carries about 3.8 mA on average (3.1 mA on the centred die's
+50). The drop builds mostly in the M8 and M9 mesh between the pads and in
 the straps over the small macros, which draw up to 10 mA a rail each.
 
 23 Protocol models

@@ -22,6 +22,12 @@ arras_amq   final      +5.8       0       +6.1     0         0       10,234.0   
 amq_port    final      +187.8     0       +6.2     0         0       3,306.2       clean_checkout_signoff.rst
 arras_amq   final      +74.5      0       +5.7     0         0       10,251 (d)    clean_checkout_signoff.rst
 arras_amq   final      +52.0      0       +3.8     0         0       10,334.1      clean_checkout_signoff.rst
+arras_amq   route      +7.0 (e)   0       -        failed    -       9,204 (f)     area_recovery.rst
+arras_amq   final      +38.6      0       +6.5     0         0       10,154.2      area_recovery.rst
+arras_amq   final      +69.5 (e)  0       +4.9     0         0       10,229.0      area_recovery.rst
+arras_amq   final      +51.4 (e)  0       +5.2     0         0       10,155 (g)    area_recovery.rst
+arras_amq   final      +60.1 (e)  0       +5.6     0         0       -             area_recovery.rst
+arras_amq   final      +79.6      0       +6.0     0         0       10,154.6      area_recovery.rst
 ==========  =========  =========  ======  =======  ========  ======  ============  ========================
 
 (a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
@@ -31,4 +37,7 @@ WNS and hold are sign-off's own figures, and the area is the top's standard cell
 freeze is recorded in rtl_freeze.rst. (d) The first layout of the clean checkout, which passed
 sign-off but missed the own check of core_clk skew across the levels; the row below it is the
 release layout, rebuilt from the clock tree stage in the same checkout. The hand-off and its hold
-reports are recorded in hold_closure.rst and release_1_0.rst.
+reports are recorded in hold_closure.rst and release_1_0.rst. The six rows from area_recovery.rst are the spread
+floorplan's attempts 1 to 6. (e) The flow's figures, for hold too where no sign-off run timed the layout (attempts 4
+and 5). Attempt 1 stopped in global routing and gives its clock tree stage's setup and (f) its placed cell area, and
+(g) is the flow's cell area.

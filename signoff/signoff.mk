@@ -13,7 +13,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 .PHONY: signoff-bench
 signoff-bench:
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/amq_port.bench
-	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/arras_amq.bench
+	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/arras_amq.bench
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -22,7 +22,7 @@ signoff-bench:
 .PHONY: signoff-early
 signoff-early: $(amq_port_LAST).odb $(amq_port_VIEWS) $(BUILD)/arras_amq/synth.v
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --early $(amq_port_LAST).def --out $(SIGNOFF_OUT)/amq_port.early
-	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/arras_amq/synth.v --out $(SIGNOFF_OUT)/arras_amq.early
+	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS) --early $(BUILD)/arras_amq/synth.v --out $(SIGNOFF_OUT)/arras_amq.early
 
 # ----------------------------------------------------------------------------
 # Whole runs, one level at a time, partition first
@@ -33,7 +33,7 @@ signoff-amq_port:
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS)
 
 signoff-arras_amq: signoff-amq_port
-	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -65,5 +65,5 @@ signoff:
 	$(MAKE) --no-print-directory amq_port-final amq_port-views
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory arras_amq-final
-	$(SIGNOFF) run signoff/arras_amq.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck

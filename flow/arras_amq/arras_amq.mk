@@ -38,8 +38,12 @@ $(eval $(call synth_rules,arras_amq,$(arras_amq_RTL),$(arras_amq_SDC),$(arras_am
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# Top floorplan: centred, the macro row of release 1.0 between two bands, or
+# spread, the bank pairs at the die's ends with the logic between them
+TOP_FLOORPLAN       ?= centred
+
 arras_amq_SHIFT_SDC := constraints/arras_amq.shift.sdc
-arras_amq_ENV       := SDC_FILE=$(arras_amq_SDC) SHIFT_SDC_FILE=$(arras_amq_SHIFT_SDC) \
+arras_amq_ENV       := SDC_FILE=$(arras_amq_SDC) SHIFT_SDC_FILE=$(arras_amq_SHIFT_SDC) TOP_FLOORPLAN=$(TOP_FLOORPLAN) \
                        ROUTER_HOOK=$(ROUTER_TOP_HOOK) \
                        MACRO_LEFS="$(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)" \
                        MACRO_LIBS_SS="$(arras_amq_MEM_LIBS) $(filter %_SS.lib,$(arras_amq_PORT_LIBS))" \
@@ -106,4 +110,4 @@ $(BUILD)/arras_amq/%.png: $(BUILD)/arras_amq/%.def flow/arras_amq/picture.tcl
 
 # Constraints and taps of the placed design, before the clock tree
 arras_amq-early: $(BUILD)/arras_amq/place.odb
-	signoff run signoff/arras_amq.toml --early $(BUILD)/arras_amq/place.def
+	signoff run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) --early $(BUILD)/arras_amq/place.def

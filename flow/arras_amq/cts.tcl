@@ -386,8 +386,11 @@ for {set pass 0} {$pass < $hang_passes} {incr pass} {
   dict for {inst hang} $hangs {
     set buffer [dict get $hang buffer]
     set pin [dict get $hang pin]
+    set gain [expr {[[$inst getMaster] getName] eq $port_master ? $port_route_gain : $memory_route_gain}]
+    set distance [dict get $hang distance]
     set tap_time [clock_arrival [get_pins [$buffer getName]/A] $setup_corner core_clk]
     set pin_time [clock_arrival [get_pins [$inst getName]/[[$pin getMTerm] getName]] $setup_corner core_clk]
+    set pin_time [expr {$pin_time - $gain * $distance * $distance}]
     set error [expr {abs($pin_time - [dict get $hang target])}]
     dict set hangs $inst offset [expr {$pin_time - $tap_time}]
     if {$error < [dict get $hang error]} {

@@ -88,10 +88,21 @@ set state_cell  [[ord::get_db] findMaster $state_master]
 set row_width   [expr {4 * $port_width + 3 * $port_channel}]
 set die_width   [snap_up [expr {$row_width + 2 * $edge_margin}] $grid_x]
 
-set logic_band  [expr {max($band_min_height, [unit_area $logic_band_units] / ($band_density * $row_width))}]
-set north_band  [expr {max($band_min_height, [unit_area $north_band_units] / ($band_density * $row_width))}]
-set flank_width [expr {max($flank_min_width, [unit_area $flank_units] / (2 * $band_density * $bank_height))}]
-set flank_width [snap_up $flank_width $grid_x]
+switch -- $floorplan_style {
+  centred {
+    set logic_band  [expr {max($band_min_height, [unit_area $logic_band_units] / ($band_density * $row_width))}]
+    set north_band  [expr {max($band_min_height, [unit_area $north_band_units] / ($band_density * $row_width))}]
+    set flank_width [expr {max($flank_min_width, [unit_area $flank_units] / (2 * $band_density * $bank_height))}]
+    set flank_width [snap_up $flank_width $grid_x]
+  }
+  spread {
+    set logic_band  $spread_logic_band
+    set north_band  $spread_north_band
+  }
+  default {
+    error "floorplan: TOP_FLOORPLAN is $floorplan_style, neither centred nor spread"
+  }
+}
 
 set port_y      [snap_up $south_channel $grid_y]
 set macro_y     [snap_up [expr {$port_y + $port_height + $macro_halo + $logic_band + $macro_halo}] $grid_y]
@@ -144,8 +155,30 @@ if {[llength $banks] != 8 || [llength $states] != 2} {
 
 set pair_width   [snap_up [expr {2 * $bank_width + $pin_channel}] $grid_x]
 set centre_width [snap_up [expr {$hmap_width + $state_gap + $state_width}] $grid_x]
-set macro_width  [expr {4 * $pair_width + 2 * $back_gap + 2 * $flank_width + $centre_width}]
-if {$macro_width > $die_width - 2 * $core_margin} {
+
+# Left edges of the pairs and of the centre macros
+if {$floorplan_style eq "centred"} {
+  set macro_width [expr {4 * $pair_width + 2 * $back_gap + 2 * $flank_width + $centre_width}]
+  set x [snap_down [expr {($die_width - $macro_width) / 2}] $grid_x]
+  set pair_x [list $x [expr {$x + $pair_width + $back_gap}]]
+  set centre_x [expr {[lindex $pair_x 1] + $pair_width + $flank_width}]
+  set x [expr {$centre_x + $centre_width + $flank_width}]
+  lappend pair_x $x [expr {$x + $pair_width + $back_gap}]
+} else {
+  set pair_gap [snap_up $spread_pair_gap $grid_x]
+  set west_x [snap_up [expr {$core_margin + $spread_west_column}] $grid_x]
+  set east_x [snap_down [expr {$die_width - $core_margin - $spread_east_column - $pair_width}] $grid_x]
+  set pair_x [list $west_x [expr {$west_x + $pair_width + $pair_gap}] \
+    [expr {$east_x - $pair_gap - $pair_width}] $east_x]
+  set logic_west [expr {[lindex $pair_x 1] + $pair_width}]
+  set logic_east [lindex $pair_x 2]
+  set centre_x [snap_down [expr {($logic_west + $logic_east - $centre_width) / 2}] $grid_x]
+  set flank_width [list [expr {$centre_x - $logic_west}] [expr {$logic_east - $centre_x - $centre_width}]]
+  set macro_width [expr {[lindex $pair_x 3] + $pair_width - [lindex $pair_x 0]}]
+}
+set end_columns [list [expr {[lindex $pair_x 0] - $core_margin}] \
+  [expr {$die_width - $core_margin - [lindex $pair_x 3] - $pair_width}]]
+if {[tcl::mathfunc::min {*}$end_columns] < 0} {
   error "floorplan: macro row of $macro_width um is wider than the die"
 }
 
@@ -156,13 +189,12 @@ proc place_pair {even odd x y} {
   place_macro -macro_name [$odd getName] -location [list $odd_x $y] -orientation R0 -exact
 }
 
-set x [snap_down [expr {($die_width - $macro_width) / 2}] $grid_x]
-foreach pair {0 1} {
-  place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] $x $macro_y
-  set x [expr {$x + $pair_width + ($pair == 0 ? $back_gap : $flank_width)}]
+foreach pair {0 1 2 3} {
+  place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] [lindex $pair_x $pair] $macro_y
 }
 
 # Handler map pins face the west flank and the ring-state pins the east flank.
+set x $centre_x
 set hmap_y [snap_down [expr {$macro_y + ($bank_height - $hmap_height) / 2}] $grid_y]
 place_macro -macro_name [$hmap getName] -location [list $x $hmap_y] -orientation R0 -exact
 set state_x [snap_up [expr {$x + $hmap_width + $state_gap}] $grid_x]
@@ -173,15 +205,23 @@ foreach state $states {
   set state_y [snap_up [expr {$state_y + $state_height + $state_gap}] $grid_y]
 }
 
-set x [expr {$x + $centre_width + $flank_width}]
-foreach pair {2 3} {
-  place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] $x $macro_y
-  set x [expr {$x + $pair_width + $back_gap}]
-}
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+  }
+}
+
+# Pin channels
+# In the spread floorplan the global placer keeps out of the pin channels, so
+# that they hold the banks' own wires and the buffers that repair puts there.
+# Logic placed there filled the channel mouths, where 1,064 bank wires already
+# turn onto M6.
+if {$floorplan_style eq "spread"} {
+  foreach pair {0 1 2 3} {
+    set even [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set odd  [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
+    set blockage [odb::dbBlockage_create $block [$even xMax] [$even yMin] [$odd xMin] [$odd yMax]]
+    $blockage setSoft
   }
 }
 
@@ -299,12 +339,16 @@ set lines {}
 lappend lines [format "%-22s %.3f x %.3f" die_um $die_width $die_height]
 lappend lines [format "%-22s %.3f x %.3f" partition_um $port_width $port_height]
 lappend lines [format "%-22s %s" channels_um $channels]
+lappend lines [format "%-22s %s" floorplan $floorplan_style]
 lappend lines [format "%-22s %d" row_pieces [llength [$block getRows]]]
 lappend lines [format "%-22s %.2f" logic_band_um $logic_band]
-lappend lines [format "%-22s %.2f" flank_um $flank_width]
+lappend lines [format "%-22s %s" flank_um [lmap width $flank_width { format %.2f $width }]]
 lappend lines [format "%-22s %.2f" north_band_um $north_band]
 lappend lines [format "%-22s %.3f" macro_row_y_um $macro_y]
 lappend lines [format "%-22s %.3f" macro_row_width_um $macro_width]
+lappend lines [format "%-22s %s" pair_x_um [lmap x $pair_x { format %.3f $x }]]
+lappend lines [format "%-22s %.3f" centre_x_um $centre_x]
+lappend lines [format "%-22s %.3f %.3f" end_columns_um {*}$end_columns]
 set summary [join $lines \n]
 puts $summary
 set file [open [file join $reports_dir floorplan.dimensions] w]

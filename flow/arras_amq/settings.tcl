@@ -26,6 +26,10 @@ set south_channel       4.32
 
 # Macro row
 # Bank backs abut, and the halos leave no row between a pair's neighbours.
+# The centred row of release 1.0 stands between bands above and below it. The
+# spread row puts the bank pairs at the die's ends and the top's logic between
+# the inner pairs, with both bands near their least height.
+set floorplan_style     [expr {[info exists ::env(TOP_FLOORPLAN)] ? $::env(TOP_FLOORPLAN) : "centred"}]
 set bank_master         fakeram_256x128
 set hmap_master         fakeram7_256x32
 set state_master        fakeregfile_32x46
@@ -44,6 +48,16 @@ set flank_min_width     21.6
 set logic_band_units    {g_word_rx* u_ingest_arb*}
 set flank_units         {u_update_pipe* u_seal_timers* u_seal_arb* u_payload_store*}
 set north_band_units    {u_axi_read* u_doorbell* u_consume* u_top_regs* u_ring_node* u_reg_bridge*}
+
+# Spread row columns and bands, in um
+# The pairs stand at the die's ends and the logic between them, because every
+# wire between a bank and the logic must then cross only the banks of its own
+# side, on M6 over the macros and in the bands.
+set spread_west_column  10.8
+set spread_east_column  0.0
+set spread_pair_gap     0.0
+set spread_logic_band   6.48
+set spread_north_band   1.86
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -163,6 +177,14 @@ set hang_wire_cost      0.05
 # ahead of its drivers at SS.
 set memory_wire_cost    0.3
 set hang_passes         6
+
+# Routing brings a long hang wire in earlier than its placement estimate, by
+# about the gain times the square of its length (ps and um). On the spread
+# layout a memory's wire came in 7.6 ps early at 22 um and 74.7 ps at 130 um,
+# a partition's 12.9 ps at 61 um and 61.7 ps at 190 um. The passes take that
+# share off the estimate. The centred floorplan's short hangs need none.
+set memory_route_gain   [expr {$floorplan_style eq "spread" ? 0.0040 : 0.0}]
+set port_route_gain     [expr {$floorplan_style eq "spread" ? 0.0015 : 0.0}]
 
 # Delay of a hang buffer and its wire at the slow corner, in ps and ps per
 # square um, for the first choice of tap (about 76 ps over 200 um of M5)
