@@ -884,8 +884,8 @@ The four partitions sit in a row along the top's south edge, u_port0 in the west
 between them. Above them lie a logic band, one macro row that spans the die, and a north band under the doorbell,
 AXI4 and consume pins. Bank pairs 0 and 1 stand at the west end of the macro row and pairs 2 and 3 at its east end.
 The top's logic fills the region between the inner pairs, with the handler map and the two ring state macros at its
-centre. The floorplan is selected by the make variable TOP_FLOORPLAN: spread is the floorplan described here, and
-centred is the floorplan of release 1.0 (section 20.3).
+centre. The floorplan is selected by the make variable TOP_FLOORPLAN: spread, the default from release 1.1, is the floorplan
+described here, and centred is the floorplan of release 1.0 (section 20.3).
 
 Every kit macro has its pins on its west edge on M4 and blocks M1 to M4, so the top's wires cross the macros on M5 to
 M7. In each pair the west bank is placed MY and the east one R0, so that both pin edges face the pin channel between

@@ -128,6 +128,14 @@ with IR drop of 1.13% on VDD and 1.17% on VSS, hold of +23.6, +12.3 and +6.0 ps 
 own check's skew of 92.9, 76.9 and 66.4 ps at SS, TT and FF. The latest sinks at SS are u_port0's registers (446.5 ps),
 whose pin came in about 40 ps after its target, and the earliest is bank 3's clock pin (353.6 ps).
 
+A whole sign-off run of the top on this layout, after the partition's own whole run, then recorded the figures that
+the clean checkout is held to:
+
+::
+
+    SIGNOFF PASS amq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arras_amq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 .. image:: images/area_attempt6_final.png
    :width: 600
    :alt: routed attempt 6, the spread floorplan of release 1.1

@@ -7,7 +7,7 @@ design  = "design.json"
 
 # The floorplan's own file holds its bump sources and outline goal
 [vars]
-floorplan = "centred"
+floorplan = "spread"
 
 [files]
 synth = "build/arras_amq/synth.v"

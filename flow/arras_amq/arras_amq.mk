@@ -38,9 +38,9 @@ $(eval $(call synth_rules,arras_amq,$(arras_amq_RTL),$(arras_amq_SDC),$(arras_am
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# Top floorplan: centred, the macro row of release 1.0 between two bands, or
-# spread, the bank pairs at the die's ends with the logic between them
-TOP_FLOORPLAN       ?= centred
+# Top floorplan: spread, the bank pairs at the die's ends with the logic
+# between them, or centred, the macro row of release 1.0 between two bands
+TOP_FLOORPLAN       ?= spread
 
 arras_amq_SHIFT_SDC := constraints/arras_amq.shift.sdc
 arras_amq_ENV       := SDC_FILE=$(arras_amq_SDC) SHIFT_SDC_FILE=$(arras_amq_SHIFT_SDC) TOP_FLOORPLAN=$(TOP_FLOORPLAN) \

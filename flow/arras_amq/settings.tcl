@@ -29,7 +29,7 @@ set south_channel       4.32
 # The centred row of release 1.0 stands between bands above and below it. The
 # spread row puts the bank pairs at the die's ends and the top's logic between
 # the inner pairs, with both bands near their least height.
-set floorplan_style     [expr {[info exists ::env(TOP_FLOORPLAN)] ? $::env(TOP_FLOORPLAN) : "centred"}]
+set floorplan_style     [expr {[info exists ::env(TOP_FLOORPLAN)] ? $::env(TOP_FLOORPLAN) : "spread"}]
 set bank_master         fakeram_256x128
 set hmap_master         fakeram7_256x32
 set state_master        fakeregfile_32x46
