@@ -1114,8 +1114,10 @@ report of each level is split by these interfaces so that an overrun can be trac
 The top's result on its signed-off layout (the run record 'arras_amq fifth sign-off run') is 618.7 um2, 6.05% of its
 10,234 um2 of cells. The macro inputs (1.5 um2), word interface (22.4 um2) and core and ring inputs (1.6 um2) stay
 within their need. The scan shift pairs took 292.3 um2 and the internal paths 299.4 um2, most of the latter on the
-stream inputs, whose hold the partition's view asks for at its pins (57 to 70 ps), and scan_in took 1.6 um2 for its
-110 ps offset in shift mode (section 17.1).
+stream inputs, whose hold the partition's view asks for at its pins (57 to 70 ps), and scan_in took 1.6 um2 for its 110
+ps offset in shift mode (section 17.1). On release 1.1's spread layout the top holds 646.6 um2 of hold buffers, 6.37% of
+its 10,154.6 um2 of cells, of which 34.6 um2 on the macro inputs and 261.5 um2 on the scan shift pairs (the run record
+'release 1.1').
 
 22 Power grid and IR drop
 =========================

@@ -136,3 +136,61 @@ arras_amq  routed, extracted (ECO stage)  +5.6 ps func, +4.0 shift    nothing re
 Capture mode is not a timed mode, and its cross-domain endpoints are only listed for masking
 (make capture-mask). The figures through the memories rest on their typical-only views with a
 10% derate.
+
+6 Release 1.1
+=============
+
+Sections 1 to 5 are release 1.0's. ``make -j3 hold-reports HANDOFF_RUN='release 1.1'`` ran again on the layouts of
+release 1.1, after ``make handoff``, in the same way. The partition is release 1.0's byte for byte, and its tables came
+out unchanged. The top's tables below are the generator's output, trimmed to the tables.
+
+Hold slack of the top arras_amq at each corner and mode is listed below in ps, from the final layout of the run 'release
+1.1' with sign-off's parasitics, timed flat, amq_port's netlist under u_port0, u_port1, u_port2, u_port3.
+
+======  ==========  ==========  ==============  ===========  ===========  ===============
+Corner  func worst  func total  func violating  shift worst  shift total  shift violating
+======  ==========  ==========  ==============  ===========  ===========  ===============
+SS      +23.4       0.0         0 of 78,102     +23.4        0.0          0 of 40,441
+TT      +12.3       0.0         0 of 78,102     +12.3        0.0          0 of 40,441
+FF      +6.0        0.0         0 of 78,102     +6.0         0.0          0 of 40,441
+======  ==========  ==========  ==============  ===========  ===========  ===============
+
+The worst paths of the top at FF in func mode are listed by interface group below, from the report
+arras_amq.func.ff.hold.rpt.
+
+::
+
+  group                  endpoints     worst_ps     total_ps  violating
+  scan chains                38082          6.0          0.0          0
+  reset synchronizers          101         14.0          0.0          0
+  crossings                      0            -          0.0          0
+  macro inputs                1262         17.9          0.0          0
+  port streams                1164          7.3          0.0          0
+  word interface               588         32.7          0.0          0
+  other ports                  433         19.5          0.0          0
+  inside partitions          21720         14.2          0.0          0
+  internal                   14752         11.3          0.0          0
+  all                        78102          6.0          0.0          0
+
+Sign-off itself read the top's hold at FF as +6.0 ps in both modes, where release 1.0 read +3.8 ps in shift mode.
+
+The top's hold buffers are listed below by interface against the specification's need. They take 646.6 um2, 6.37% of
+10,154.6 um2 of standard cells, against a limit of 10%. Shift mode needs those between scan flops and those behind
+scan_in, 4,458 buffers (263.4 um2, 2.59%), and func mode the rest, 4,588 buffers (383.2 um2, 3.77%).
+
+====================  =======  ==========  ==============
+Interface             Buffers  Area (um2)  Need (um2)
+====================  =======  ==========  ==============
+macro inputs          419      34.6        73.6
+word interface in     9        0.6         34.8
+core and ring inputs  4        0.3         12.3
+scan_in               22       1.9         1.3
+scan shift pairs      4436     261.5       221.8
+internal              4156     347.7       496.2 (rest)
+all                   9046     646.6       1015.5 (limit)
+====================  =======  ==========  ==============
+
+The macro inputs took 419 buffers against 29 in release 1.0, since the corrected hang estimates bring each memory's
+clock 24 to 44 ps ahead of its drivers at SS, nearer the lower end of the 20 to 60 ps window, and stay at half the
+specification's need. The scan shift pairs again take more than the estimate (261.5 against 221.8 um2), while the
+total stays at 64% of the limit.

@@ -28,6 +28,8 @@ arras_amq   final      +69.5 (e)  0       +4.9     0         0       10,229.0   
 arras_amq   final      +51.4 (e)  0       +5.2     0         0       10,155 (g)    area_recovery.rst
 arras_amq   final      +60.1 (e)  0       +5.6     0         0       -             area_recovery.rst
 arras_amq   final      +79.6      0       +6.0     0         0       10,154.6      area_recovery.rst
+amq_port    final      +187.8     0       +6.2     0         0       3,306.2       release_1_1.rst
+arras_amq   final      +79.6      0       +6.0     0         0       10,154.6      release_1_1.rst
 ==========  =========  =========  ======  =======  ========  ======  ============  ========================
 
 (a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
@@ -40,4 +42,4 @@ release layout, rebuilt from the clock tree stage in the same checkout. The hand
 reports are recorded in hold_closure.rst and release_1_0.rst. The six rows from area_recovery.rst are the spread
 floorplan's attempts 1 to 6. (e) The flow's figures, for hold too where no sign-off run timed the layout (attempts 4
 and 5). Attempt 1 stopped in global routing and gives its clock tree stage's setup and (f) its placed cell area, and
-(g) is the flow's cell area.
+(g) is the flow's cell area. The last two rows are release 1.1, built from a clean checkout.
