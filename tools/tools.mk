@@ -15,6 +15,9 @@ PNR_RUN         = laypnr -threads $(THREADS) -no_splash -exit
 # Settings of the router's own, sourced by the top's floorplan stage
 ROUTER_TOP_HOOK = tools/router_top.tcl
 
+# Estimates from the extraction rules, sourced by every top stage
+ESTIMATE_HOOK   = tools/estimates.tcl
+
 # Simulation and equivalence
 SIM_RUN         = poppy
 EQUIV_RUN       = eqcheck
