@@ -19,6 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Edges at every pin of the clock trees, at every corner. The tree is built
+# to meet it at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

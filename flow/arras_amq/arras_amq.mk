@@ -44,12 +44,12 @@ TOP_FLOORPLAN       ?= spread
 
 arras_amq_SHIFT_SDC := constraints/arras_amq.shift.sdc
 arras_amq_ENV       := SDC_FILE=$(arras_amq_SDC) SHIFT_SDC_FILE=$(arras_amq_SHIFT_SDC) TOP_FLOORPLAN=$(TOP_FLOORPLAN) \
-                       ROUTER_HOOK=$(ROUTER_TOP_HOOK) \
+                       ROUTER_HOOK=$(ROUTER_TOP_HOOK) ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
                        MACRO_LEFS="$(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)" \
                        MACRO_LIBS_SS="$(arras_amq_MEM_LIBS) $(filter %_SS.lib,$(arras_amq_PORT_LIBS))" \
                        MACRO_LIBS_TT="$(arras_amq_MEM_LIBS) $(filter %_TT.lib,$(arras_amq_PORT_LIBS))" \
                        MACRO_LIBS_FF="$(arras_amq_MEM_LIBS) $(filter %_FF.lib,$(arras_amq_PORT_LIBS))"
-arras_amq_FILES     := flow/arras_amq/settings.tcl $(arras_amq_SDC) $(arras_amq_PORT_LEF) $(arras_amq_PORT_LIBS)
+arras_amq_FILES     := flow/arras_amq/settings.tcl $(arras_amq_SDC) $(arras_amq_PORT_LEF) $(arras_amq_PORT_LIBS) $(ESTIMATE_HOOK)
 
 arras_amq_STAGES    ?= floorplan pdn scan_swap global_place scan_stitch place cts route eco finish
 

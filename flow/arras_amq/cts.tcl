@@ -67,28 +67,66 @@ puts "cts: $moved_gates clock gates moved to the mean place of their registers"
 
 # scan_clk is a clock in shift mode alone, so neither the tree builder nor
 # the repairs buffer its long wires to the muxes. Each mux gets a chain of
-# repeaters of its own from the scan_clk pin, at least one, which is also
-# the port's buffer.
+# repeaters of its own from the scan_clk pin, the first of which is also the
+# port's buffer, to the stage rules of the hung clock pins. The way to a mux
+# under the partition row runs down the west column to the band above the
+# partitions, along the band, and down over the partition, where no repeater
+# can stand.
+proc polyline_point {points length} {
+  set rest $length
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$rest <= $leg || $b eq [lindex $points end]} {
+      set share [expr {$leg > 0 ? min(1.0, $rest / double($leg)) : 0.0}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set rest [expr {$rest - $leg}]
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set partition_top 0
+set macro_bottom Inf
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  if {[$master getName] eq $port_master} {
+    set partition_top [expr {max($partition_top, [$box yMax])}]
+  } else {
+    set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
+  }
+}
+set band_y [expr {round(($partition_top + $macro_bottom) / 2.0)}]
+
 set scan_net [[$block findBTerm $scan_clock_port] getNet]
 set scan_pin [$block findBTerm $scan_clock_port]
 set repeater_master [[ord::get_db] findMaster $scan_repeater]
-set step [expr {$scan_repeater_step * [$block getDbUnitsPerMicron]}]
 set index 0
 foreach {port mux} $entry_muxes {
   set loads [lmap iterm [$mux getITerms] { expr {[$iterm getNet] eq $scan_net ? $iterm : [continue]} }]
   set box [$scan_pin getBBox]
-  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [$mux getLocation] x1 y1
-  set count [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / $step))}]
+  set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set end [$mux getLocation]
+  if {[lindex $end 1] < $partition_top} {
+    set points [list $start [list [lindex $start 0] $band_y] [list [lindex $end 0] $band_y] $end]
+    set reach [expr {abs([lindex $start 1] - $band_y) + abs([lindex $end 0] - [lindex $start 0])}]
+  } else {
+    set points [list $start [list [lindex $start 0] [lindex $end 1]] $end]
+    set reach [expr {max(0, abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1]) - $scan_repeater_step * $dbu)}]
+  }
+  set parts [expr {max(1, int(ceil($reach / ($scan_repeater_step * $dbu))))}]
+  set count [expr {$reach > 0 ? $parts + 1 : 1}]
   set net $scan_net
-  for {set k 1} {$k <= $count} {incr k} {
+  for {set k 0} {$k < $count} {incr k} {
     set repeater [odb::dbInst_create $block $repeater_master scan_clock_repeater_$index]
     set next [odb::dbNet_create $block scan_clock_segment_$index]
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $next
-    $repeater setLocation [expr {round($x0 + ($x1 - $x0) * $k / ($count + 1.0))}] \
-                          [expr {round($y0 + ($y1 - $y0) * $k / ($count + 1.0))}]
+    lassign [polyline_point $points [expr {$count > 1 ? $reach * $k / double($count - 1) : 0}]] x y
+    $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     set net $next
     incr index
@@ -208,7 +246,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Nets of the free-running part of a tree: those behind buffers alone, from
-# the source net down, with the arrival at their driver.
+# the source net down, each with its driver's output
 proc tree_taps {source} {
   set block [ord::get_db_block]
   set queue [list [$block findNet $source]]
@@ -241,25 +279,9 @@ proc iterm_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nearest distance, in um, from a point to the pins of a net
-proc net_distance {net point} {
-  set best Inf
-  foreach iterm [$net getITerms] {
-    lassign [iterm_centre $iterm] x y
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    set best [expr {min($best, $distance)}]
-  }
-  expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
 set taps {}
 foreach tap [tree_taps $hung_source] {
-  lassign $tap net output
-  set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
-  set time [clock_arrival $pin $setup_corner core_clk]
-  if {$time ne ""} {
-    lappend taps [list $net $time]
-  }
+  lappend taps [lindex $tap 0]
 }
 if {![llength $taps]} {
   error "cts: the core_clk tree has no buffered net to hang the memories on"
@@ -289,122 +311,257 @@ proc hang_target {inst} {
   expr {[mean $times] - $shift}
 }
 
-# One buffer for each instance, beside its clock pins. The tap is the tree
-# net near the pins whose arrival, plus the buffer, comes closest to the
-# target. Each pass corrects the delay from the tap to the pins as measured,
-# and every instance keeps the tap of its best pass.
-set buffer_master [[ord::get_db] findMaster $hang_buffer]
-set port_buffer_master [[ord::get_db] findMaster $port_hang_buffer]
+# Sink of a tap net nearest to a point, as {iterm distance_um}; the chains'
+# own buffers are no sinks of the tree
+proc nearest_sink {net point} {
+  set best ""
+  set best_distance Inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match hung_clock_buffer_* [[$iterm getInst] getName]]} continue
+    lassign [iterm_centre $iterm] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  list $best [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc iterm_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Point at a length along the way from a to b, upright first and then
+# across, so that the second leg runs along the band at the pins' height
+proc way_point {a b length} {
+  lassign $a x0 y0
+  lassign $b x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  if {$length <= $rise} {
+    return [list $x0 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $length)}]]
+  }
+  list [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($length - $rise))}] $y1
+}
+
+# Lengths along the way, in um, at which the chain's buffers stand. A memory's
+# last buffer drives at most hang_last_step um, or hang_heavy_step um into two
+# clock pins; every other stage at most hang_step um, in equal parts.
+proc chain_lengths {length memory heavy} {
+  global hang_step hang_last_step hang_heavy_step
+  set last [expr {$memory ? min($length, $heavy ? $hang_heavy_step : $hang_last_step) : 0.0}]
+  set rest [expr {$length - $last}]
+  set parts [expr {$rest > 0.0 ? int(ceil($rest / $hang_step)) : 0}]
+  set lengths {0.0}
+  for {set k 1} {$k < $parts} {incr k} {
+    lappend lengths [expr {$rest * $k / $parts}]
+  }
+  if {$memory && $rest > 0.0} {
+    lappend lengths $rest
+  }
+  return $lengths
+}
+
+# The chain of one instance from a sink place on the tap net to its pins,
+# replacing the chain that it had
+proc build_chain {inst tap start} {
+  global hangs hang_buffer hang_heavy_buffer hang_heavy_load
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set hang [dict get $hangs $inst]
+  foreach name [dict get $hang cells] {
+    set cell [$block findInst $name]
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    if {$output ne "NULL" && $output ne [dict get $hang net]} { odb::dbNet_destroy $output }
+  }
+  set end [dict get $hang place]
+  set length [expr {(abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])) / double($dbu)}]
+  set load [dict get $hang load]
+  set lengths [chain_lengths $length [dict get $hang memory] [expr {$load > $hang_heavy_load}]]
+  set names {}
+  set input $tap
+  set index [dict get $hang index]
+  foreach along $lengths {
+    set last [expr {[llength $names] == [llength $lengths] - 1}]
+    set master [expr {$last && $load > $hang_heavy_load ? $hang_heavy_buffer : $hang_buffer}]
+    set name hung_clock_buffer_${index}_[llength $names]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$cell findITerm A] connect $input
+    if {$last} {
+      set output [dict get $hang net]
+    } else {
+      set output [odb::dbNet_create $block hung_clock_${index}_[llength $names]]
+      $output setSigType CLOCK
+    }
+    [$cell findITerm Y] connect $output
+    lassign [way_point $start $end [expr {$along * $dbu}]] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend names $name
+    set input $output
+  }
+  dict set hangs $inst cells $names
+  dict set hangs $inst length $length
+  dict set hangs $inst stages [llength $names]
+}
+
+# Each hung instance gets a net to its pins, on which the chain's last buffer
+# drives; the chain is built again at each pass.
 set hangs {}
 set index 0
 dict for {inst pins} $hung_pins {
-  set place [iterm_centre [lindex $pins 0]]
-  set master [expr {[[$inst getMaster] getName] eq $port_master ? $port_buffer_master : $buffer_master}]
-  set buffer [odb::dbInst_create $block $master hung_clock_buffer_$index]
   set net [odb::dbNet_create $block hung_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
-  $buffer setLocation [lindex $place 0] [lindex $place 1]
-  $buffer setPlacementStatus PLACED
-  dict set hangs $inst [dict create buffer $buffer pin [lindex $pins 0] place $place offset $hang_buffer_delay distance 0.0 best "" error Inf]
+  set load 0.0
+  foreach iterm $pins {
+    set load [expr {$load + [get_property [get_property [iterm_pin $iterm] liberty_port] capacitance]}]
+  }
+  dict set hangs $inst [dict create index $index net $net pins $pins place [iterm_centre [lindex $pins 0]] \
+    memory [expr {[[$inst getMaster] getName] ne $port_master}] load $load cells {} delay "" length 0.0 stages 0 \
+    error Inf]
   incr index
 }
 
-# Distance, in um, from a net's driver to a point
-proc driver_distance {net point} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [iterm_centre $iterm] x y
-      return [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    }
+# The tap is the tree net whose nearest sink's arrival, plus the chain from
+# there, comes closest to the target, with a price on the chain's length so
+# that a near tap with a close arrival wins over a far one. A chain's delay is
+# a fixed part, a part for each stage and a part for each um of wire. Each
+# pass fits the three parts to all chains as measured, and a candidate's delay
+# is the fit for its own stages and length plus what the fit missed on the
+# instance's chain of that pass.
+proc sink_arrival {iterm} {
+  global sink_times setup_corner
+  set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {![info exists sink_times($key)]} {
+    set sink_times($key) [clock_arrival [iterm_pin $iterm] $setup_corner core_clk]
   }
-  return Inf
+  return $sink_times($key)
 }
 
-# The buffer stands at its tap's driver, so the delay from the tap to the
-# pins grows with the square of the wire's length. Each instance's last
-# measured delay is carried over to a candidate tap by that law, and a far
-# tap also costs its wire at wire_cost ps an um, so that a near tap with a
-# close arrival wins over a far one with an exact arrival.
-proc choose_tap {target hang radius wire_cost} {
+proc chain_model {stages length} {
+  global chain_fit
+  lassign $chain_fit fixed per_stage per_um
+  expr {$fixed + $per_stage * $stages + $per_um * $length}
+}
+
+proc choose_tap {inst target radius wire_cost} {
+  global hangs taps hang_heavy_load
+  set hang [dict get $hangs $inst]
   set place [dict get $hang place]
-  set last_distance [dict get $hang distance]
-  set base [expr {[dict get $hang offset] - $::hang_wire_square * $last_distance * $last_distance}]
+  set heavy [expr {[dict get $hang load] > $hang_heavy_load}]
+  set residual 0.0
+  if {[dict get $hang delay] ne ""} {
+    set residual [expr {[dict get $hang delay] - [chain_model [dict get $hang stages] [dict get $hang length]]}]
+  }
   set best ""
   set best_cost Inf
-  foreach tap $::taps {
-    lassign $tap net time
-    set distance [driver_distance $net $place]
-    if {$distance > $radius} continue
-    set arrival [expr {$time + $base + $::hang_wire_square * $distance * $distance}]
-    set cost [expr {abs($arrival - $target) + $wire_cost * $distance}]
+  foreach net $taps {
+    lassign [nearest_sink $net $place] sink distance
+    if {$sink eq "" || $distance > $radius} continue
+    set time [sink_arrival $sink]
+    if {$time eq ""} continue
+    set stages [llength [chain_lengths $distance [dict get $hang memory] $heavy]]
+    set delay [expr {[chain_model $stages $distance] + $residual}]
+    set cost [expr {abs($time + $delay - $target) + $wire_cost * $distance}]
     if {$cost < $best_cost} {
-      set best $net
+      set best [list $net [iterm_centre $sink]]
       set best_cost $cost
     }
   }
   return $best
 }
 
-proc hang {buffer net} {
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} { $input disconnect }
-  $input connect $net
-}
-
-# Each buffer stands beside its tap's driver and drives the wire to the pins
-# itself. Hung at the pins, it loaded the tap with that wire, which moved the
-# tap's other registers, and a partition's pin arrived 50 ps or more after its
-# target.
-proc move_to_driver {buffer net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      return
+# Least squares of delay on stages and length over the measured chains; the
+# first guess stands where the chains do not tell the parts apart
+proc fit_chains {} {
+  global hangs chain_fit
+  set rows {}
+  dict for {inst hang} $hangs {
+    if {[dict get $hang delay] ne ""} {
+      lappend rows [list 1.0 [dict get $hang stages] [dict get $hang length] [dict get $hang delay]]
     }
   }
+  if {[llength $rows] < 4} return
+  for {set i 0} {$i < 3} {incr i} {
+    for {set j 0} {$j < 4} {incr j} { set m($i,$j) 0.0 }
+  }
+  foreach row $rows {
+    for {set i 0} {$i < 3} {incr i} {
+      for {set j 0} {$j < 4} {incr j} {
+        set m($i,$j) [expr {$m($i,$j) + [lindex $row $i] * [lindex $row $j]}]
+      }
+    }
+  }
+  for {set i 0} {$i < 3} {incr i} {
+    set pivot $m($i,$i)
+    if {abs($pivot) < 1e-6} return
+    for {set k 0} {$k < 3} {incr k} {
+      if {$k == $i} continue
+      set factor [expr {$m($k,$i) / $pivot}]
+      for {set j 0} {$j < 4} {incr j} { set m($k,$j) [expr {$m($k,$j) - $factor * $m($i,$j)}] }
+    }
+  }
+  set fit [list [expr {$m(0,3) / $m(0,0)}] [expr {$m(1,3) / $m(1,1)}] [expr {$m(2,3) / $m(2,2)}]]
+  if {[lindex $fit 1] < 0.0 || [lindex $fit 2] < 0.0} return
+  set chain_fit $fit
 }
 
+# The first pass chooses every chain; later passes choose again only those
+# that missed their target by more than the tolerance, so that chains on a
+# shared tap settle one after another. The last pass's layout stands.
+set chain_fit [list $hang_delay $hang_stage_delay $hang_delay_per_um]
 for {set pass 0} {$pass < $hang_passes} {incr pass} {
+  array unset sink_times
+  set chosen 0
   dict for {inst hang} $hangs {
     set target [hang_target $inst]
     dict set hangs $inst target $target
-    set wire_cost [expr {[[$inst getMaster] getName] eq $port_master ? $hang_wire_cost : $memory_wire_cost}]
-    set tap [choose_tap $target $hang $hang_radius $wire_cost]
-    hang [dict get $hang buffer] $tap
-    move_to_driver [dict get $hang buffer] $tap
-    dict set hangs $inst distance [driver_distance $tap [dict get $hang place]]
+    if {$pass > 0 && [dict get $hang error] <= $hang_tolerance} continue
+    set choice [choose_tap $inst $target $hang_radius $hang_wire_cost]
+    if {$choice eq ""} {
+      error "cts: no tap of the core_clk tree lies within $hang_radius um of [$inst getName]"
+    }
+    build_chain $inst {*}$choice
+    incr chosen
   }
+  if {$chosen == 0} break
   detailed_placement
   estimate_parasitics -placement
 
   dict for {inst hang} $hangs {
-    set buffer [dict get $hang buffer]
-    set pin [dict get $hang pin]
-    set gain [expr {[[$inst getMaster] getName] eq $port_master ? $port_route_gain : $memory_route_gain}]
-    set distance [dict get $hang distance]
-    set tap_time [clock_arrival [get_pins [$buffer getName]/A] $setup_corner core_clk]
-    set pin_time [clock_arrival [get_pins [$inst getName]/[[$pin getMTerm] getName]] $setup_corner core_clk]
-    set pin_time [expr {$pin_time - $gain * $distance * $distance}]
-    set error [expr {abs($pin_time - [dict get $hang target])}]
-    dict set hangs $inst offset [expr {$pin_time - $tap_time}]
-    if {$error < [dict get $hang error]} {
-      dict set hangs $inst error $error
-      dict set hangs $inst best [[$buffer findITerm A] getNet]
-    }
-    puts [format "cts: pass %d %-52s target %7.1f clock %7.1f" $pass [$inst getName] [dict get $hang target] $pin_time]
+    set first [lindex [dict get $hang cells] 0]
+    set pin [lindex [dict get $hang pins] 0]
+    set tap_time [clock_arrival [get_pins $first/A] $setup_corner core_clk]
+    set pin_time [clock_arrival [iterm_pin $pin] $setup_corner core_clk]
+    dict set hangs $inst delay [expr {$pin_time - $tap_time}]
+    dict set hangs $inst error [expr {abs($pin_time - [dict get $hang target])}]
+    puts [format "cts: pass %d %-52s target %7.1f clock %7.1f, %d stages over %.1f um" $pass [$inst getName] \
+      [dict get $hang target] $pin_time [dict get $hangs $inst stages] [dict get $hangs $inst length]]
   }
+  fit_chains
+  puts [format "cts: pass %d chose %d chains; chains take %.1f ps, %.1f ps a stage and %.3f ps per um" $pass $chosen {*}$chain_fit]
 }
-dict for {inst hang} $hangs {
-  hang [dict get $hang buffer] [dict get $hang best]
-  move_to_driver [dict get $hang buffer] [dict get $hang best]
+
+# Tree stage's estimate at each hung pin, for the run records
+proc report_hangs {} {
+  global hangs reports_dir stage setup_corner
+  set lines {}
+  dict for {inst hang} $hangs {
+    set pin [lindex [dict get $hang pins] 0]
+    lappend lines [format "%-52s %-6s target %7.1f estimate %7.1f  %d stages over %6.1f um" [$inst getName] \
+      [[$pin getMTerm] getName] [hang_target $inst] [clock_arrival [iterm_pin $pin] $setup_corner core_clk] \
+      [llength [dict get $hang cells]] [dict get $hang length]]
+  }
+  set file [open [file join $reports_dir $stage.hangs] w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join [lmap line $lines { string cat "cts: hung " $line }] \n]
 }
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -478,6 +635,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+remove_unloaded_cells
 
 detailed_placement
 check_placement -verbose
@@ -493,5 +651,6 @@ save_stage
 report_stage
 report_scenes
 report_top_clocks
+report_hangs
 lassign [hold_buffer_share $hold_prefix] count area share
 puts [format "hold buffers: %d named %s*, %.1f um2, %.2f%% of cell area (limit %.1f%%)" $count $hold_prefix $area $share $hold_share_limit]

@@ -95,6 +95,7 @@ if {[found hold]} {
   repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
   set_dont_use $hold_cells
 }
+remove_unloaded_cells
 
 set block [ord::get_db_block]
 foreach name $standing {

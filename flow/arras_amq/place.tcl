@@ -17,6 +17,7 @@ repair_design -case_ports
 
 # Setup repair against the ideal clocks
 repair_timing -setup
+remove_unloaded_cells
 
 # Legal placement
 set_placement_padding -global -left $place_padding -right $place_padding

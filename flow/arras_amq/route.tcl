@@ -41,6 +41,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+remove_unloaded_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion

@@ -152,44 +152,47 @@ set tree_skew           20
 set cluster_diameter    20
 set clock_entries       {core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk}
 
-# Repeaters on the scan_clk wires from its pin to the muxes
+# Repeaters on the scan_clk wires from its pin to the muxes, to the chain
+# rules of the hung pins
 set scan_clock_port     scan_clk
-set scan_repeater       BUFx12f_ASAP7_75t_L
-set scan_repeater_step  90.0
+set scan_repeater       BUFx16f_ASAP7_75t_L
+set scan_repeater_step  80.0
 
 # Memory clock pins and the partitions' core_clk pins leave the tree builder
-# and hang on the register tree afterwards, each instance behind a buffer of
-# its own beside its tap, which drives the wire to the pins. A memory is
-# clocked the lead ahead of the registers that drive its inputs. Routing
-# brings the memories' pins 5 to 25 ps earlier than the tree's estimate, so
-# 30 ps at the slow corner lands inside the window of 20 to 60 ps.
+# and hang on the register tree afterwards. Each instance is driven by a
+# chain of its own: a buffer beside the tree pin of its tap that lies
+# nearest, repeaters along the way, and the last buffer near the pins. A
+# memory is clocked the lead ahead of the registers that drive its inputs.
 set memory_masters      {fakeram* fakeregfile*}
-set memory_clock_lead   30
+set memory_clock_lead   40
 set memory_lead_window  {20 60}
-set hang_buffer         BUFx8_ASAP7_75t_L
-set port_hang_buffer    BUFx12f_ASAP7_75t_L
 set port_buffer         BUFx4_ASAP7_75t_L
 set hang_radius         300.0
 set hang_wire_cost      0.05
+set hang_passes         8
+set hang_tolerance      5.0
 
-# Memories take near taps. Their long hang wires came out of routing 20 to
-# 60 ps faster than estimated, which put the first ring-state macro 105 ps
-# ahead of its drivers at SS.
-set memory_wire_cost    0.3
-set hang_passes         6
+# Chain cells and spacing. A stage drives at most hang_step um of wire into
+# the next buffer, hang_last_step um into a memory's 25 fF clock pin, or
+# hang_heavy_step um into the two clock pins of a ring-state memory from the
+# larger last buffer, which keeps every edge near 45 ps at SS.
+set hang_buffer         BUFx16f_ASAP7_75t_L
+set hang_heavy_buffer   BUFx24_ASAP7_75t_L
+set hang_heavy_load     40.0
+set hang_step           80.0
+set hang_last_step      30.0
+set hang_heavy_step     15.0
 
-# Routing brings a long hang wire in earlier than its placement estimate, by
-# about the gain times the square of its length (ps and um). On the spread
-# layout a memory's wire came in 7.6 ps early at 22 um and 74.7 ps at 130 um,
-# a partition's 12.9 ps at 61 um and 61.7 ps at 190 um. The passes take that
-# share off the estimate. The centred floorplan's short hangs need none.
-set memory_route_gain   [expr {$floorplan_style eq "spread" ? 0.0040 : 0.0}]
-set port_route_gain     [expr {$floorplan_style eq "spread" ? 0.0015 : 0.0}]
+# First guess of a chain's delay at SS, in ps, ps a stage and ps per um,
+# before the passes measure it
+set hang_delay          10.0
+set hang_stage_delay    20.0
+set hang_delay_per_um   0.30
 
-# Delay of a hang buffer and its wire at the slow corner, in ps and ps per
-# square um, for the first choice of tap (about 76 ps over 200 um of M5)
-set hang_buffer_delay   25.0
-set hang_wire_square    0.0019
+# The tree stage chooses taps from placement estimates of long clock wires,
+# so its estimates follow the kit's extraction rules. The later stages
+# estimate from global routes, whose layers are known.
+set forecast_stages     {cts}
 
 # Limits reported after the tree, in ps
 set skew_limit          100

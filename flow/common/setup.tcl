@@ -62,6 +62,13 @@ proc set_wire_models {} {
   global kit_dir
   source [file join $kit_dir setRC.tcl]
   set_wire_rc -clock -layer M5
+
+  # A level may have the estimates of some stages follow the extraction rules
+  # instead, where its settings list those stages
+  if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""
+      && [info exists ::forecast_stages] && $::stage in $::forecast_stages} {
+    source $::env(ESTIMATE_HOOK)
+  }
 }
 
 proc read_text {path} {
@@ -364,6 +371,58 @@ proc time_extracted {spef} {
   extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
   write_spef $spef
   read_spef $spef
+}
+
+# Cells whose outputs reach nothing, which repair leaves behind. Removing
+# one can leave its own driver unloaded, so the query runs until none is
+# left, and each removed cell's output net goes with it.
+proc unloaded_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} {
+        incr loaded
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loaded
+          break
+        }
+      }
+    }
+    if {$outputs && !$loaded} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc remove_unloaded_cells {} {
+  set removed 0
+  while {[llength [set found [unloaded_cells]]]} {
+    foreach inst $found {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+      }
+      incr removed
+    }
+  }
+  puts "$::stage: $removed cells whose outputs reached nothing removed"
+  return $removed
 }
 
 # Trees of the ports that case analysis holds in every mode (scan_en,
