@@ -67,11 +67,13 @@ puts "cts: $moved_gates clock gates moved to the mean place of their registers"
 
 # scan_clk is a clock in shift mode alone, so neither the tree builder nor
 # the repairs buffer its long wires to the muxes. Each mux gets a chain of
-# repeaters of its own from the scan_clk pin, the first of which is also the
-# port's buffer, to the stage rules of the hung clock pins. The way to a mux
-# under the partition row runs down the west column to the band above the
-# partitions, along the band, and down over the partition, where no repeater
-# can stand.
+# repeaters of its own from the scan_clk pin, to the stage rules of the hung
+# clock pins. The way to a mux under the partition row runs down the west
+# column to the band above the partitions, along the band, and down over the
+# partition, where no repeater can stand. The chains are kept from the
+# repairs: in func mode their nets are data, and slew repair at global route
+# once slowed the way to port_clk3's mux by 185 ps in shift mode, which hold
+# repair then paid for on every stream input.
 proc polyline_point {points length} {
   set rest $length
   foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
@@ -104,6 +106,8 @@ set band_y [expr {round(($partition_top + $macro_bottom) / 2.0)}]
 set scan_net [[$block findBTerm $scan_clock_port] getNet]
 set scan_pin [$block findBTerm $scan_clock_port]
 set repeater_master [[ord::get_db] findMaster $scan_repeater]
+set kept_clock_cells {}
+set kept_clock_nets {}
 set index 0
 foreach {port mux} $entry_muxes {
   set loads [lmap iterm [$mux getITerms] { expr {[$iterm getNet] eq $scan_net ? $iterm : [continue]} }]
@@ -128,6 +132,8 @@ foreach {port mux} $entry_muxes {
     lassign [polyline_point $points [expr {$count > 1 ? $reach * $k / double($count - 1) : 0}]] x y
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
+    lappend kept_clock_cells $repeater
+    lappend kept_clock_nets $next
     set net $next
     incr index
   }
@@ -179,7 +185,7 @@ set hung_source [lindex $hung_nets 0]
 # One tree for each functional clock behind its clock mux. Shift mode
 # clocks scan_clk through the same muxes, so it runs on these trees.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew -no_gate_clones \
-  -sink_clustering_max_diameter $cluster_diameter
+  -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $tree_buffer_distance
 
 # The tree builder buffers each port's short wire to its mux as well, and
 # splits it where the mux takes the clock on two pins, whose separate
@@ -613,6 +619,20 @@ foreach bterm [$block getBTerms] {
   incr kept
 }
 puts "cts: $kept input port buffers kept through the repairs"
+
+# The scan_clk chains and the hung pins' chains stand through the repairs
+dict for {inst hang} $hangs {
+  foreach name [dict get $hang cells] {
+    lappend kept_clock_cells [$block findInst $name]
+  }
+}
+foreach cell $kept_clock_cells {
+  $cell setDoNotTouch 1
+}
+foreach net $kept_clock_nets {
+  $net setDoNotTouch 1
+}
+puts "cts: [llength $kept_clock_cells] chain cells of scan_clk and the hung pins kept through the repairs"
 detailed_placement
 estimate_parasitics -placement
 
