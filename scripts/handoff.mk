@@ -179,7 +179,7 @@ handoff-check-$(1): $$(HANDOFF_$(1)_FILES) $(if $(filter arras_amq,$(1)),$$(HAND
 	  $$(call handoff_pins_run,$(1),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/$(1)_$(corner).pins)))
 	@echo "=== $(1): netlist linked against the abstracts"
 	@$$(call handoff_cmd,$(HANDOFF_CHECKS)/$(1)/netlist.log,\
-	  $$(call handoff_netlist_run,$(1),$(1).v,$(HANDOFF_CHECKS)/$(1)/$(1)_SS.pins))
+	  $(if $(filter arras_amq,$(1)),UNLOADED_CELLS=fail) $$(call handoff_netlist_run,$(1),$(1).v,$(HANDOFF_CHECKS)/$(1)/$(1)_SS.pins))
 	@echo "=== $(1): parasitics of each corner read onto the netlist"
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	  signoff=$$$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(HANDOFF_SIGNOFF)/$(1) --level $(1) \
@@ -224,7 +224,7 @@ check-handoff-negative: $(HANDOFF_arras_amq_FILES) $(HANDOFF_amq_port_FILES)
 	  --lef $(HANDOFF_OUT)/arras_amq/arras_amq.lef --lib $(HANDOFF_OUT)/arras_amq/arras_amq_SS.lib --pin db_ready \
 	  --netlist $(HANDOFF_OUT)/amq_port/amq_port.v --cell DLLx1_ASAP7_75t_L \
 	  --spef $(HANDOFF_OUT)/amq_port/amq_port_FF.spef --net 'ring_in_data[1]' \
-	  --gds $(HANDOFF_OUT)/amq_port/amq_port.gds --top amq_port
+	  --gds $(HANDOFF_OUT)/amq_port/amq_port.gds --top amq_port --top_netlist $(HANDOFF_OUT)/arras_amq/arras_amq.v
 	@$(call handoff_expect,$(HANDOFF_CASES)/link_lef.log,\
 	  $(call handoff_link_run,arras_amq,$(HANDOFF_CASES)/arras_amq.lef,arras_amq_SS.lib,$(HANDOFF_CASES)/bad_lef.pins),\
 	  '^FAIL +1612 signal pins in the abstract. 1612 in the timing view; only in the abstract: db_ready_renamed; only in the timing view: db_ready$$')
@@ -238,6 +238,9 @@ check-handoff-negative: $(HANDOFF_arras_amq_FILES) $(HANDOFF_amq_port_FILES)
 	@$(call handoff_expect,$(HANDOFF_CASES)/netlist.log,\
 	  $(call handoff_netlist_run,amq_port,$(HANDOFF_CASES)/amq_port.v,$(HANDOFF_CHECKS)/amq_port/amq_port_SS.pins),\
 	  '^FAIL +link of .*amq_port.v' 'DLLx1_renamed')
+	@$(call handoff_expect,$(HANDOFF_CASES)/unloaded.log,\
+	  UNLOADED_CELLS=fail $(call handoff_netlist_run,arras_amq,$(HANDOFF_CASES)/unloaded_arras_amq.v,$(HANDOFF_CHECKS)/arras_amq/arras_amq_SS.pins),\
+	  '^FAIL +1 cells whose outputs reach nothing, such as unloaded_buffer$$')
 	@$(call handoff_expect,$(HANDOFF_CASES)/parasitics.log,\
 	  SIGNOFF_SPEF=$(HANDOFF_OUT)/amq_port/amq_port_FF.spef \
 	  $(call handoff_spef_run,amq_port,FF,amq_port.v,$(HANDOFF_CASES)/amq_port_FF.spef),\

@@ -54,7 +54,14 @@ foreach inst [$block getInsts] {
     lappend unloaded [$inst getName]
   }
 }
-say unloaded "[llength $unloaded] cells whose outputs reach nothing[expr {[llength $unloaded] ? ", such as [lrange $unloaded 0 3]" : ""}]"
+# The top's flow removes them, so one there fails; the partition stands as
+# released, and its count is listed.
+set unloaded_text "[llength $unloaded] cells whose outputs reach nothing[expr {[llength $unloaded] ? ", such as [lrange $unloaded 0 3]" : ""}]"
+if {[optional UNLOADED_CELLS list] eq "fail"} {
+  judge [expr {![llength $unloaded]}] $unloaded_text
+} else {
+  say unloaded $unloaded_text
+}
 
 set blocks [lmap {name count} $masters { expr {[[[ord::get_db] findMaster $name] isBlock] ? "$name $count" : [continue]} }]
 say instances "[llength [$block getInsts]] of [dict size $masters] masters; blocks: [expr {[llength $blocks] ? [join $blocks {, }] : "none"}]"

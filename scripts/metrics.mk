@@ -149,6 +149,22 @@ check-clock-tree-negative:
 	  '^FAIL +clock slew at ss: 20 pins over')
 	@echo "the clock tree check failed on its bad input, as it must"
 
+# The top's own export with the wire of bank 7's hung clock net at twenty
+# times its resistance. That pin's edge must break the clock-path limit.
+METRICS_SLOW_HANG_PIN := u_payload_store.gen_bank[7].u_bank.u_ram:clk
+
+.PHONY: check-clock-tree-slow-hang
+check-clock-tree-slow-hang: $(METRICS_EXPORTS)
+	@rm -rf $(METRICS_OUT)/cases/slow_hang
+	@python3 -B $(METRICS_CASES)/clock_tree/slow_hang.py --export $(METRICS_OUT)/export --out $(METRICS_OUT)/cases/slow_hang \
+	  --level arras_amq --partition amq_port --pin '$(METRICS_SLOW_HANG_PIN)' --factor 20
+	@$(call metrics_expect,$(METRICS_OUT)/logs/clock_tree_slow_hang.log,\
+	  METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=func SDC_FILE=constraints/arras_amq.func.sdc \
+	  MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/cases/slow_hang $(METRICS_STA) scripts/clock_tree.tcl,\
+	  '^FAIL +clock slew at ss: [0-9]+ pins over the clock-path limit' \
+	  '^clock slew +ss worst [0-9.]+ ps at u_payload_store.gen_bank.7..u_bank.u_ram/clk')
+	@echo "the clock tree check failed on the layout with one slow hang, as it must"
+
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
@@ -203,6 +219,27 @@ check-channels-negative:
 	@echo "the channel check failed on its bad input, as it must"
 
 # ----------------------------------------------------------------------------
+# Hung clock pins
+# ----------------------------------------------------------------------------
+
+# Arrival at each hung clock pin of the top on sign-off's extraction, one
+# corner a session, against the tree stage's estimate. A report for the run
+# records; the clock tree check judges skew and slew.
+METRICS_HUNG_SPEF := $(BUILD)/signoff/arras_amq/parasitics
+
+.PHONY: hung-pins
+hung-pins: $(BUILD)/arras_amq/final.odb
+	@mkdir -p $(METRICS_OUT)/hung_pins $(METRICS_OUT)/logs
+	@status=0; for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(call metrics_cmd,$(METRICS_OUT)/logs/hung_pins_$$lower.log,\
+	    DESIGN=arras_amq STAGE=hung_pins RESULTS_DIR=$(METRICS_OUT)/hung_pins $(arras_amq_ENV) VIEW_CORNER=$$lower \
+	    LAYOUT=$(BUILD)/arras_amq/final.odb SPEF=$(METRICS_HUNG_SPEF)/$$corner.spef \
+	    ESTIMATES=$(BUILD)/arras_amq/reports/cts.hangs OUTPUT=$(METRICS_OUT)/hung_pins/$$lower.txt \
+	    $(PNR_RUN) scripts/hung_pins.tcl) || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # All of them
 # ----------------------------------------------------------------------------
 
@@ -210,4 +247,4 @@ check-channels-negative:
 check-metrics: check-hold-buffers check-vt-share check-clock-tree check-flat-timing check-channels
 
 check-metrics-negative: check-hold-buffers-negative check-vt-share-negative check-clock-tree-negative \
-                        check-flat-timing-negative check-channels-negative
+                        check-clock-tree-slow-hang check-flat-timing-negative check-channels-negative

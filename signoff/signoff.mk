@@ -66,4 +66,4 @@ signoff:
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory arras_amq-final
 	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck
+	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck hung-pins

@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--net", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--top_netlist", required=True)
     args = parser.parse_args()
     renamed = f"{args.pin}_renamed"
 
@@ -56,6 +57,13 @@ def main():
     if changed == text:
         sys.exit(f"faults.py: no instance of {args.cell} in {args.netlist}")
     write(os.path.join(args.out, os.path.basename(args.netlist)), changed)
+
+    # One buffer added to the top's netlist, whose output reaches nothing
+    text = open(args.top_netlist).read()
+    text = replace_once(text, r"^endmodule\s*$",
+                        "  wire unloaded_net;\n  BUFx2_ASAP7_75t_R unloaded_buffer (.A(core_clk), .Y(unloaded_net));\nendmodule",
+                        f"the end of the module in {args.top_netlist}", re.M)
+    write(os.path.join(args.out, "unloaded_" + os.path.basename(args.top_netlist)), text)
 
     # One net left out of the parasitics
     lines = open(args.spef).read().split("\n")
