@@ -9,6 +9,8 @@ The plan was reviewed before design work by working concrete cases through it. F
 R13 to R17 are cases found while the specification was written, R18 and R19 were found while the RTL was written, and
 R20 to R26 were found while both levels were closed for hand-off. R27 to R37 come from the review of the spread top
 floorplan of release 1.1, given only the requirements, the specification and the plan, and R38 was found in its runs.
+R39 to R43 come from the review of the top's clock structure of release 1.2, given only the requirements and the
+specification with its new section 17.5, and R44 to R46 were found in the runs of that release.
 Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
 their plusarg (test=NAME), flow runs by their stage or their run record's title, and the protocol models and the capture
 mask by their make targets. Section numbers refer to the ARRAS-AMQ specification.
@@ -160,9 +162,40 @@ R36  low       Section 21.2 took the scan flop's hold as 0 ps, where        5 ps
                                                                             (section 21.3).
 R37  low       Section 21.1 said that the top had no result, while section  Reworded.                                   none needed
                21.3 gave one.
-R38  high      In the spread floorplan the far banks and partitions hang    The tree stage takes 0.0040 ps per um       own check of skew across levels,
-               on wires of 90 to 190 um, which the placement estimate       squared off a memory's hang estimate and    run record 'top area recovery',
-               reads 40 to 75 ps slower than routed. The far banks were     0.0015 off a partition's before it chooses  attempt 6
-               clocked 64 to 82 ps ahead of their drivers and the skew      a tap (section 17.5).
-               across the levels reached 128.7 ps at SS (own check).
+R38  high      In the spread floorplan the far banks and partitions hang    Release 1.1 took 0.0040 ps per um squared   own check of skew across levels,
+               on wires of 90 to 190 um, which the placement estimate       off a memory's hang estimate and 0.0015     run record 'top area recovery',
+               reads 40 to 75 ps slower than routed. The far banks were     off a partition's. Replaced in release 1.2  attempt 6; run record 'release
+               clocked 64 to 82 ps ahead of their drivers and the skew      by repeater chains and estimates from the   1.2'
+               across the levels reached 128.7 ps at SS (own check).        extraction rules (R44, section 17.5).
+R39  high      A ring-state macro's last stage, a BUFx24 over 30 um of M4   The last stage into two clock pins stops    own clock check (slew at every
+               into rclk and wclk (2 x 25 fF), gives a 70.7 ps edge at SS   at 15 um (46.7 ps at SS on M4, section      clock pin, each corner and mode)
+               and 62.4 ps at FF, over the 60 ps clock-path limit.          17.5).
+R40  high      scan_clk reaches the port_clk muxes under the partition row  The repeaters follow the chain rules:       own clock check in shift mode;
+               over 117 to 410 um. Unbuffered on M6 that is 60 to 467 ps    BUFx16f, stages of at most 80 um along the  run record 'release 1.2'
+               of edge at SS; release 1.1's BUFx12f every 90 um on a        band above the partitions, the last one
+               straight line left scan_clock_repeater_7/Y over the limit    above its mux (section 17.5).
+               in the first trial's repair.
+R41  medium    A chain's delay is not linear in its length: it steps by     The delay is fitted each pass to a fixed    tree stage log (pass lines) and
+               18.8 ps at SS at each stage boundary, so a mean slope of     part, a part a stage and a part a um; a     the hung-pin table of run record
+               0.41 ps per um mispredicts a 111 um chain by 18.4 ps.        candidate's delay uses its own stage        'release 1.2'
+                                                                            count. Later passes rebuild only chains
+                                                                            more than 5 ps off (section 17.5).
+R42  medium    The lead and the word interface balance are set at SS. At    No change of the choice at SS: hold repair  hold reports of both modes, own
+               FF the lead shrinks to about 14 to 41 ps, so the memory      works at every corner, and the word         clock check (word interface at
+               inputs need more hold delay than section 21.3 assumed, and   interface registers stay within 30 ps at    each corner), hold-buffer check
+               the word interface can drift by about 17 ps.                 every corner. Section 17.5 gives the FF
+                                                                            lead.
+R43  low       Section 17.5 quoted the stage edges without the wire's       The edges are quoted with the wire, per     none needed
+               resistance and said that the wire never dominates; over      layer (section 17.5).
+               80 um of M4 the wire sets most of the 46.7 ps edge.
+R44  high      The router's estimates took the layer values alone and read  The tree stage's estimates follow the       hung-pin table of run record
+               release 1.1's 147 um hang to bank 7 at 170.7 ps (324 ps of   kit's extraction rules; no correction is    'release 1.2' (tree estimate
+               slew) where sign-off's extraction gave 92.4 ps (150 ps).     applied (section 17.5).                     against routed arrival)
+R45  medium    With the extraction rules in every stage, the first trial's  The rules apply at the tree stage alone;    run record 'release 1.2', trial
+               placement changed and the route stage's repairs left 34,290  the later stages estimate from global       1
+               gcell edges over capacity, and global routing stopped        routes (section 17.5).
+               (GRT-0232).
+R46  low       Repair left cells whose outputs reach nothing (17 in         Each repair stage removes them by query     netlist read-back (fails on one
+               release 1.1's final top, 70 after the first trial's          before legalizing; the top's read-back      such cell, negative case)
+               placement repair).                                           fails on any.
 ===  ========  ===========================================================  ==========================================  ================================

@@ -786,13 +786,70 @@ within 30 ps. The macros' clock pins hang on the register tree, only below the c
 before the macro's setup, which a registered address or a four-way crossbar needs only a fraction of. Register clock
 pins at ports lie within 30 ps of their clock's mean arrival.
 
-Each hung pin takes one buffer, placed at the driver of its tap, which drives the wire to the pin. In the spread
-floorplan (section 20.2) the outer banks and the outer partitions hang on wires of 90 to 190 um, which the placement
-estimate reads slower than routing brings them in, by about 0.0040 ps per um squared for a memory's wire and 0.0015 for
-a partition's (7.6 ps at 22 um to 74.7 ps at 130 um for the memories and 12.9 to 61.7 ps at 61 to 190 um for the
-partitions, the run record 'top area recovery'). The tree stage takes that share off each estimate before it chooses
-a tap. Uncorrected, the far banks were clocked 64 to 82 ps ahead of their drivers and the skew across the levels, the
-memories' clock pins included, reached 128.7 ps at SS.
+The tree stage builds one register tree for each functional clock and leaves the macros' clock pins and the
+partitions' core_clk pins off it. Each of these 15 hung instances (eight banks, the handler map, two ring-state
+macros and four partitions) is then driven by a chain of its own. The chain starts with a buffer beside the sink of a
+tree net (its tap) that lies nearest to the instance, runs up or down through the logic region and then along the
+band at the pins' height (the north band for the banks, the band above the partitions for the core_clk pins), and
+ends at the pins. The stage rules are listed below.
+
+==========================  ==============  ==========================================================
+Item                        Value           Reason
+==========================  ==============  ==========================================================
+Chain cell                  BUFx16f, LVT    drives a stage of 80 um with an edge of 33 to 47 ps at SS
+Last cell, two-pin memory   BUFx24, LVT     a ring-state macro's rclk and wclk load it with 2 x 25 fF
+Longest stage               80 um           edge at the next cell within 47 ps at SS on M4
+Longest last stage, memory  30 um           25 fF of clock pin behind the wire, within 43 ps at SS
+Same, two-pin memory        15 um           50 fF behind the wire, within 47 ps at SS
+==========================  ==============  ==========================================================
+
+A BUFx16f at SS gives a 26 ps edge into 23 fF and 45 ps into 46 fF by its Liberty tables. A stage's wire adds about
+0.15 to 0.19 fF and 12 to 20 ohm per um (the kit's M4 to M7 values), and its resistance slows the edge at the far end
+as the square of its length. Over 80 um the edge at the next cell reaches about 47 ps at SS on M4 and 33 ps on M6
+or M7, where a single BUFx12f over 174 um gave 111 ps in release 1.1. A BUFx24 into a ring-state macro's two pins
+over 30 um of M4 would give 71 ps, so its last stage stops at 15 um. The edges shrink by only 5 to 10% from SS to TT,
+since the wire sets most of them.
+
+A chain's delay is a fixed part, about 28 ps for each stage and a small part for each um. The tree stage's last pass
+fitted 6.2 ps, 28.2 ps a stage and 0.024 ps per um at SS to its 15 chains (run record 'release 1.2'), so the delay
+steps with the stage count and is nearly flat between steps. Each delay is read from the router's estimate, which
+follows the kit's extraction rules at this stage. Without those rules the estimate took the layer values alone and
+read release 1.1's 147 um hang to bank 7 at 170.7 ps, where sign-off's extraction gave 92.4 ps, and its slew at
+324 ps against 150 ps. With the rules the same layout read 95.0 ps. No correction is applied to the estimate. The
+stages after the tree estimate from global routes, whose layers are known, and keep the layer values, since with the
+extraction rules at placement and routing the route stage's repairs left 34,290 gcell edges over capacity and
+global routing stopped.
+
+The target of each chain is the arrival that the hung pins must see at SS. A memory's target is the mean arrival at
+the registers that drive its inputs, less a lead of 40 ps. A partition's target is the mean arrival at the top's
+registers of its word interface, less the partition's own insertion, which its slow timing view gives at the slew
+that the pin sees. The tap is the tree net whose nearest sink's arrival and the chain's delay from there come closest
+to the target, with 0.05 ps of cost for each um of chain, so that a near tap wins over a far one of nearly the same
+arrival. A candidate's delay is the fit for its own stage count and length, plus what the fit missed on the
+instance's present chain. The first of up to eight passes builds every chain; each later pass builds again only the
+chains that missed their target by more than 5 ps, then legalizes, estimates, measures every chain and fits the three
+parts again. The last pass's chains stand.
+
+The lead and the balance are set at SS. Every delay of the chains and trees shrinks at the faster corners, so the
+lead is smaller there (12 to 25 ps at FF at the tree stage), and hold repair, which works at every corner, covers the
+memory inputs. The word interface registers stay within 30 ps of each other at every corner (the tree stage's clock
+report).
+
+scan_clk reaches the six clock muxes through repeater chains to the same rules. The first repeater stands at the
+scan_clk pin on the west edge and serves as the port's buffer. The way to a port_clk mux, which stands under the
+partition row beside its pin on the south edge, runs down the west column to the band above the partitions, along the
+band in stages of at most 80 um, and from a repeater at the band's point above the mux down over the partition
+(66 um), where no cell can stand. The core_clk and ring_clk muxes lie within 25 um of the pin and take one repeater.
+
+Every pin of the clock trees is held to an edge of at most 60 ps at every corner and in both modes, by
+set_max_transition -clock_path in the top's constraints. Sign-off holds the kit's register clock pins to 60 ps at
+TT, and a tree that meets that figure at SS meets it at every corner. The memory macros' Liberty characterizes their
+clock pins from 9 to 227 ps with flat tables, so the models cannot show what a slow edge costs, and the register rule
+is taken for them too. The partition's view allows 317 ps at its core_clk pin, but its internal insertion grows with
+the edge it is given, so the same limit applies there. The tree builder aims its leaves at 46 ps to meet it. The
+partition's own constraints are unchanged, and its own trees reach 48.6 ps at SS (release 1.1). The clock tree check
+(make check-clock-tree) reads the slew at every pin of the clock network at each corner and mode and fails where one
+is over.
 
 18 Latency
 ==========
