@@ -460,8 +460,18 @@ The macro is enabled only at the edges at which it is read or written. These are
 message, which reads the message's entry whether the message then commits, is dropped or is refused, the end of I1 of
 every handler map access, and the 256 writes of the initialization walk (section 8.6). A refused message is read again
 at each later grant. Age seals do not use the macro. The enable is low at every other edge, core reset included,
-because the macro's power is set by its enabled cycles. No port shows the enable, so the testbench does not check this
-rule.
+because the macro's power is set by its enabled cycles.
+
+No port shows the enable, so the testbench checks it at the macro's own pins, on RTL and on every netlist that it runs.
+The macro's simulation model logs each enabled edge with its clock edge, address, write bit and data, and the
+testbench judges every one. No edge is enabled while core_rst_n is low. After each release the walk writes zero at
+256 consecutive edges, each handler ID once, from edge 4 (the end of I1 of the walk op at edge 3) to edge 259, and
+from edge 2 in test mode, where the reset passes raw. Every HMAP_DATA access answered without the error bit enables
+the macro exactly once, at HMAP_INDEX and with the written data, and one answered with the error bit never. Every
+other enabled edge must be a read at the handler ID of a message that has passed the partition's checks, and every
+such message that no reset has cut must have been read once the testbench has seen its port idle. The testbench does
+not see refusals, so it takes further reads of a handler only while a message for it has not yet appeared in a
+doorbell, and it does not count them.
 
 8.6 Initialization walk
 ~~~~~~~~~~~~~~~~~~~~~~~

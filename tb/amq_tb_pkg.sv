@@ -302,6 +302,282 @@ package amq_tb_pkg;
   amq_reg_request reg_requests [$];
 
   // ==========================================================================
+  // Handler map enable
+  // ==========================================================================
+
+  // The handler map's model logs every enabled edge of its clock. Each must be
+  // a write of the initialization walk, the one macro access of an HMAP_DATA
+  // register access, or a read owed to a message that has reached the top. A
+  // message that passed the partition's checks owes one read. Reads beyond that
+  // are taken only for a handler that has a message not yet seen in a batch,
+  // because a refused message is read again at each grant and the bench cannot
+  // see refusals.
+  class amq_hmap_check;
+    bit          in_reset;
+    longint      reset_edge;
+    longint      release_edge;
+    bit          walk_active;
+    int          walk_writes;
+    int          walk_offset;
+    bit [255:0]  walk_seen;
+    int          walks_done;
+
+    int          owed [HANDLERS];
+    int          possible [HANDLERS];
+    int          open_commits [HANDLERS];
+    longint      owed_added [HANDLERS];
+    longint      owed_settled [HANDLERS];
+    longint      checkpoint_edge;
+    longint      checkpoint_owed [HANDLERS];
+
+    logic [7:0]  index;
+    bit          index_known;
+    bit          access_pending;
+    bit          access_write;
+    logic [7:0]  access_index;
+    logic [31:0] access_data;
+    int          access_seen;
+
+    longint      message_reads;
+    longint      retry_reads;
+    longint      access_count;
+
+    function new();
+      in_reset = 1;
+      reset_edge = 0;
+      release_edge = 0;
+      walk_active = 0;
+      walk_writes = 0;
+      walk_offset = 4;
+      walk_seen = '0;
+      walks_done = 0;
+      for (int h = 0; h < HANDLERS; h++) begin
+        owed[h] = 0;
+        possible[h] = 0;
+        open_commits[h] = 0;
+        owed_added[h] = 0;
+        owed_settled[h] = 0;
+        checkpoint_owed[h] = 0;
+      end
+      checkpoint_edge = 0;
+      index = '0;
+      index_known = 1;
+      access_pending = 0;
+      access_write = 0;
+      access_index = '0;
+      access_data = '0;
+      access_seen = 0;
+      message_reads = 0;
+      retry_reads = 0;
+      access_count = 0;
+    endfunction
+
+    function string edge_text(longint clock_edge);
+      return $sformatf("handler map enabled at edge %0d after the core reset's release", clock_edge - release_edge);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core reset
+    // ------------------------------------------------------------------------
+
+    // Reads owed so far may no longer come, and the walk follows the release
+    function void core_reset_asserted();
+      in_reset = 1;
+      reset_edge = fakeram7_256x32_log_pkg::clock_edges;
+      walk_active = 0;
+      for (int h = 0; h < HANDLERS; h++) begin
+        possible[h] += owed[h];
+        owed_settled[h] += owed[h];
+        owed[h] = 0;
+        open_commits[h] = 0;
+      end
+      index = '0;
+      index_known = 1;
+    endfunction
+
+    // In test mode the reset passes raw, so the walk starts two edges earlier
+    function void core_reset_released(bit test_mode);
+      in_reset = 0;
+      release_edge = fakeram7_256x32_log_pkg::clock_edges;
+      walk_active = 1;
+      walk_writes = 0;
+      walk_seen = '0;
+      walk_offset = test_mode ? 2 : 4;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Messages and register accesses
+    // ------------------------------------------------------------------------
+
+    function void message_arrives(int handler, bit certain, bit commit);
+      if (certain) begin
+        owed[handler]++;
+        owed_added[handler]++;
+      end else begin
+        possible[handler]++;
+      end
+      if (commit)
+        open_commits[handler]++;
+    endfunction
+
+    function void message_taken(int handler);
+      if (open_commits[handler] > 0)
+        open_commits[handler]--;
+    endfunction
+
+    function void message_may_vanish(int handler);
+      if (owed[handler] > 0) begin
+        owed[handler]--;
+        owed_settled[handler]++;
+        possible[handler]++;
+      end
+    endfunction
+
+    function void request_started(logic [7:0] command, int address, logic [31:0] data, int frame_bytes);
+      if (command[3:0] != 4'd0 || command[5] || address != REG_HMAP_DATA || command[7] == command[6] ||
+          frame_bytes != 7)
+        return;
+      access_pending = 1;
+      access_write = command[7];
+      access_index = index;
+      access_data = data;
+      access_seen = 0;
+    endfunction
+
+    // A timed-out access was cut by a ring reset and may have been made
+    function void request_done(logic [7:0] command, int address, logic [31:0] data, bit timed_out,
+                               logic [7:0] reply_command);
+      bit answered;
+      answered = !timed_out && !reply_command[4];
+      if (access_pending) begin
+        access_pending = 0;
+        access_count++;
+        if (answered && access_seen == 0)
+          fail($sformatf("HMAP_DATA %s at handler %0d was answered without a handler map access",
+                         kind_text(access_write), access_index));
+        if (!timed_out && reply_command[4] && access_seen != 0) begin
+          if (access_write)
+            fail($sformatf("HMAP_DATA write at handler %0d answered with the error bit wrote the handler map",
+                           access_index));
+          else
+            settle_read(access_index);
+        end
+      end
+      if (command[3:0] == 4'd0 && !command[5] && command[7] && !command[6] && address == REG_HMAP_INDEX) begin
+        if (answered) begin
+          index = data[7:0];
+          index_known = 1;
+        end else if (timed_out) begin
+          index_known = 0;
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Enabled edges
+    // ------------------------------------------------------------------------
+
+    function string kind_text(logic write);
+      if (write)
+        return "write";
+      return "read";
+    endfunction
+
+    function bit settle_read(int handler);
+      if (owed[handler] > 0) begin
+        owed[handler]--;
+        owed_settled[handler]++;
+        return 1;
+      end
+      if (possible[handler] > 0) begin
+        possible[handler]--;
+        return 1;
+      end
+      retry_reads++;
+      return open_commits[handler] > 0;
+    endfunction
+
+    function void judge(fakeram7_256x32_log_pkg::access_t access);
+      longint expected_edge;
+      if (access.clock_edge > reset_edge && (in_reset || access.clock_edge <= release_edge)) begin
+        fail($sformatf("handler map enabled during core reset, %0d edges after its assertion (%s at %02h)",
+                       access.clock_edge - reset_edge, kind_text(access.write), access.address));
+        return;
+      end
+
+      if (walk_active) begin
+        expected_edge = release_edge + walk_offset + walk_writes;
+        if (access.clock_edge != expected_edge || access.write !== 1'b1 || access.data !== 32'd0 ||
+            walk_seen[access.address]) begin
+          fail($sformatf("%s: %s at %02h of %08h, expected walk write %0d of zero at edge %0d", edge_text(
+                         access.clock_edge), kind_text(access.write), access.address, access.data,
+                         walk_writes + 1, expected_edge - release_edge));
+          walk_active = 0;
+          return;
+        end
+        walk_seen[access.address] = 1;
+        walk_writes++;
+        if (walk_writes == HANDLERS) begin
+          walk_active = 0;
+          walks_done++;
+        end
+        return;
+      end
+
+      if (access.write) begin
+        if (access_pending && access_write && access_seen == 0 && access.data === access_data &&
+            (!index_known || access.address == access_index)) begin
+          access_seen = 1;
+          return;
+        end
+        fail($sformatf("%s: write of %08h at %02h that no HMAP_DATA write asked for", edge_text(access.clock_edge),
+                       access.data, access.address));
+        return;
+      end
+
+      if (access_pending && !access_write && access_seen == 0 && (!index_known || access.address == access_index)) begin
+        access_seen = 1;
+        return;
+      end
+      message_reads++;
+      if (!settle_read(int'(access.address)))
+        fail($sformatf("%s: read at handler %0d, which no message or HMAP_DATA read is waiting for",
+                       edge_text(access.clock_edge), access.address));
+    endfunction
+
+    // Called once per core cycle, after the rising edge whose accesses it judges
+    function void process();
+      while (fakeram7_256x32_log_pkg::accesses.size() != 0)
+        judge(fakeram7_256x32_log_pkg::accesses.pop_front());
+
+      if (walk_active && !in_reset &&
+          fakeram7_256x32_log_pkg::clock_edges >= release_edge + walk_offset + walk_writes) begin
+        fail($sformatf("handler map not written at edge %0d after the core reset's release, walk write %0d",
+                       walk_offset + walk_writes, walk_writes + 1));
+        walk_active = 0;
+      end
+
+      if (checkpoint_edge != 0 && fakeram7_256x32_log_pkg::clock_edges >= checkpoint_edge) begin
+        checkpoint_edge = 0;
+        for (int h = 0; h < HANDLERS; h++)
+          if (owed_settled[h] < checkpoint_owed[h])
+            fail($sformatf("%0d messages for handler %0d reached the top without a handler map read",
+                           checkpoint_owed[h] - owed_settled[h], h));
+      end
+    endfunction
+
+    // Messages sent so far have left their FIFOs, so their reads are due
+    // within a few cycles
+    function void checkpoint();
+      checkpoint_edge = fakeram7_256x32_log_pkg::clock_edges + 24;
+      for (int h = 0; h < HANDLERS; h++)
+        checkpoint_owed[h] = owed_added[h];
+    endfunction
+  endclass
+
+  amq_hmap_check hmap_check = new();
+
+  // ==========================================================================
   // Scoreboard
   // ==========================================================================
 
@@ -465,6 +741,9 @@ package amq_tb_pkg;
         route_either(message, changing_old, changing_new);
       else
         route(message, certain);
+      if (message.expected == EXPECT_COMMIT || message.expected == EXPECT_DROP_HANDLER ||
+          message.expected == EXPECT_DROP_LENGTH)
+        hmap_check.message_arrives(message.handler & 8'hFF, certain, message.expected == EXPECT_COMMIT);
     endfunction
 
     // Messages sent from here until the end of the change may take either entry
@@ -580,6 +859,7 @@ package amq_tb_pkg;
       if (message.resolved)
         fail($sformatf("%s delivered twice", message.text()));
       message.resolved = 1;
+      hmap_check.message_taken(message.handler & 8'hFF);
       committed_messages++;
       committed_bytes += message.bytes;
     endfunction
@@ -692,6 +972,7 @@ package amq_tb_pkg;
         if (message.expected == EXPECT_COMMIT || message.expected == EXPECT_DROP_HANDLER ||
             message.expected == EXPECT_DROP_LENGTH) begin
           message.may_vanish = 1;
+          hmap_check.message_may_vanish(message.handler & 8'hFF);
           words_out[message.port].make_uncertain(message.words);
           if (message.expected == EXPECT_DROP_HANDLER)
             drop_handler.make_uncertain(1);

@@ -96,6 +96,7 @@ module amq_tb_ring_host (
     int expected;
     received.delete();
     expect_frames = 1;
+    hmap_check.request_started(request.command, request.address, request.data, request.frame_bytes);
     send_frame(request);
     expected = 1;
     if (request.follow != null) begin
@@ -139,6 +140,8 @@ module amq_tb_ring_host (
     end
 
     expect_frames = 0;
+    hmap_check.request_done(request.command, request.address, request.data, request.timed_out,
+                            request.reply_command);
     request.done = 1;
     if (received.size() != 0)
       fail($sformatf("request %02h address %04h returned %0d extra frames", request.command, request.address,

@@ -248,6 +248,7 @@ package amq_tb_runs_pkg;
                                                     scoreboard.unresolved(), timeout_cycles));
       check(cores_idle(), "batches or head returns still outstanding at the end of the drain");
       wait_credits(400);
+      hmap_check.checkpoint();
     endtask
 
     // ========================================================================
@@ -300,6 +301,9 @@ package amq_tb_runs_pkg;
 
     task automatic finish_run(string name);
       scoreboard.final_check();
+      hmap_check.process();
+      $display("run %s: handler map enabled for %0d walks, %0d message reads (%0d of them again) and %0d register accesses",
+               name, hmap_check.walks_done, hmap_check.message_reads, hmap_check.retry_reads, hmap_check.access_count);
       $display("run %s: %0d messages committed in %0d batches read and %0d not read, %0d checks, %0d core cycles",
                name, scoreboard.committed_messages, scoreboard.batches_checked, scoreboard.blind_batches, checks,
                core_cycle);

@@ -307,6 +307,19 @@ module arras_amq_tb;
   end
 
   // ==========================================================================
+  // Handler map enable
+  // ==========================================================================
+
+  always @(negedge core_rst_n)
+    hmap_check.core_reset_asserted();
+
+  always @(posedge core_rst_n)
+    hmap_check.core_reset_released(test_mode_drive);
+
+  always @(negedge core_clk)
+    hmap_check.process();
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
