@@ -1779,6 +1779,34 @@ package amq_tb_runs_pkg;
         check(during_reset.in_reset, $sformatf("port %0d: the message for the reset was not sent during it", port));
     endtask
 
+    // Port reset alone after beat 1 or 2 of a three-beat message, asserted
+    // just after the partition takes that beat. The MAC drops the rest of the
+    // message, and its next message starts on the first credit after the
+    // release, so the header check meets that message's beats right after the
+    // reset.
+    task automatic port_reset_mid_message(int port, int beats_taken);
+      amq_message cut;
+      amq_message next;
+      realtime period;
+      period = real'(port_period_ps[port]) / 1000.0;
+      mac_gap_percent[port] = 0;
+      cut = new_message(port, 8'hC0 + port, 4, 64);
+      send(cut);
+      while (cut.first_beat_time == 0.0)
+        @(port_tick[port]);
+      while ($realtime - cut.first_beat_time < real'(beats_taken - 1) * period - 0.1)
+        @(port_tick[port]);
+      #(period / 2.0 + 0.3);
+      port_reset_pulse(port, RESET_NS, 0, 0);
+      check(cut.last_beat_time == 0.0, $sformatf("port %0d: the message cut by the reset was sent whole", port));
+      next = random_message(port, 8'hC0 + port, 2, 4);
+      send(next);
+      drain(4000);
+      check(next.resolved, $sformatf("port %0d: %s, sent on the first credits after its reset, was not delivered",
+                                     port, next.text()));
+      check_port_counters(port);
+    endtask
+
     // Core reset of the given length. A read and a head return are offered in
     // the first core cycle after the release; neither may be taken before the
     // initialization walk has ended.
@@ -2013,6 +2041,10 @@ package amq_tb_runs_pkg;
         drain(20000);
         check_port_counters(p);
       end
+
+      // Each port alone in mid-message
+      for (int p = 0; p < NUM_PORTS; p++)
+        port_reset_mid_message(p, 1 + p % 2);
 
       // A port-domain register read while its port is in reset, twice
       port_reset_drive[2] = 1'b0;
