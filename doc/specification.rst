@@ -466,12 +466,13 @@ No port shows the enable, so the testbench checks it at the macro's own pins, on
 The macro's simulation model logs each enabled edge with its clock edge, address, write bit and data, and the
 testbench judges every one. No edge is enabled while core_rst_n is low. After each release the walk writes zero at
 256 consecutive edges, each handler ID once, from edge 4 (the end of I1 of the walk op at edge 3) to edge 259, and
-from edge 2 in test mode, where the reset passes raw. Every HMAP_DATA access answered without the error bit enables
-the macro exactly once, at HMAP_INDEX and with the written data, and one answered with the error bit never. Every
-other enabled edge must be a read at the handler ID of a message that has passed the partition's checks, and every
-such message that no reset has cut must have been read once the testbench has seen its port idle. The testbench does
-not see refusals, so it takes further reads of a handler only while a message for it has not yet appeared in a
-doorbell, and it does not count them.
+from edge 2 in test mode, where the reset passes raw. Every HMAP_DATA write answered without the error bit writes the
+macro exactly once, at HMAP_INDEX and with the written data, one answered with the error bit writes nothing, and no
+other write is made. Every HMAP_DATA read answered without the error bit reads the macro at HMAP_INDEX. Every other
+enabled edge must be a read at the handler ID of a message that has passed the partition's checks, and each
+such message that no reset has cut must have been read within 24 core cycles of the point at which every port holds
+its 16 credits again. The testbench does not see refusals, so it takes further reads of a handler only while a
+message for it has not yet appeared in a doorbell, and it does not count them.
 
 8.6 Initialization walk
 ~~~~~~~~~~~~~~~~~~~~~~~
