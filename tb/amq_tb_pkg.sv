@@ -509,8 +509,8 @@ package amq_tb_pkg;
         expected_edge = release_edge + walk_offset + walk_writes;
         if (access.clock_edge != expected_edge || access.write !== 1'b1 || access.data !== 32'd0 ||
             walk_seen[access.address]) begin
-          fail($sformatf("%s: %s at %02h of %08h, expected walk write %0d of zero at edge %0d", edge_text(
-                         access.clock_edge), kind_text(access.write), access.address, access.data,
+          fail($sformatf("%s: %s at %02h of %08h, expected walk write %0d of zero at edge %0d",
+                         edge_text(access.clock_edge), kind_text(access.write), access.address, access.data,
                          walk_writes + 1, expected_edge - release_edge));
           walk_active = 0;
           return;
@@ -530,8 +530,8 @@ package amq_tb_pkg;
           access_seen = 1;
           return;
         end
-        fail($sformatf("%s: write of %08h at %02h that no HMAP_DATA write asked for", edge_text(access.clock_edge),
-                       access.data, access.address));
+        fail($sformatf("%s: write of %08h at %02h that no HMAP_DATA write asked for",
+                       edge_text(access.clock_edge), access.data, access.address));
         return;
       end
 

@@ -1784,9 +1784,8 @@ package amq_tb_runs_pkg;
     // message, and its next message starts on the first credit after the
     // release, so the header check meets that message's beats right after the
     // reset.
-    task automatic port_reset_mid_message(int port, int beats_taken);
+    task automatic port_reset_mid_message(int port, int beats_taken, output amq_message next);
       amq_message cut;
-      amq_message next;
       realtime period;
       period = real'(port_period_ps[port]) / 1000.0;
       mac_gap_percent[port] = 0;
@@ -1801,10 +1800,24 @@ package amq_tb_runs_pkg;
       check(cut.last_beat_time == 0.0, $sformatf("port %0d: the message cut by the reset was sent whole", port));
       next = random_message(port, 8'hC0 + port, 2, 4);
       send(next);
+    endtask
+
+    // One port after another, while the ports reset earlier send their next
+    // messages, then one drain and the counters
+    task automatic port_resets_mid_message();
+      amq_message next [NUM_PORTS];
+      logic [31:0] value;
+      for (int p = 0; p < NUM_PORTS; p++)
+        port_reset_mid_message(p, 1 + p % 2, next[p]);
       drain(4000);
-      check(next.resolved, $sformatf("port %0d: %s, sent on the first credits after its reset, was not delivered",
-                                     port, next.text()));
-      check_port_counters(port);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        check(next[p].resolved, $sformatf("port %0d: %s, sent on the first credits after its reset, was not delivered",
+                                          p, next[p].text()));
+        reg_read(p + 1, REG_MSG_COUNT, value);
+        scoreboard.msg_count[p].compare(int'(value), "after a reset in mid-message");
+        reg_read(p + 1, REG_HDR_ERR, value);
+        scoreboard.hdr_err[p].compare(int'(value), "after a reset in mid-message");
+      end
     endtask
 
     // Core reset of the given length. A read and a head return are offered in
@@ -2043,8 +2056,7 @@ package amq_tb_runs_pkg;
       end
 
       // Each port alone in mid-message
-      for (int p = 0; p < NUM_PORTS; p++)
-        port_reset_mid_message(p, 1 + p % 2);
+      port_resets_mid_message();
 
       // A port-domain register read while its port is in reset, twice
       port_reset_drive[2] = 1'b0;
