@@ -248,6 +248,7 @@ package amq_tb_runs_pkg;
                                                     scoreboard.unresolved(), timeout_cycles));
       check(cores_idle(), "batches or head returns still outstanding at the end of the drain");
       wait_credits(400);
+      hmap_check.checkpoint();
     endtask
 
     // ========================================================================
@@ -300,6 +301,9 @@ package amq_tb_runs_pkg;
 
     task automatic finish_run(string name);
       scoreboard.final_check();
+      hmap_check.process();
+      $display("run %s: handler map enabled for %0d walks, %0d message reads (%0d of them again) and %0d register accesses",
+               name, hmap_check.walks_done, hmap_check.message_reads, hmap_check.retry_reads, hmap_check.access_count);
       $display("run %s: %0d messages committed in %0d batches read and %0d not read, %0d checks, %0d core cycles",
                name, scoreboard.committed_messages, scoreboard.batches_checked, scoreboard.blind_batches, checks,
                core_cycle);
@@ -1775,6 +1779,47 @@ package amq_tb_runs_pkg;
         check(during_reset.in_reset, $sformatf("port %0d: the message for the reset was not sent during it", port));
     endtask
 
+    // Port reset alone after beat 1 or 2 of a three-beat message, asserted
+    // just after the partition takes that beat. The MAC drops the rest of the
+    // message, and its next message starts on the first credit after the
+    // release, so the header check meets that message's beats right after the
+    // reset.
+    task automatic port_reset_mid_message(int port, int beats_taken, output amq_message next);
+      amq_message cut;
+      realtime period;
+      period = real'(port_period_ps[port]) / 1000.0;
+      mac_gap_percent[port] = 0;
+      cut = new_message(port, 8'hC0 + port, 4, 64);
+      send(cut);
+      while (cut.first_beat_time == 0.0)
+        @(port_tick[port]);
+      while ($realtime - cut.first_beat_time < real'(beats_taken - 1) * period - 0.1)
+        @(port_tick[port]);
+      #(period / 2.0 + 0.3);
+      port_reset_pulse(port, RESET_NS, 0, 0);
+      check(cut.last_beat_time == 0.0, $sformatf("port %0d: the message cut by the reset was sent whole", port));
+      next = random_message(port, 8'hC0 + port, 2, 4);
+      send(next);
+    endtask
+
+    // One port after another, while the ports reset earlier send their next
+    // messages, then one drain and the counters
+    task automatic port_resets_mid_message();
+      amq_message next [NUM_PORTS];
+      logic [31:0] value;
+      for (int p = 0; p < NUM_PORTS; p++)
+        port_reset_mid_message(p, 1 + p % 2, next[p]);
+      drain(4000);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        check(next[p].resolved, $sformatf("port %0d: %s, sent on the first credits after its reset, was not delivered",
+                                          p, next[p].text()));
+        reg_read(p + 1, REG_MSG_COUNT, value);
+        scoreboard.msg_count[p].compare(int'(value), "after a reset in mid-message");
+        reg_read(p + 1, REG_HDR_ERR, value);
+        scoreboard.hdr_err[p].compare(int'(value), "after a reset in mid-message");
+      end
+    endtask
+
     // Core reset of the given length. A read and a head return are offered in
     // the first core cycle after the release; neither may be taken before the
     // initialization walk has ended.
@@ -2009,6 +2054,9 @@ package amq_tb_runs_pkg;
         drain(20000);
         check_port_counters(p);
       end
+
+      // Each port alone in mid-message
+      port_resets_mid_message();
 
       // A port-domain register read while its port is in reset, twice
       port_reset_drive[2] = 1'b0;
