@@ -150,10 +150,12 @@ set tree_skew           20
 # Leaf clusters at most this wide, in um. A 25 um cluster of consume
 # registers on one BUFx8 reached 106 ps of clock slew at TT (limit 60).
 set cluster_diameter    20
-# Longest wire between two cells of a tree, in um, as for the hung pins'
-# chains. Unbounded, the 140 um net behind one assembly buffer word's clock
-# gate gave its next buffer a 62.9 ps edge at SS, over the limit of 60.
-set tree_buffer_distance 80
+# Longest way between two cells of a tree, in um. A net that branches
+# carries the wire of every branch, so this stays below the hung chains'
+# 80 um stage. The net behind one assembly buffer word's clock gate, with
+# ways of 78 and 65 um, gave its far buffer a 61.2 ps edge at SS, over the
+# limit of 60.
+set tree_buffer_distance 60
 set clock_entries       {core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk}
 
 # Repeaters on the scan_clk wires from its pin to the muxes, to the chain
