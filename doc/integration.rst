@@ -447,7 +447,9 @@ scan_clk       not limited                   not limited
 =============  ============================  ========================================================
 
 Register clock pins at ports lie within 30 ps of their clock's mean arrival. The four clock kinds are asynchronous to
-each other, and the block has no path that needs a phase relation between them.
+each other, and the block has no path that needs a phase relation between them. The top's constraints of both modes
+hold every pin of its clock trees, the partitions' clock pins and the memories' included, to an edge of 60 ps
+(set_max_transition -clock_path), which the top meets at every corner (own clock check, run record 'release 1.2').
 
 6.1 Insertion
 -------------

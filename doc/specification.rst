@@ -818,11 +818,14 @@ A BUFx16f at SS gives a 26 ps edge into 23 fF and 45 ps into 46 fF by its Libert
 0.15 to 0.19 fF and 12 to 20 ohm per um (the kit's M4 to M7 values), and its resistance slows the edge at the far end
 as the square of its length. Over 80 um the edge at the next cell reaches about 47 ps at SS on M4 and 33 ps on M6
 or M7, where a single BUFx12f over 174 um gave 111 ps in release 1.1. A BUFx24 into a ring-state macro's two pins
-over 30 um of M4 would give 71 ps, so its last stage stops at 15 um. The edges shrink by only 5 to 10% from SS to TT,
-since the wire sets most of them.
+over 30 um of M4 would give 71 ps, so its last stage stops at 15 um. The edges shrink by only 10 to 15% from SS to
+TT, since the wire sets much of them. The register trees that the tree builder makes hold the ways between their
+cells to 60 um, below a chain's stage, because a net that branches carries the wire of every branch: in a trial the
+net behind one assembly buffer word's clock gate branched 78 and 65 um from its driver and gave its far buffer
+61.2 ps at SS.
 
-A chain's delay is a fixed part, about 28 ps for each stage and a small part for each um. The tree stage's last pass
-fitted 6.2 ps, 28.2 ps a stage and 0.024 ps per um at SS to its 15 chains (run record 'release 1.2'), so the delay
+A chain's delay is a fixed part, about 30 ps for each stage and a small part for each um. The tree stage's last pass
+fitted -3.4 ps, 32.2 ps a stage and 0.046 ps per um at SS to its 15 chains (run record 'release 1.2'), so the delay
 steps with the stage count and is nearly flat between steps. Each delay is read from the router's estimate, which
 follows the kit's extraction rules at this stage. Without those rules the estimate took the layer values alone and
 read release 1.1's 147 um hang to bank 7 at 170.7 ps, where sign-off's extraction gave 92.4 ps, and its slew at
@@ -842,8 +845,8 @@ chains that missed their target by more than 5 ps, then legalizes, estimates, me
 parts again. The last pass's chains stand.
 
 The lead and the balance are set at SS. Every delay of the chains and trees shrinks at the faster corners, so the
-lead is smaller there (12 to 25 ps at FF at the tree stage), and hold repair, which works at every corner, covers the
-memory inputs. The word interface registers stay within 30 ps of each other at every corner (the tree stage's clock
+lead is smaller there (10 to 24 ps at FF in release 1.2, against 29 to 50 ps at SS), and hold repair, which works at
+every corner, covers the memory inputs. The word interface registers stay within 30 ps of each other at every corner (the tree stage's clock
 report).
 
 scan_clk reaches the six clock muxes through repeater chains to the same rules. The first repeater stands at the
