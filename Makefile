@@ -29,6 +29,7 @@ include scripts/handoff.mk
 include tools/checks_tools.mk
 include model/murphi/model.mk
 include tb/bench.mk
+include tests/cases/proofs/proofs.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
