@@ -566,5 +566,7 @@ The limits below are known and not mended in this hand-off.
 7. The handler map macro's enable is specified (the specification's section 8.5) but shows at no port, so no test
    checks it, and a mutant that holds it at 1 survives. Three survive at the partition: a FIFO entry gate's clock
    inverted and the port bridge's acknowledge stuck at 1, whose effect no port shows, and the port reset held at 1
-   at the header check's held position, whose equivalence proof did not finish.
+   at the header check's held position. make proof-hdr-check proves that this last mutant, with the stream input
+   driving the header check, changes none of its outputs in any cycle after a reset. The proof for the entry gate,
+   make proof-fifo-entry, has not finished within its limit, so that mutant stays a survivor without a proof.
 
