@@ -20,6 +20,8 @@ bmc: abc bmc3
 [script]
 plugin -i slang
 read_verilog -formal reset_length.v word_compare.v
+# The FIFO's own SVA assertions are not read, so every check comes from the
+# two Verilog files above
 read_slang --ignore-assertions amq_pkg.sv amq_sync.sv amq_reset_sync.sv amq_clock_gate.sv AO22x1_ASAP7_75t_R.v ICGx1_ASAP7_75t_R.v amq_stream_in.sv amq_hdr_check.sv amq_packer.sv amq_port_fifo.sv amq_port_fifo_mutant.sv amq_word_if.sv fifo_entry_miter.sv --top fifo_entry_miter
 prep -top fifo_entry_miter
 

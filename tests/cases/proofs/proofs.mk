@@ -29,7 +29,8 @@ define hdr_check_proof
 	  timeout $(PROOF_LIMIT_S) $(PROOF_SBY) -f -d $(PROOF_OUT)/$(1)/sby $(PROOF_CASES)/hdr_check.sby \
 	  > $(PROOF_OUT)/$(1)/sby.log 2>&1; \
 	  echo $$? > $(PROOF_OUT)/$(1)/status
-	@grep -E 'summary: (Elapsed clock|engine_0|  failed)|DONE' $(PROOF_OUT)/$(1)/sby.log | sed 's/^SBY [0-9:]* //'
+	@grep -E 'summary: (Elapsed clock|engine_0|  failed)|DONE' $(PROOF_OUT)/$(1)/sby.log | sed 's/^SBY [0-9:]* //'; \
+	  [ "$$(cat $(PROOF_OUT)/$(1)/status)" != 124 ] || echo "no result within $(PROOF_LIMIT_S) s"
 endef
 
 .PHONY: proof-hdr-check proof-hdr-check-fault
@@ -67,8 +68,8 @@ define fifo_entry_run
 	  timeout $(5) $(PROOF_SBY) -f -d $(PROOF_OUT)/$(1)/sby $(PROOF_CASES)/fifo_entry.sby $(4) \
 	  > $(PROOF_OUT)/$(1)/sby.log 2>&1; \
 	  echo $$? > $(PROOF_OUT)/$(1)/status
-	@grep -E 'summary: (Elapsed clock|engine_0|  failed)|DONE' $(PROOF_OUT)/$(1)/sby.log | sed 's/^SBY [0-9:]* //' \
-	  || echo "no result within $(5) s"
+	@grep -E 'summary: (Elapsed clock|engine_0|  failed)|DONE' $(PROOF_OUT)/$(1)/sby.log | sed 's/^SBY [0-9:]* //'; \
+	  [ "$$(cat $(PROOF_OUT)/$(1)/status)" != 124 ] || echo "no result within $(5) s"
 endef
 
 .PHONY: proof-fifo-entry proof-fifo-entry-fault
