@@ -240,7 +240,7 @@ check-handoff-negative: $(HANDOFF_arras_amq_FILES) $(HANDOFF_amq_port_FILES)
 	  '^FAIL +link of .*amq_port.v' 'DLLx1_renamed')
 	@$(call handoff_expect,$(HANDOFF_CASES)/unloaded.log,\
 	  UNLOADED_CELLS=fail $(call handoff_netlist_run,arras_amq,$(HANDOFF_CASES)/unloaded_arras_amq.v,$(HANDOFF_CHECKS)/arras_amq/arras_amq_SS.pins),\
-	  '^FAIL +1 cells whose outputs reach nothing, such as unloaded_buffer$$')
+	  '^FAIL +1 cells whose outputs reach nothing. such as unloaded_buffer$$')
 	@$(call handoff_expect,$(HANDOFF_CASES)/parasitics.log,\
 	  SIGNOFF_SPEF=$(HANDOFF_OUT)/amq_port/amq_port_FF.spef \
 	  $(call handoff_spef_run,amq_port,FF,amq_port.v,$(HANDOFF_CASES)/amq_port_FF.spef),\
