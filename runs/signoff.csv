@@ -28,7 +28,7 @@ arras_amq,exceptions,19
 arras_amq,hold_slack_ns,0.005988
 arras_amq,max_delays_ns,16.231
 arras_amq,period_ns,1.111
-arras_amq,power_mw,101.114
+arras_amq,power_mw,106.387
 arras_amq,setup_slack_ns,0.07962
 arras_amq,synth_cells,40022
 arras_amq,timed_endpoints,51903
