@@ -25,6 +25,10 @@ module fifo_entry_miter
   logic core_flush_n;
   logic port_released;
   logic core_released;
+  logic [3:0] port_reset_port_edges;
+  logic [3:0] port_reset_core_edges;
+  logic [3:0] core_reset_port_edges;
+  logic [3:0] core_reset_core_edges;
 
   logic [BEAT_BITS-1:0] beat_data;
   logic [31:0]          beat_keep;
@@ -67,14 +71,18 @@ module fifo_entry_miter
     .rst_n         (port_rst_n),
     .clk_first     (port_clk),
     .clk_second    (core_clk),
-    .released_once (port_released)
+    .released_once (port_released),
+    .first_count   (port_reset_port_edges),
+    .second_count  (port_reset_core_edges)
   );
 
   reset_length u_core_reset_length (
     .rst_n         (core_rst_n),
     .clk_first     (port_clk),
     .clk_second    (core_clk),
-    .released_once (core_released)
+    .released_once (core_released),
+    .first_count   (core_reset_port_edges),
+    .second_count  (core_reset_core_edges)
   );
 
   amq_reset_sync u_port_reset (
@@ -266,6 +274,92 @@ module fifo_entry_miter
     .valid_mutant          (word_valid[1]),
     .word_original         ({word_first[0], word_last[0], word_data[0][0], word_desc[0][0]}),
     .word_mutant           ({word_first[1], word_last[1], word_data[1][0], word_desc[1][0]})
+  );
+
+
+  // ==========================================================================
+  // Lemmas on both copies
+  // ==========================================================================
+
+  // Must match the entry that the mutant changes (FIFO_ENTRY in proofs.mk)
+  localparam logic [4:0] ENTRY = 5'd20;
+
+  logic [191:0] entry_bits;
+  logic [63:0]  entry_latch;
+
+  for (genvar index = 0; index < 32; index++) begin : g_entry_view
+    assign entry_bits[3*index +: 3]      = {u_original.g_entry[index].stored[WORD_BITS+DESC_BITS],
+                                            u_original.g_entry[index].stored[WORD_BITS],
+                                            u_original.g_entry[index].stored[0]};
+    assign entry_bits[96+3*index +: 3]   = {u_mutant.g_entry[index].stored[WORD_BITS+DESC_BITS],
+                                            u_mutant.g_entry[index].stored[WORD_BITS],
+                                            u_mutant.g_entry[index].stored[0]};
+    assign entry_latch[index]            = u_original.g_entry[index].u_entry_gate.u_icg.enable_latched;
+    assign entry_latch[32+index]         = u_mutant.g_entry[index].u_entry_gate.u_icg.enable_latched;
+  end
+
+  fifo_entry_lemmas u_lemmas (
+    .entry_index           (ENTRY),
+    .port_clk              (port_clk),
+    .core_clk              (core_clk),
+    .port_rst_n            (port_rst_n),
+    .core_rst_n            (core_rst_n),
+    .port_rst_sync_n       (port_rst_sync_n),
+    .core_flush_n          (core_flush_n),
+    .port_released         (port_released),
+    .core_released         (core_released),
+    .port_reset_port_edges (port_reset_port_edges),
+    .port_reset_core_edges (port_reset_core_edges),
+    .core_reset_port_edges (core_reset_port_edges),
+    .core_reset_core_edges (core_reset_core_edges),
+    .reset_stages          ({u_port_reset_core.stage, u_core_reset.stage, u_port_reset.stage}),
+    .core_active_first     (u_core_active.first_stage),
+    .core_active           (core_active),
+    .core_active_seen      (u_stream_in.core_active_seen),
+    .beat_valid            (beat_valid),
+    .dropping              (u_stream_in.dropping),
+    .beat_position         (beat_position),
+    .final_position        (u_hdr_check.final_position_held),
+    .credits               (u_stream_in.credits),
+    .beat_write            (beat_write),
+    .entry_select          (u_original.entry_select),
+    .bank_bits             ({u_original.bank_data[0][WORD_BITS+DESC_BITS],
+                             u_original.bank_data[0][WORD_BITS],
+                             u_original.bank_data[0][0]}),
+    .write_pointer         ({u_mutant.write_pointer, u_original.write_pointer}),
+    .commit_pointer        ({u_mutant.commit_pointer, u_original.commit_pointer}),
+    .commit_count          ({u_mutant.commit_count, u_original.commit_count}),
+    .publish_count         ({u_mutant.publish_count, u_original.publish_count}),
+    .publish_gray          ({u_mutant.publish_gray, u_original.publish_gray}),
+    .read_sync_first       ({u_mutant.u_read_sync.first_stage, u_original.u_read_sync.first_stage}),
+    .read_sync_second      ({u_mutant.u_read_sync.second_stage, u_original.u_read_sync.second_stage}),
+    .entry_bits            (entry_bits),
+    .entry_latch           (entry_latch),
+    .entry_clk             (u_original.entry_clk),
+    .read_gray             ({u_mutant.read_gray, u_original.read_gray}),
+    .publish_sync_first    ({u_mutant.u_publish_sync.first_stage, u_original.u_publish_sync.first_stage}),
+    .publish_sync_second   ({u_mutant.u_publish_sync.second_stage, u_original.u_publish_sync.second_stage}),
+    .committed_messages    ({committed_messages[1], committed_messages[0]}),
+    .read_pointer          ({read_pointer[1], read_pointer[0]}),
+    .started_messages      ({g_side[1].u_word_if.started_messages, g_side[0].u_word_if.started_messages}),
+    .message_start         ({g_side[1].u_word_if.message_start, g_side[0].u_word_if.message_start}),
+    .word_valid            ({word_valid[1], word_valid[0]}),
+    .skid_valid            ({g_side[1].u_word_if.skid_valid, g_side[0].u_word_if.skid_valid}),
+    .word_first            ({word_first[1], word_first[0]}),
+    .word_last             ({word_last[1], word_last[0]}),
+    .word_bits             ({word_desc[1][0], word_data[1][0], word_desc[0][0], word_data[0][0]}),
+    .skid_bits             ({g_side[1].u_word_if.skid_slot[WORD_BITS+DESC_BITS+1],
+                             g_side[1].u_word_if.skid_slot[WORD_BITS+DESC_BITS],
+                             g_side[1].u_word_if.skid_slot[WORD_BITS],
+                             g_side[1].u_word_if.skid_slot[0],
+                             g_side[0].u_word_if.skid_slot[WORD_BITS+DESC_BITS+1],
+                             g_side[0].u_word_if.skid_slot[WORD_BITS+DESC_BITS],
+                             g_side[0].u_word_if.skid_slot[WORD_BITS],
+                             g_side[0].u_word_if.skid_slot[0]}),
+    .output_latch          ({g_side[1].u_word_if.u_output_gate.u_icg.enable_latched,
+                             g_side[0].u_word_if.u_output_gate.u_icg.enable_latched}),
+    .skid_latch            ({g_side[1].u_word_if.u_skid_gate.u_icg.enable_latched,
+                             g_side[0].u_word_if.u_skid_gate.u_icg.enable_latched})
   );
 
 endmodule

@@ -51,31 +51,38 @@ proof-hdr-check-fault:
 # ----------------------------------------------------------------------------
 
 # Both clocks are free in the model, so every ratio and phase is covered.
+# The proof runs one task per group of lemmas, at most four processes at once.
 # The fault run inverts the entry's gate enable, which stores later words in
 # the entry, and a bounded check must find that change at the word interface.
 FIFO_ENTRY         ?= 20
 FIFO_ENTRY_LIMIT_S ?= 1800
+FIFO_ENTRY_JOBS    ?= 4
+FIFO_ENTRY_TASKS   := reset_lemmas copy_lemmas count_lemmas message_lemmas follow_lemmas entry_lemmas
 FIFO_FAULT_ENTRY   ?= 0
 
-# $(call fifo_entry_run,RUN,ENTRY,PIN,TASK,LIMIT)
+# $(call fifo_entry_run,RUN,ENTRY,PIN,TASKS,LIMIT)
 define fifo_entry_run
 	@rm -rf $(PROOF_OUT)/$(1)
 	@mkdir -p $(PROOF_OUT)/$(1)
 	@python3 -B $(PROOF_CASES)/invert_entry_gate.py --source rtl/port/amq_port_fifo.sv --entry $(2) --pin $(3) \
 	  --module amq_port_fifo_mutant --output $(PROOF_OUT)/$(1)/amq_port_fifo_mutant.sv
-	@PROOF_RTL=$(CURDIR)/rtl PROOF_MODEL=$(CURDIR)/model PROOF_CASES=$(CURDIR)/$(PROOF_CASES) \
+	@start=$$(date +%s); \
+	  PROOF_RTL=$(CURDIR)/rtl PROOF_MODEL=$(CURDIR)/model PROOF_CASES=$(CURDIR)/$(PROOF_CASES) \
 	  PROOF_MUTANT=$(abspath $(PROOF_OUT)/$(1)) \
-	  timeout $(5) $(PROOF_SBY) -f -d $(PROOF_OUT)/$(1)/sby $(PROOF_CASES)/fifo_entry.sby $(4) \
+	  timeout $(5) $(PROOF_SBY) -j $(FIFO_ENTRY_JOBS) -f $(PROOF_CASES)/fifo_entry.sby --prefix $(PROOF_OUT)/$(1)/sby $(4) \
 	  > $(PROOF_OUT)/$(1)/sby.log 2>&1; \
-	  echo $$? > $(PROOF_OUT)/$(1)/status
+	  echo $$? > $(PROOF_OUT)/$(1)/status; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" > $(PROOF_OUT)/$(1)/elapsed
 	@grep -E 'summary: (Elapsed clock|engine_0|  failed)|DONE' $(PROOF_OUT)/$(1)/sby.log | sed 's/^SBY [0-9:]* //'; \
+	  cat $(PROOF_OUT)/$(1)/elapsed; \
 	  [ "$$(cat $(PROOF_OUT)/$(1)/status)" != 124 ] || echo "no result within $(5) s"
 endef
 
 .PHONY: proof-fifo-entry proof-fifo-entry-fault
 proof-fifo-entry:
-	$(call fifo_entry_run,fifo_entry,$(FIFO_ENTRY),clk,prove,$(FIFO_ENTRY_LIMIT_S))
-	@grep -q 'DONE (PASS, rc=0)' $(PROOF_OUT)/fifo_entry/sby.log && [ "$$(cat $(PROOF_OUT)/fifo_entry/status)" = 0 ] \
+	$(call fifo_entry_run,fifo_entry,$(FIFO_ENTRY),clk,$(FIFO_ENTRY_TASKS),$(FIFO_ENTRY_LIMIT_S))
+	@[ "$$(grep -c 'DONE (PASS, rc=0)' $(PROOF_OUT)/fifo_entry/sby.log)" = $(words $(FIFO_ENTRY_TASKS)) ] \
+	  && [ "$$(cat $(PROOF_OUT)/fifo_entry/status)" = 0 ] \
 	  || { echo "port FIFO entry proof FAILED (exit $$(cat $(PROOF_OUT)/fifo_entry/status)): $(PROOF_OUT)/fifo_entry/sby.log"; exit 1; }
 	@echo "port FIFO entry proof passed: word interface unchanged"
 
@@ -83,4 +90,4 @@ proof-fifo-entry-fault:
 	$(call fifo_entry_run,fifo_entry_fault,$(FIFO_FAULT_ENTRY),enable,bmc,$(FIFO_ENTRY_LIMIT_S))
 	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_OUT)/fifo_entry_fault/sby.log \
 	  || { echo "port FIFO fault run found no counterexample: $(PROOF_OUT)/fifo_entry_fault/sby.log"; exit 1; }
-	@echo "port FIFO fault run failed as it must, trace in $(PROOF_OUT)/fifo_entry_fault/sby"
+	@echo "port FIFO fault run failed as it must, trace in $(PROOF_OUT)/fifo_entry_fault/sby_bmc"

@@ -8,7 +8,9 @@ module reset_length #(
   input rst_n,
   input clk_first,
   input clk_second,
-  output released_once
+  output released_once,
+  output [3:0] first_count,
+  output [3:0] second_count
 );
 
   reg       rst_n_past;
@@ -48,6 +50,14 @@ module reset_length #(
     if (rst_n && !rst_n_past) assume (first_edges == EDGES && second_edges == EDGES);
   end
 
+  // Lemma for induction: a reset that is off for a second step was released
+  always @(*) begin
+    if (rst_n && rst_n_past) assert (released);
+  end
+
   assign released_once = released;
+  // Counts include an edge in the present step, which flops have taken
+  assign first_count   = first_edges + {3'd0, !rst_n && clk_first && !clk_first_past};
+  assign second_count  = second_edges + {3'd0, !rst_n && clk_second && !clk_second_past};
 
 endmodule
