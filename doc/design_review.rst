@@ -10,7 +10,7 @@ R13 to R17 are cases found while the specification was written, R18 and R19 were
 R20 to R26 were found while both levels were closed for hand-off. R27 to R37 come from the review of the spread top
 floorplan of release 1.1, given only the requirements, the specification and the plan, and R38 was found in its runs.
 R39 to R43 come from the review of the top's clock structure of release 1.2, given only the requirements and the
-specification with its new section 17.5, and R44 to R46 were found in the runs of that release.
+specification with its new section 17.5, and R44 to R51 were found in the runs and tests of that release.
 Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
 their plusarg (test=NAME), flow runs by their stage or their run record's title, and the protocol models and the capture
 mask by their make targets. Section numbers refer to the ARRAS-AMQ specification.
@@ -198,4 +198,26 @@ R45  medium    With the extraction rules in every stage, the first trial's  The 
 R46  low       Repair left cells whose outputs reach nothing (17 in         Each repair stage removes them by query     netlist read-back (fails on one
                release 1.1's final top, 70 after the first trial's          before legalizing; the top's read-back      such cell, negative case)
                placement repair).                                           fails on any.
+R47  high      In func mode scan_clk is held low, so its chains to the      The scan_clk and hung chains are            run record 'release 1.2', trials
+               port clock muxes are data nets, and the route stage's slew   dont_touch from the tree stage on (section  2 to 4; sign-off slack and
+               repair re-buffered them. The way from scan_clk to            17.5).                                      electrical
+               port_clk3's mux grew from 243 to 428 ps at FF in shift
+               mode, every stream input of u_port3 missed hold by up to
+               239 ps, and hold repair added 6,215 delay cells whose edges
+               broke the slew limit (trial 2).
+R48  medium    A net behind one assembly buffer word's clock gate branched  The ways between tree cells are at most 60  own clock check (slew at every
+               78 and 65 um from its driver and gave its far buffer a 61.2  um (section 17.5).                          clock pin), run record 'release
+               ps edge at SS, over the 60 ps clock-path limit (trial 4).                                                1.2'
+R49  medium    The handler map macro's enable held at 1 survived the        The bench checks the enable rule of         tb test=errors, sign-off mutants
+               bench, since the enable shows at no port.                    section 8.5 at the macro model's pins, on   (run record 'release 1.2')
+                                                                            RTL and on every netlist that it runs.
+R50  medium    Three partition mutants survived the bench of release 1.1:   The first two are proved to change no       make proof-hdr-check and make
+               the port reset held at 1 at the header check's held final    output. The third changes only the timing   proof-fifo-entry with their
+               position, one port FIFO entry gate's clock inverted, and     of a register read's answer and the cycle   fault runs; sign-off mutants
+               the port bridge's acknowledge held at 1.                     whose count it returns, which no stated
+                                                                            rule fixes, so it stays a survivor
+                                                                            (integration notes, known weaknesses).
+R51  low       A sign-off run with --only power read the top's power as     The record is renewed only by a whole       run record 'release 1.2',
+               101.1 mW, where a whole run reads 107.0 mW, and a record     recorded run.                               section 6
+               renewed from it failed the whole run's record check.
 ===  ========  ===========================================================  ==========================================  ================================

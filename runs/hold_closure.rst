@@ -194,3 +194,63 @@ The macro inputs took 419 buffers against 29 in release 1.0, since the corrected
 clock 24 to 44 ps ahead of its drivers at SS, nearer the lower end of the 20 to 60 ps window, and stay at half the
 specification's need. The scan shift pairs again take more than the estimate (261.5 against 221.8 um2), while the
 total stays at 64% of the limit.
+
+7 Release 1.2
+=============
+
+``make hold-reports HANDOFF_RUN='release 1.2'`` ran in the clean checkout of the release 1.2 run, after ``make
+handoff``, and ``make check-hold-reports-negative`` failed on its bad copy as it must. The partition is release 1.1's
+byte for byte, and its tables came out unchanged. The top's tables below are the generator's output, trimmed to the
+tables.
+
+Hold slack of the top arras_amq at each corner and mode is listed below in ps, from the final layout of the run 'release
+1.2' with sign-off's parasitics, timed flat, amq_port's netlist under u_port0, u_port1, u_port2, u_port3.
+
+======  ==========  ==========  ==============  ===========  ===========  ===============
+Corner  func worst  func total  func violating  shift worst  shift total  shift violating
+======  ==========  ==========  ==============  ===========  ===========  ===============
+SS      +25.6       0.0         0 of 78,102     +25.6        0.0          0 of 40,441
+TT      +13.1       0.0         0 of 78,102     +13.1        0.0          0 of 40,441
+FF      +5.0        0.0         0 of 78,102     +5.0         0.0          0 of 40,441
+======  ==========  ==========  ==============  ===========  ===========  ===============
+
+The worst paths of the top at FF in func mode are listed by interface group below, from the report
+arras_amq.func.ff.hold.rpt.
+
+::
+
+  group                  endpoints     worst_ps     total_ps  violating
+  scan chains                38082          5.0          0.0          0
+  reset synchronizers          102         14.0          0.0          0
+  crossings                      0            -          0.0          0
+  macro inputs                1262         12.4          0.0          0
+  port streams                1164          6.1          0.0          0
+  word interface               589         36.3          0.0          0
+  other ports                  459          7.6          0.0          0
+  inside partitions          21720         14.5          0.0          0
+  internal                   14724          9.8          0.0          0
+  all                        78102          5.0          0.0          0
+
+Sign-off itself read the top's hold at FF as +5.0 ps in both modes.
+
+The top's hold buffers are listed below by interface against the specification's need. They take 624.9 um2, 6.12% of
+10,216.0 um2 of standard cells, against a limit of 10%. Shift mode needs those between scan flops and those behind
+scan_in, 5,244 buffers (311.4 um2, 3.05%), and func mode the rest, 3,666 buffers (313.6 um2, 3.07%). The port buffers
+also hold 4 delay cells named output* (0.3 um2), which the share leaves out.
+
+====================  =======  ==========  ==============
+Interface             Buffers  Area (um2)  Need (um2)
+====================  =======  ==========  ==============
+macro inputs          17       1.0         73.6
+word interface in     23       1.6         34.8
+core and ring inputs  6        0.5         12.3
+scan_in               20       1.9         1.3
+scan shift pairs      5224     309.4       221.8
+internal              3620     310.5       496.2 (rest)
+all                   8910     624.9       1021.6 (limit)
+====================  =======  ==========  ==============
+
+The macro inputs took 17 buffers against 419 in release 1.1, since the chains bring each memory's clock 29 to 50 ps
+ahead of its drivers at SS (the final stage's clock report), near the middle of the 20 to 60 ps window. The scan shift
+pairs take more than release 1.1's (309.4 against 261.5 um2) and more than the estimate, while the total stays at 61% of
+the limit.

@@ -6,19 +6,28 @@ Run record: release 1.2
 ==========
 
 Release 1.2 keeps release 1.1's RTL, floorplan and partition, and changes the top's clock structure (specification,
-section 17.5), the testbench's checks and the removal of unloaded cells. Commit @COMMIT@ was cloned into an empty
-folder beside an empty build folder, and ``make signoff THREADS=4 SIGNOFF_JOBS=8`` ran once, uninterrupted, in
-@WALL@ minutes (@START@ to @END@ UTC). It built the partition and its views, ran the partition's whole sign-off,
-built the top from synthesis to GDS, ran the top's whole sign-off and then every own script. The working tree's
-trial layouts and a proof helper ran beside it, so the wall time holds that load. The verdict lines were:
+section 17.5), the testbench's checks and the removal of unloaded cells. Commit af87752 was cloned into an empty
+folder beside an empty build folder, and ``make signoff SIGNOFF_JOBS=8`` ran once, uninterrupted, in 108 minutes
+(00:54 to 02:42 UTC). It built the partition and its views, ran the partition's whole sign-off, built the top from
+synthesis to GDS, ran the top's whole sign-off and then every own script. Formal proof runs on at most four cores
+shared the machine from about 25 minutes into the run, and the recorded sign-off run of section 6 from the top's own
+checks on, so the wall time holds that load. The verdict lines were:
 
 ::
 
-@VERDICTS@
+  SIGNOFF PASS amq_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS arras_amq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The partition's final DEF, GDS and timing views are byte-identical to release 1.1's, so the partition stands exactly
-as released. The top's final DEF is byte-identical to the one built in the working tree from the same files (trial 5
-below). @OWN@
+The lock check had no reference copy in the fresh clone. In the working checkout ``signoff lock`` compares the
+locked limits files and prints LOCK PASS. Every own script then passed: hold buffers and threshold shares of both
+levels, the clock trees of both levels in func and shift, flat timing in func and shift, the channels, the scan shift
+of every chain of both final netlists (0 mismatches), the floorplan checks (6 of 6 at the partition, 9 of 9 at the
+top), the capture masks, the four-state reset simulation (119,882 samples, 0 unknown) and the hung-pin table.
+
+The partition's final DEF, GDS, LEF and three timing views are byte-identical to those that commit 0429b47 (release
+1.1) built in a second clean clone on the same day (final DEF MD5 eb36737031366fd791c85d4bd2d8f5c5), so the partition
+stands exactly as released. The top's final DEF has MD5 88ca60b4dd56f03571a2c7b148ba8fcb, and its sign-off figures
+equal those of the first release 1.2 run on 5f6270d (section 5), whose DEF was byte-identical to trial 5's.
 
 2 Clock structure
 =================
@@ -79,6 +88,169 @@ its driver; a net that branches carries the wire of every branch, so trial 5 bou
 The tree stage's estimate of each hung clock pin at SS is listed below against its routed arrival on sign-off's
 extraction (``make hung-pins``), with the edge at the pin.
 
-@HUNG@
+Times are in ps at SS unless a corner is named: the estimate is the tree stage's, the routed arrival and the edge
+(slew) at the pin are sign-off's extraction read by the router's timer. Every difference is within 7.4 ps, so each is
+inside the 10 ps aimed at.
 
-@MORE@
+================  ======  ========  ========  ======  ====  ====  =========  =======  =========  =======
+Hung pin          Stages  Wire, um  Estimate  Routed  Diff  Slew  TT routed  TT slew  FF routed  FF slew
+================  ======  ========  ========  ======  ====  ====  =========  =======  =========  =======
+bank 0            2       58.8      386.0     388.1   2.1   38.0  294.5      32.9     241.8      30.5
+bank 1            2       48.7      384.3     387.1   2.8   39.8  293.9      34.7     241.3      32.4
+bank 2            2       54.7      386.0     390.2   4.2   43.7  296.1      38.3     243.0      35.9
+bank 3            2       35.5      384.8     387.9   3.1   40.2  293.3      34.6     240.0      32.0
+bank 4            2       72.0      404.0     407.6   3.6   36.4  309.5      30.9     254.2      28.4
+bank 5            2       104.3     388.3     391.9   3.6   36.2  297.5      30.8     244.4      28.2
+bank 6            3       122.9     384.1     389.0   4.9   38.1  297.0      32.7     245.0      30.2
+bank 7            3       183.3     389.2     396.2   7.0   37.9  304.7      32.6     253.0      30.0
+ring state 0      2       32.4      391.2     394.8   3.6   46.3  298.0      39.4     243.6      36.1
+ring state 1      2       42.6      388.3     391.6   3.3   46.4  295.8      39.5     242.0      36.3
+handler map       1       8.7       393.6     394.5   0.9   25.4  294.5      19.5     237.9      16.7
+u_port0 core_clk  1       62.8      275.2     279.5   4.3   32.5  213.2      28.8     175.7      27.4
+u_port1 core_clk  1       61.4      266.5     266.9   0.4   27.8  203.0      24.3     166.7      22.9
+u_port2 core_clk  1       8.7       265.1     270.4   5.3   13.4  206.3      10.0     170.1      8.6
+u_port3 core_clk  2       126.6     269.4     276.8   7.4   32.0  213.4      28.4     177.5      27.2
+================  ======  ========  ========  ======  ====  ====  =========  =======  =========  =======
+
+2.4 Reviews
+-----------
+
+Before the first trial was routed, section 17.5 was reviewed by one reviewer given only the requirements and the
+specification, whose job was to break it with worked cases. Its five findings are R39 to R43 of the design review,
+and R44 to R46 were found in the trials; each has its fix and the run that covers it. The reviewer's case of a
+ring-state macro's last stage (70.7 ps at SS over 30 um) and its case of scan_clk to the port_clk muxes were both
+confirmed by the trials, the second as the repair problem of trial 2.
+
+3 Before and after
+==================
+
+The top's figures are listed below against release 1.1, both from a clean-checkout run. Timing, area, power and IR
+are sign-off's own figures, hold buffers, skew, insertion, clock slew and SLVT the own checks', and the hold slacks the
+flat hold reports' (run record 'hold closure', section 7) unless sign-off's are named.
+
+==============================================  ===========================  ===========================
+Figure                                          Release 1.1                  Release 1.2
+==============================================  ===========================  ===========================
+setup, func, SS / TT / FF, ps                   +79.6 / +196.6 / +252.0      +90.5 / +213.7 / +273.9
+setup, shift, SS, ps                            +1,744.1                     +1,931.0
+hold, func and shift, SS / TT / FF, sign-off    +23.6 / +12.3 / +6.0         +25.6 / +13.1 / +5.0
+hold, flat, func and shift, FF, ps              +6.0                         +5.0
+hold buffers                                    9,046, 646.6 um2, 6.37%      8,910, 624.9 um2, 6.12%
+hold buffers on macro inputs                    419                          17
+core_clk skew across levels, SS / TT / FF, ps   92.9 / 76.9 / 66.4           69.6 / 49.2 / 42.1
+core_clk insertion, SS, ps                      446.5                        455.5
+port_clk insertion, SS, ps                      260.2                        260.4
+worst clock-tree edge, SS, ps                   150.1 (bank 7's clock pin)   53.5 (a tree buffer)
+clock-path limit                                none                         60 ps, every corner and mode
+top cell area, um2                              10,154.6                     10,216.0
+die area, um2                                   63,266                       63,266
+SLVT share                                      2.4%                         3.5%
+power, TT, workload, mW                         106.4                        107.0
+IR drop, VDD / VSS                              1.13% / 1.17%                1.13% / 1.17%
+global route, edges over adjusted capacity      6,107                        7,911
+wire length, um                                 1,006,781                    1,025,470
+cells whose outputs reach nothing, top          17                           0
+mutants caught, top, all / control              29 of 30 / 20 of 20          30 of 30 / 20 of 20
+mutants caught, partition, all / control        29 of 30 / 19 of 20          28 of 30 / 19 of 20
+==============================================  ===========================  ===========================
+
+The worst setup path of release 1.1, u_update_pipe.commit_offset[0] to u_axi_read.remaining[1] (+79.6 ps), has left
+the top of the list. The worst is now u_update_pipe.i3_ring[1] into ring-state macro 1's inputs (+90.5 ps at SS), a
+path whose capture rests on the macro's typical-only view, so the figure is an estimate. The thinnest hold stays a scan
+shift pair inside one assembly buffer word, now g_word_rx[1].u_word_rx.g_buffer[1].g_word[0].data[83] into the scan
+input of data[60], +5.0 ps at FF in both modes (release 1.1: +6.0 ps on a pair in g_word_rx[2]).
+
+Power rose by 0.6 mW with the chains and the tighter trees. The top's record check first failed in this run: its
+record had been renewed from a sign-off run with --only power on the same layout, which read 101.1 mW, while the whole
+run reads 107.0 mW. The record was put back to release 1.1's figure (106.4 mW, within 2%), and the top's whole sign-off
+was run again in the same checkout on the same layout (section 5).
+
+4 Testbench and mutants
+=======================
+
+The bench checks the handler map macro's enable rule at the macro's pins on RTL and on every netlist that it runs
+(specification, section 8.5), and resets each port alone in mid-message with the next message on the first credits.
+Mutant #27 of the top (the handler map's enable held at 1) is caught: in the errors run the macro is enabled in core
+cycle 1, while core_rst_n is low, and the bench fails there. The top's draw is caught in full, 30 of 30 and 20 of 20.
+
+The partition's draw left three survivors in this run, 28 of 30 and 19 of 20 caught, with two more proved equivalent by
+sign-off. #2 (the port reset held at 1 at the header check's held final position) is proved to change no output by make
+proof-hdr-check (IC3 on the header check and its stream input, converged at frame 2; its fault case fails at step 20).
+Sign-off's own proof of #2 finished within its time in the earlier run of 5f6270d and not in this one, so it counts #2
+as a survivor here.
+
+#10 (one port FIFO entry gate on the inverted port clock) makes the entry take, at the falling edge of port_clk, the
+word that the original takes at the next rising edge. The core side never reads an entry in that half cycle, since a
+write goes only to space that the read pointer freed, through its two-flop synchronizer, several port_clk cycles before.
+make proof-fifo-entry proves that the word interface is unchanged: a model of the stream input, header check, packer,
+both FIFO copies and both word interfaces, with both clocks free and each reset held for at least four edges of each
+clock, is proved by k-induction in six groups of lemmas, each group proving its own and assuming the others only in the
+step before. All six passed, in 347 s on four cores. Its fault run, with the entry's gate enable inverted instead, fails
+at the word interface at step 55. The proof landed after this run's commit and does not change the build. Sign-off's own
+proof did not decide #10 within its time, so it counts #10 as a survivor.
+
+#109 (the port bridge's acknowledge held at 1) lets the bridge take the register block's answer one port_clk cycle
+early. A port-domain register read then returns its counter as it stood one cycle earlier, and its response can leave
+ring_out one ring_clk cycle sooner. A port reset that arrives in the short window after the mutant's acknowledge has
+crossed to ring_clk, and before the original's would have, turns the original's error answer into the held data. The
+original returns the same data for a reset one cycle later. The interface document bounds a response's latency only from
+above (128 ring_clk cycles), and the specification gives the error flag to an access whose target is in reset before it
+answers without fixing the cycle of that answer, so no test written from them can tell the mutant from a faster register
+block, and the acknowledge itself is seen at no port. #109 stays a survivor, and the bars of 85% and 70% are met without
+it.
+
+5 What failed or went unchecked
+===============================
+
+The items below failed, were left out or rest on estimates in this release.
+
+1. The first uninterrupted ``make signoff`` of release 1.2, on commit 5f6270d, built the same layouts and passed
+   the partition's sign-off, and the top's sign-off failed only its record check. The top's power in the record had
+   been renewed from a sign-off run with --only power on the same layout, which read 101.1 mW, while a whole run
+   reads 107.0 mW. The record was put back to release 1.1's figure, the top's sign-off passed on the same layout in
+   the same checkout, and this run on af87752, which differs from 5f6270d in the record and one own check's
+   pattern, replaced it as the release run. The record now holds this layout's figures from a recorded run
+   (section 6).
+2. One of release 1.1's four survivors is still open, #109, which no test written from the specification can see
+   (section 4). Sign-off's own proofs of #2 and #10 did not finish within their time in this run, so it counted
+   them as survivors, although make proof-hdr-check and make proof-fifo-entry prove them.
+3. The memories have typical timing views only, so every path into or out of a bank, the handler map or a ring-state
+   macro is an estimate at SS and FF, the worst setup path among them. Their hold margins rest on the same views.
+4. Capture mode is not timed (specification, section 17.4). The scan shift simulation covers shift, and the capture
+   masks list the flops that take data from another functional clock.
+5. The centred floorplan (TOP_FLOORPLAN=centred) was not built or signed off with the new clock structure. Release
+   1.0, its last signed-off layout, is rebuilt by its own commit.
+6. The wall time was measured with proof runs and, from the top's own checks on, the recorded sign-off run on the
+   same machine.
+7. @CI@
+
+6 Hand-off and record
+=====================
+
+In the same checkout, after the run, ``make handoff``, ``make hold-reports``, ``make check-hold-reports-negative``,
+``make pin-order``, ``make integration-tables`` (each with HANDOFF_RUN='release 1.2') and ``make
+check-handoff-negative`` ran in 7 minutes, and each passed. Every read-back of both levels' views passed, and the
+netlist read-back counted 0 cells whose outputs reach nothing at the top and 0 at the partition. The negative cases
+failed as they must, the top's netlist read-back among them on a copy with one unloaded buffer::
+
+  FAIL           1 cells whose outputs reach nothing, such as unloaded_buffer
+
+The hold tables are those of the run record 'hold closure', section 7, and the integration notes carry the regenerated
+pin order, scan chain, clock insertion and supply pin tables of this run. The README's picture was drawn from this
+run's final DEF.
+
+The top's record (runs/signoff.csv) was renewed by ``signoff run signoff/arras_amq.toml -D floorplan=spread -j 8
+--record`` on this run's layout, in the same checkout, with its own output folder. That run gave SIGNOFF PASS with 28
+checks (the record check is not applicable to a recording run) and the figures below, against release 1.1's record.
+
+=====================  ===========  ===========
+Figure                 Release 1.1  Release 1.2
+=====================  ===========  ===========
+cell_area_um2          10,154.6     10,216
+hold_slack_ns          0.005988     0.005028
+power_mw               106.387      107.012
+setup_slack_ns         0.07962      0.090528
+wire_length_um         1.00678e+06  1.02547e+06
+=====================  ===========  ===========
+
+The partition's record is unchanged, since its layout is.

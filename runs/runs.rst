@@ -30,6 +30,11 @@ arras_amq   final      +60.1 (e)  0       +5.6     0         0       -          
 arras_amq   final      +79.6      0       +6.0     0         0       10,154.6      area_recovery.rst
 amq_port    final      +187.8     0       +6.2     0         0       3,306.2       release_1_1.rst
 arras_amq   final      +79.6      0       +6.0     0         0       10,154.6      release_1_1.rst
+arras_amq   route      +38.9 (e)  0       -        failed    -       -             release_1_2.rst
+arras_amq   final      +58.4 (e)  0       -        9,860     0       10,391 (g)    release_1_2.rst
+arras_amq   final      +91.9      0       +5.1     -         0       10,211 (g)    release_1_2.rst
+amq_port    final      +187.8     0       +6.2     0         0       3,306.2       release_1_2.rst
+arras_amq   final      +90.5      0       +5.0     7,911     0       10,216.0      release_1_2.rst
 ==========  =========  =========  ======  =======  ========  ======  ============  ========================
 
 (a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
@@ -42,4 +47,7 @@ release layout, rebuilt from the clock tree stage in the same checkout. The hand
 reports are recorded in hold_closure.rst and release_1_0.rst. The six rows from area_recovery.rst are the spread
 floorplan's attempts 1 to 6. (e) The flow's figures, for hold too where no sign-off run timed the layout (attempts 4
 and 5). Attempt 1 stopped in global routing and gives its clock tree stage's setup and (f) its placed cell area, and
-(g) is the flow's cell area. The last two rows are release 1.1, built from a clean checkout.
+(g) is the flow's cell area. The two rows after them are release 1.1, built from a clean checkout. The five rows from
+release_1_2.rst are the clock structure's trials 1, 2 and 4 and release 1.2 itself; trial 1 stopped in global routing
+and gives its clock tree stage's setup. From release 1.2 the overflow column counts the gcell edges over the adjusted
+capacity after the route stage's repair, which detailed routing then cleared.

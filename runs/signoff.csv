@@ -20,16 +20,16 @@ arras_amq,bench_cycles,44050
 arras_amq,bench_doorbell_latency_ns,27.4
 arras_amq,bench_ingest_gbps,460.8
 arras_amq,bench_line_gbps,200
-arras_amq,cell_area_um2,10154.6
+arras_amq,cell_area_um2,10216
 arras_amq,core_area_um2,62670
 arras_amq,die_area_um2,63265.5
 arras_amq,excepted_endpoints,15608
 arras_amq,exceptions,19
-arras_amq,hold_slack_ns,0.005988
+arras_amq,hold_slack_ns,0.005028
 arras_amq,max_delays_ns,16.231
 arras_amq,period_ns,1.111
-arras_amq,power_mw,106.387
-arras_amq,setup_slack_ns,0.07962
+arras_amq,power_mw,107.012
+arras_amq,setup_slack_ns,0.090528
 arras_amq,synth_cells,40022
 arras_amq,timed_endpoints,51903
-arras_amq,wire_length_um,1.00678e+06
+arras_amq,wire_length_um,1.02547e+06
