@@ -222,7 +222,8 @@ The items below failed, were left out or rest on estimates in this release.
    1.0, its last signed-off layout, is rebuilt by its own commit.
 6. The wall time was measured with proof runs and, from the top's own checks on, the recorded sign-off run on the
    same machine.
-7. @CI@
+7. CI (.ci/run on a clean clone of 6dc05a3, the commit that records this run, with an empty HOME) passed all 11
+   steps in 1,022 s on an otherwise idle machine, under the 20 minutes aimed at.
 
 6 Hand-off and record
 =====================
