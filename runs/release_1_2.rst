@@ -218,8 +218,8 @@ The items below failed, were left out or rest on estimates in this release.
    macro is an estimate at SS and FF, the worst setup path among them. Their hold margins rest on the same views.
 4. Capture mode is not timed (specification, section 17.4). The scan shift simulation covers shift, and the capture
    masks list the flops that take data from another functional clock.
-5. The centred floorplan (TOP_FLOORPLAN=centred) was not built or signed off with the new clock structure. Release
-   1.0, its last signed-off layout, is rebuilt by its own commit.
+5. The centred floorplan (TOP_FLOORPLAN=centred) with the new clock structure failed only the record check of its
+   sign-off, whose figures are the spread top's (section 7). It is not a release layout.
 6. The wall time was measured with proof runs and, from the top's own checks on, the recorded sign-off run on the
    same machine.
 7. CI (.ci/run on a clean clone of 6dc05a3, the commit that records this run, with an empty HOME) passed all 11
@@ -255,3 +255,38 @@ wire_length_um         1.00678e+06  1.02547e+06
 =====================  ===========  ===========
 
 The partition's record is unchanged, since its layout is.
+
+7 Centred floorplan
+===================
+
+``make arras_amq-final TOP_FLOORPLAN=centred`` built release 1.0's top floorplan with release 1.2's clock structure
+from commit fd186b2 in a clean clone, on the partition of this run (copied, byte-identical), in 11 minutes. Its
+sign-off, ``signoff run signoff/arras_amq.toml -D floorplan=centred -j 8``, ended as below, and every own check that
+reads the top passed (hold buffers, threshold shares, clock trees and flat timing in both modes, channels, floorplan
+checks, hung pins).
+
+::
+
+  SIGNOFF FAIL arras_amq (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check compares the spread top's record, so the centred top's die (73,388 um2), core area, setup slack and
+wire length are outside its 2%. Its figures are listed below against release 1.2's.
+
+==============================================  ===========================  ===========================
+Figure                                          Release 1.2, spread          Centred, same clock structure
+==============================================  ===========================  ===========================
+setup, func, SS, ps                             +90.5                        +63.1
+hold, func and shift, FF, flat, ps              +5.0                         +6.2
+core_clk skew across levels, SS / TT / FF, ps   69.6 / 49.2 / 42.1           65.1 / 47.2 / 41.5
+core_clk insertion, SS, ps                      455.5                        503.2
+worst clock-tree edge, SS, ps                   53.5                         56.1
+hung pins, largest difference, SS, ps           7.4                          9.7
+hold buffers                                    6.12%                        7.00%
+SLVT share                                      3.5%                         6.7%
+IR drop, VDD / VSS                              1.13% / 1.17%                1.35% / 0.98%
+power, TT, workload, mW                         107.0                        107.1
+die area, um2                                   63,266                       73,388
+==============================================  ===========================  ===========================
+
+The same clock structure therefore serves both floorplans without a second one, and the centred floorplan stays in the
+flow as the way to rebuild release 1.0's outline.
