@@ -91,3 +91,82 @@ proof-fifo-entry-fault:
 	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_OUT)/fifo_entry_fault/sby.log \
 	  || { echo "port FIFO fault run found no counterexample: $(PROOF_OUT)/fifo_entry_fault/sby.log"; exit 1; }
 	@echo "port FIFO fault run failed as it must, trace in $(PROOF_OUT)/fifo_entry_fault/sby_bmc"
+
+# ----------------------------------------------------------------------------
+# Port register bridge: acknowledge input held at 1
+# ----------------------------------------------------------------------------
+
+# The ring rules of the interface document (sections 3.6 and 4) are proved on
+# the partition's ring node and register block in three groups: the frame and
+# error rules, the value read, and the answer time. Each group is proved with
+# the original block and with the bridge's acknowledge held at 1, and every
+# proof must pass. A reach run shows that the rules' cases occur. Each fault
+# run ties one bridge pin so that one group must fail: the acknowledge at 0
+# (no answer: time), the read data at 1 (a value never held: value), and the
+# target's error input at 1 (the error flag on a settled domain: frame). The
+# difference run covers both responses leaving ring_out of the original and
+# of the held copy, in different cycles or with different bytes, so the two
+# are not equivalent. Its fault run compares the original with an unchanged
+# copy, and must reach no such cycle within the same depth.
+REG_RULES_LIMIT_S ?= 3600
+REG_RULES_JOBS    ?= 3
+REG_RULES_GROUPS  := frame value time
+REG_RULES_BRIDGE  := --instance u_port_bridge --pin
+
+# $(call reg_rules_run,RUN,TIE_ARGS,TASKS)
+define reg_rules_run
+	@rm -rf $(PROOF_OUT)/$(1)
+	@mkdir -p $(PROOF_OUT)/$(1)
+	@python3 -B $(PROOF_CASES)/tie_connection.py --source rtl/port/amq_port_regs.sv $(2) \
+	  --module amq_port_regs_under_test --output $(PROOF_OUT)/$(1)/amq_port_regs_under_test.sv
+	@start=$$(date +%s); \
+	  PROOF_RTL=$(CURDIR)/rtl PROOF_MODEL=$(CURDIR)/model PROOF_CASES=$(CURDIR)/$(PROOF_CASES) \
+	  PROOF_MUTANT=$(abspath $(PROOF_OUT)/$(1)) \
+	  timeout $(REG_RULES_LIMIT_S) $(PROOF_SBY) -j $(REG_RULES_JOBS) -f $(PROOF_CASES)/reg_rules.sby \
+	  --prefix $(PROOF_OUT)/$(1)/sby $(3) > $(PROOF_OUT)/$(1)/sby.log 2>&1; \
+	  echo $$? > $(PROOF_OUT)/$(1)/status; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" > $(PROOF_OUT)/$(1)/elapsed
+	@echo "$(1):"; grep -E 'summary: (Elapsed clock|engine_0|  failed|  reached)|DONE' $(PROOF_OUT)/$(1)/sby.log \
+	  | sed 's/^SBY [0-9:]* //'; cat $(PROOF_OUT)/$(1)/elapsed; \
+	  [ "$$(cat $(PROOF_OUT)/$(1)/status)" != 124 ] || echo "no result within $(REG_RULES_LIMIT_S) s"
+endef
+
+# $(call reg_rules_passed,RUN,COUNT)
+define reg_rules_passed
+	@[ "$$(grep -c 'DONE (PASS, rc=0)' $(PROOF_OUT)/$(1)/sby.log)" = $(2) ] && [ "$$(cat $(PROOF_OUT)/$(1)/status)" = 0 ] \
+	  || { echo "$(1) FAILED (exit $$(cat $(PROOF_OUT)/$(1)/status)): $(PROOF_OUT)/$(1)/sby.log"; exit 1; }
+endef
+
+# $(call reg_rules_failed,RUN)
+define reg_rules_failed
+	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_OUT)/$(1)/sby.log \
+	  || { echo "$(1) found no counterexample: $(PROOF_OUT)/$(1)/sby.log"; exit 1; }
+endef
+
+.PHONY: proof-reg-rules proof-reg-rules-fault proof-reg-differ proof-reg-differ-fault
+proof-reg-rules:
+	$(call reg_rules_run,reg_rules_original,,$(REG_RULES_GROUPS) reach)
+	$(call reg_rules_run,reg_rules_held,$(REG_RULES_BRIDGE) target_ack --value 1,$(REG_RULES_GROUPS) reach)
+	$(call reg_rules_passed,reg_rules_original,$(words $(REG_RULES_GROUPS) reach))
+	$(call reg_rules_passed,reg_rules_held,$(words $(REG_RULES_GROUPS) reach))
+	@echo "register ring rules proved for the original and for the acknowledge held at 1, every case reached"
+
+proof-reg-rules-fault:
+	$(call reg_rules_run,reg_rules_fault_ack,$(REG_RULES_BRIDGE) target_ack --value 0,time)
+	$(call reg_rules_run,reg_rules_fault_data,$(REG_RULES_BRIDGE) target_rdata --value 1,value)
+	$(call reg_rules_run,reg_rules_fault_error,$(REG_RULES_BRIDGE) target_err --value 1,frame)
+	$(call reg_rules_failed,reg_rules_fault_ack)
+	$(call reg_rules_failed,reg_rules_fault_data)
+	$(call reg_rules_failed,reg_rules_fault_error)
+	@echo "register ring rules fault runs failed as they must, traces under $(PROOF_OUT)/reg_rules_fault_*"
+
+proof-reg-differ:
+	$(call reg_rules_run,reg_differ,$(REG_RULES_BRIDGE) target_ack --value 1,differ)
+	$(call reg_rules_passed,reg_differ,1)
+	@python3 -B $(PROOF_CASES)/first_difference.py $(PROOF_OUT)/reg_differ/sby_differ/engine_0/trace0.vcd
+
+proof-reg-differ-fault:
+	$(call reg_rules_run,reg_differ_fault,,differ)
+	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_OUT)/reg_differ_fault/sby.log && grep -q 'unreached cover statement' $(PROOF_OUT)/reg_differ_fault/sby.log \
+	  || { echo "reg_differ_fault found a difference between two equal copies: $(PROOF_OUT)/reg_differ_fault/sby.log"; exit 1; }
+	@echo "difference fault run found no difference between two equal copies, as it must"
