@@ -106,8 +106,8 @@ proof-fifo-entry-fault:
 # target's error input at 1 (the error flag on a settled domain: frame). The
 # difference run covers both responses leaving ring_out of the original and
 # of the held copy, in different cycles or with different bytes, so the two
-# are not equivalent. Its fault run compares the original with an unchanged
-# copy, and must reach no such cycle within the same depth.
+# are not equivalent. Its fault run gives the script that reads the trace a
+# copy with the two responses made equal, on which it must fail.
 REG_RULES_LIMIT_S ?= 3600
 REG_RULES_JOBS    ?= 3
 REG_RULES_GROUPS  := frame value time
@@ -165,8 +165,12 @@ proof-reg-differ:
 	$(call reg_rules_passed,reg_differ,1)
 	@python3 -B $(PROOF_CASES)/first_difference.py $(PROOF_OUT)/reg_differ/sby_differ/engine_0/trace0.vcd
 
+# On a copy of the difference run's trace whose two responses are made equal
 proof-reg-differ-fault:
-	$(call reg_rules_run,reg_differ_fault,,differ)
-	@grep -q 'DONE (FAIL, rc=2)' $(PROOF_OUT)/reg_differ_fault/sby.log && grep -q 'unreached cover statement' $(PROOF_OUT)/reg_differ_fault/sby.log \
-	  || { echo "reg_differ_fault found a difference between two equal copies: $(PROOF_OUT)/reg_differ_fault/sby.log"; exit 1; }
-	@echo "difference fault run found no difference between two equal copies, as it must"
+	@[ -f $(PROOF_OUT)/reg_differ/sby_differ/engine_0/trace0.vcd ] \
+	  || { echo "no trace of the difference run: run make proof-reg-differ first"; exit 1; }
+	@python3 -B $(PROOF_CASES)/equal_trace.py $(PROOF_OUT)/reg_differ/sby_differ/engine_0/trace0.vcd \
+	  $(PROOF_OUT)/reg_differ/equal.vcd
+	@if python3 -B $(PROOF_CASES)/first_difference.py $(PROOF_OUT)/reg_differ/equal.vcd; then \
+	  echo "first_difference.py passed a trace with two equal responses"; exit 1; fi
+	@echo "first_difference.py failed on two equal responses, as it must"
