@@ -211,11 +211,12 @@ R48  medium    A net behind one assembly buffer word's clock gate branched  The 
 R49  medium    The handler map macro's enable held at 1 survived the        The bench checks the enable rule of         tb test=errors, sign-off mutants
                bench, since the enable shows at no port.                    section 8.5 at the macro model's pins, on   (run record 'release 1.2')
                                                                             RTL and on every netlist that it runs.
-R50  medium    Three partition mutants survived the bench of release 1.1:   The first two are proved to change no       make proof-hdr-check and make
-               the port reset held at 1 at the header check's held final    output. The third changes only the timing   proof-fifo-entry with their
-               position, one port FIFO entry gate's clock inverted, and     of a register read's answer and the cycle   fault runs; sign-off mutants
-               the port bridge's acknowledge held at 1.                     whose count it returns, which no stated
-                                                                            rule fixes, so it stays a survivor
+R50  medium    Three partition mutants survived the bench of release 1.1:   The first two are proved to change no       make proof-hdr-check, make
+               the port reset held at 1 at the header check's held final    output. The third answers a port register   proof-fifo-entry and make
+               position, one port FIFO entry gate's clock inverted, and     read a cycle sooner with a count one cycle  proof-reg-rules with their fault
+               the port bridge's acknowledge held at 1.                     older, and is proved to keep every stated   runs, make proof-reg-differ;
+                                                                            rule of the register ring, which fixes      sign-off mutants
+                                                                            neither, so it stays a survivor
                                                                             (integration notes, known weaknesses).
 R51  low       A sign-off run with --only power read the top's power as     The record is renewed only by a whole       run record 'release 1.2',
                101.1 mW, where a whole run reads 107.0 mW, and a record     recorded run.                               section 6

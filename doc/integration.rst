@@ -564,12 +564,15 @@ The limits below are known and not mended in this hand-off.
    'clean-checkout sign-off run'). The hand-off's SPEF and hold reports use sign-off's extraction.
 5. The hold-buffer share counts the buffers that hold repair names. The port buffers that hold repair turned into
    delay cells keep their own names and stay out of the share. The hold tables list them apart.
-6. One mutant of the partition survives the testbench and has no proof. It holds the port bridge's acknowledge at 1,
-   so that a port-domain register read is answered one port_clk cycle earlier and returns its counter as it stood one
-   cycle earlier. That moves the answer at ring_out within the interface document's latency bound, and no stated rule
-   fixes the cycle whose count a read returns, so no test can tell it from a faster register block. Two more are
-   proved to change no output, and sign-off, whose own proof of a mutant stops after about a minute, may still count
-   them as survivors: the port reset held at 1 at the header check's held final position (make proof-hdr-check) and
-   one port FIFO entry's clock gate on the inverted port clock (make proof-fifo-entry, k-induction on six groups of
-   lemmas with both clocks free, about six minutes). Both proofs compare functional mode only, with scan_en at 0.
+6. One mutant of the partition survives the testbench. It holds the port bridge's acknowledge at 1, so that a
+   port-domain register read is answered one port_clk cycle earlier and returns its counter as it stood one cycle
+   earlier. make proof-reg-differ shows its response leaving ring_out one ring_clk cycle sooner with a count one
+   lower, so it is not equivalent, and make proof-reg-rules proves that it keeps every rule that the interface
+   document states for the register ring at the partition's ring ports, as the original does (answer within 40
+   ring_clk cycles of the request, against 128 for the whole ring). No stated rule fixes the answer's cycle or the
+   cycle whose count a read returns, so no test can tell it from a faster register block. Two more are proved to
+   change no output, and sign-off, whose own proof of a mutant stops after about a minute, may still count them as
+   survivors: the port reset held at 1 at the header check's held final position (make proof-hdr-check) and one port
+   FIFO entry's clock gate on the inverted port clock (make proof-fifo-entry, k-induction on six groups of lemmas with
+   both clocks free, about six minutes). The three proofs cover functional mode only, with scan_en and test_mode at 0.
 

@@ -193,11 +193,46 @@ proof did not decide #10 within its time, so it counts #10 as a survivor.
 early. A port-domain register read then returns its counter as it stood one cycle earlier, and its response can leave
 ring_out one ring_clk cycle sooner. A port reset that arrives in the short window after the mutant's acknowledge has
 crossed to ring_clk, and before the original's would have, turns the original's error answer into the held data. The
-original returns the same data for a reset one cycle later. The interface document bounds a response's latency only from
-above (128 ring_clk cycles), and the specification gives the error flag to an access whose target is in reset before it
-answers without fixing the cycle of that answer, so no test written from them can tell the mutant from a faster register
-block, and the acknowledge itself is seen at no port. #109 stays a survivor, and the bars of 85% and 70% are met without
-it.
+original returns the same data for a reset one cycle later. Two formal runs, which landed after this run's commit and
+do not change the build, settle what this means at the partition's ring ports:
+
+- ``make proof-reg-differ`` shows that the mutant is not equivalent. Two copies of the partition's ring node, one on
+  the original register block and one on the held copy, take the same read of MSG_COUNT, with port_clk at twice
+  ring_clk, a free phase and free message events. In the trace (96 s) the request's last byte is taken in ring_clk
+  cycle 7 after the ring reset. The original's response leaves ring_out in cycles 21 to 27 with MSG_COUNT 0x14, and
+  the held copy's in cycles 20 to 26, one cycle sooner, with 0x13, both without the error bit::
+
+    original register block  ring_out cycles 21 to 27 (14 after the request), command 0x60 (error 0), address 0x0004, data 0x00000014
+    acknowledge held at 1    ring_out cycles 20 to 26 (13 after the request), command 0x60 (error 0), address 0x0004, data 0x00000013
+
+  The script that reads the trace fails, as it must, on a copy whose two responses are made equal
+  (``make proof-reg-differ-fault``).
+
+- ``make proof-reg-rules`` proves that the held copy keeps every rule that the interface document states for the
+  register ring at a partition's ring ports (sections 3.6 and 4), and so does the original. The model is the
+  partition's ring node and register block under a host that keeps the one-frame rule and sends any request to the
+  node, with the three clocks free (each ring_clk period holding at least one edge of the other two), port and core
+  resets coming and going at any time for at least four edges of each clock they cross, and free counter events. It
+  leaves out a ring reset after the first, frames with a gap in the valid signal and frames for other nodes, none of
+  which makes a register access that answers (section 3.6; specification, section 16.1), and test mode. The rules
+  are proved unbounded by IC3 in three groups: the frame and error rules (one response of seven bytes on
+  consecutive cycles, its command, address and data fields, the error bit for writes, unmapped addresses and requests
+  with both or neither bit, the error bit set when the register's domain was in reset throughout and clear when it
+  was settled and out of reset throughout); the value read (a counter read without the error bit returns a value that
+  the register held in some step while the request was open); and the answer time (the response's last byte leaves
+  ring_out within 40 ring_clk cycles of the request's last byte, which leaves the whole ring inside the 128 of section
+  3.6 with the four other nodes' one cycle each). A cover run reaches each of the seven cases that the rules
+  distinguish, with and without the error bit and a reset in mid-access among them. Every group passed for both
+  copies, in 346 s for the original and 386 s for the held copy on three cores. Its fault runs tie one bridge pin
+  each, and each fails its group with a counterexample: the acknowledge at 0 fails the answer time (model step 142),
+  the read data at 1 fails the value read (step 48), and the target's error input at 1 fails the error rule for a
+  settled domain (step 95).
+
+So the mutant changes the timing of an answer and the step whose count it returns, both of which the port shows, and
+no stated rule bounds either more tightly than the original meets it. No test written from the specification can kill
+it, and it is not equivalent, so no proof of equivalence can exist either. #109 stays a survivor, listed as a weakness
+with these two runs, and the bars of 85% and 70% are met without it. Killing it would take a stated rule on the answer
+time or on the step a count is read in, which the interface document does not give, and none was added for this.
 
 5 What failed or went unchecked
 ===============================
@@ -211,8 +246,9 @@ The items below failed, were left out or rest on estimates in this release.
    the same checkout, and this run on af87752, which differs from 5f6270d in the record and one own check's
    pattern, replaced it as the release run. The record now holds this layout's figures from a recorded run
    (section 6).
-2. One of release 1.1's four survivors is still open, #109, which no test written from the specification can see
-   (section 4). Sign-off's own proofs of #2 and #10 did not finish within their time in this run, so it counted
+2. One of release 1.1's four survivors is still open, #109. make proof-reg-rules proves that it keeps every stated
+   rule of the register ring, so no test written from the specification can see it, and make proof-reg-differ shows
+   that it is not equivalent (section 4). Sign-off's own proofs of #2 and #10 did not finish within their time in this run, so it counted
    them as survivors, although make proof-hdr-check and make proof-fifo-entry prove them.
 3. The memories have typical timing views only, so every path into or out of a bank, the handler map or a ring-state
    macro is an estimate at SS and FF, the worst setup path among them. Their hold margins rest on the same views.
