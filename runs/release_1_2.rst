@@ -226,7 +226,9 @@ do not change the build, settle what this means at the partition's ring ports:
   copies, in 346 s for the original and 386 s for the held copy on three cores. Its fault runs tie one bridge pin
   each, and each fails its group with a counterexample: the acknowledge at 0 fails the answer time (model step 142),
   the read data at 1 fails the value read (step 48), and the target's error input at 1 fails the error rule for a
-  settled domain (step 95).
+  settled domain (step 95). The four targets, run again from a clean clone of ccac78e, passed the same way in 1,206 s
+  (291 s for the original, 408 s for the held copy, fault steps 133, 52 and 91, and the same difference trace). The
+  fault steps differ between the runs because the model checker's time limits per check depend on the load.
 
 So the mutant changes the timing of an answer and the step whose count it returns, both of which the port shows, and
 no stated rule bounds either more tightly than the original meets it. No test written from the specification can kill
@@ -259,7 +261,9 @@ The items below failed, were left out or rest on estimates in this release.
 6. The wall time was measured with proof runs and, from the top's own checks on, the recorded sign-off run on the
    same machine.
 7. CI (.ci/run on a clean clone of 6dc05a3, the commit that records this run, with an empty HOME) passed all 11
-   steps in 1,022 s on an otherwise idle machine, under the 20 minutes aimed at.
+   steps in 1,022 s on an otherwise idle machine, under the 20 minutes aimed at. On ccac78e, which adds the register
+   ring proofs of section 4 and their records and changes none of CI's steps, it passed all 11 in 1,160 s, also on
+   an idle machine, which leaves 40 s of the 20 minutes. The same steps took 1,022 to 1,120 s in the earlier runs.
 
 6 Hand-off and record
 =====================
