@@ -30,6 +30,7 @@ include tools/checks_tools.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include tests/cases/proofs/proofs.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
