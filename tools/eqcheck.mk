@@ -48,3 +48,27 @@ arras_amq_EQUIV_WORDS = -top arras_amq -rtl "$(arras_amq_RTL)" -netlist $(BUILD)
 eqcheck-arras_amq: $(BUILD)/arras_amq/synth.v $(arras_amq_RTL) $(EQUIV_JOB)
 	@echo "equivalence of arras_amq (synthesis, amq_port boxed) with its RTL"
 	@$(EQUIV_COMMAND) $(arras_amq_EQUIV_WORDS) -work $(EQUIV_OUT)/arras_amq/run
+
+# ----------------------------------------------------------------------------
+# ECO 1: patched synthesis, and the ECO's routed netlist
+# ----------------------------------------------------------------------------
+
+# The routed netlist holds scan, so scan_en and test_mode are held at 0 and
+# the scan outputs are taken off. u_port0's scan_in is fed by the top's own
+# chain segments there and by the scan_in port in the RTL. The partition
+# reads it only while scan_en is 1, as its own check proves, so both sides
+# tie it to 0, as sign-off holds it.
+arras_amq_eco1_EQUIV_WORDS = -top arras_amq -rtl "$(ECO_RTL)" -blackboxes amq_port -box_libs "$(arras_amq_MEM_LIBS)" \
+  -clocks "core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk scan_clk"
+
+.PHONY: eqcheck-arras_amq-eco1-synth eqcheck-arras_amq-eco1
+eqcheck-arras_amq-eco1-synth: $(ECO_TOP)/synth.v $(ECO_SRC)/applied.md5 $(EQUIV_JOB)
+	@echo "equivalence of ECO 1's synthesis (amq_port boxed) with the patched RTL"
+	@$(EQUIV_COMMAND) $(arras_amq_eco1_EQUIV_WORDS) -netlist $(ECO_TOP)/synth.v -hints $(ECO_TOP)/synth_stages \
+	  -work $(EQUIV_OUT)/arras_amq_eco1/synth
+
+eqcheck-arras_amq-eco1: $(ECO_TOP)/final.v $(ECO_SRC)/applied.md5 $(EQUIV_JOB)
+	@echo "equivalence of ECO 1's routed netlist (amq_port boxed) with the patched RTL"
+	@$(EQUIV_COMMAND) $(arras_amq_eco1_EQUIV_WORDS) -netlist $(ECO_TOP)/final.v -hints $(ECO_TOP)/synth_stages \
+	  -constants "scan_en=0 test_mode=0" -remove_ports "scan_out" -tie_pins "u_port0/scan_in" \
+	  -work $(EQUIV_OUT)/arras_amq_eco1/final

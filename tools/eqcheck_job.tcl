@@ -14,6 +14,7 @@ set settings [dict create \
   remove_ports "" \
   blackboxes   "" \
   box_libs     "" \
+  tie_pins     "" \
   checker      eqcheck \
   budget       600 \
   threads      4 \
@@ -155,7 +156,29 @@ if {$mutate} {
   puts "eqcheck_job: gate $gate changed from AND2x2_ASAP7_75t_$flavour to OR2x2_ASAP7_75t_$flavour"
 }
 
-write_text in/net.v "[string range $text 0 [expr {[lindex $header_span 0] - 1}]]$header$body"
+set net_text "[string range $text 0 [expr {[lindex $header_span 0] - 1}]]$header$body"
+
+# Box input pins tied to 0 in both designs, as sign-off holds them
+proc tie_pin {text inst pin width} {
+  set pattern "(\\m$inst\\s*\\(\[^;\]*?\\.$pin\\s*\\()(\[^()\]*)(\\))"
+  if {![regsub $pattern $text "\\1{$width{1'b0}}\\3" text]} {
+    error "eqcheck_job.tcl: no connection of $inst/$pin to tie"
+  }
+  return $text
+}
+set ref_text [read_text in/ref.v]
+foreach tie $tie_pins {
+  lassign [split $tie /] inst pin
+  if {![regexp "\\m$inst\\s*\\(\[^;\]*?\\.$pin\\s*\\(\\s*\\{(\[^()\]*)\\}\\s*\\)" $net_text -> bits]} {
+    error "eqcheck_job.tcl: $inst/$pin is not connected to a bus in $netlist"
+  }
+  set width [llength [split $bits ,]]
+  set net_text [tie_pin $net_text $inst $pin $width]
+  set ref_text [tie_pin $ref_text $inst $pin $width]
+  puts "eqcheck_job: $inst/$pin ($width bits) tied to 0 in both designs"
+}
+write_text in/net.v $net_text
+write_text in/ref.v $ref_text
 
 # ----------------------------------------------------------------------------
 # Hints
