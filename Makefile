@@ -18,6 +18,9 @@ include flow/common/flow.mk
 include flow/amq_port/amq_port.mk
 include flow/arras_amq/arras_amq.mk
 
+# ECO 1 on release 1.2's top
+include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -30,7 +33,6 @@ include tools/checks_tools.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include tests/cases/proofs/proofs.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

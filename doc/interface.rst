@@ -346,15 +346,25 @@ of zero allows no port. The entry format is given in section 8.1 of the specific
 
 A period written to CONTROL takes effect from the next tick of the time base. A write to RING_LIMITS applies from the
 next commit's limit compare to that ring, so a batch that is already over a lowered limit closes at its next commit or
-seal. A write to RING_AGE sets the deadline of batches that open after it, and its effect on an open batch is given in
-section 10 of the specification, together with what an age limit above 32,767 does.
+seal (or, with ECO 1, at a refusal for room). A write to RING_AGE sets the deadline of batches that open after it, and
+its effect on an open batch is given in section 10 of the specification, together with what an age limit above 32,767
+does.
 
-Software must give every ring that a valid handler map entry names a non-zero RING_AGE, or a count limit from 1 to
-RING_WORDS / 4 (8 at 64 rings), which every mix of message sizes reaches before the open batch fills the ring. A larger
-count limit or a byte limit is reached only for some message sizes. A ring whose batch never reaches a limit and has no
-age seal never closes it, so its words are never announced and the cores cannot free them. Once the ring is full, every
-message to it is refused and kept in its port's assembly buffer, and later messages from those ports to any ring wait
-behind it. Those ports then stop taking words, and their MACs run out of credits.
+In release 1.2, software must give every ring that a valid handler map entry names a non-zero RING_AGE, or a count
+limit from 1 to RING_WORDS / 4 (8 at 64 rings), which every mix of message sizes reaches before the open batch fills the
+ring. A larger count limit or a byte limit is reached only for some message sizes. A ring whose batch never reaches a
+limit and has no age seal never closes it, so its words are never announced and the cores cannot free them. Once the
+ring is full, every message to it is refused and kept in its port's assembly buffer, and later messages from those ports
+to any ring wait behind it. Those ports then stop taking words, and their MACs run out of credits.
+
+ECO 1 removes that hazard in hardware. A message refused because it does not fit closes its ring's open batch, if the
+batch holds a message and is not already due, with close reason 0 (ring full), or marks it due with that reason while
+the ring's doorbell slot is full (specification, section 8.4). A ring without limits and without an age seal therefore
+announces its batches whenever they fill the ring, and the ports keep taking words as long as the cores return heads.
+The last messages of such a ring are announced only when later traffic to it is refused, so software that needs every
+message delivered within a bounded time must still set a limit or an age seal. A ring with limits also gets a batch with
+reason 0 whenever its open batch fills the room that the cores leave it, and software must accept reason 0 on every ring.
+With ECO 1, ID reads 0x414D5102.
 
 An HMAP_DATA access waits for the op slot. During the initialization walk it waits until the walk ends, and its
 response then follows within the bound of section 3.6. HMAP_DATA holds the macro's whole 32-bit entry, so the entry's
@@ -419,6 +429,19 @@ Age seal and commit on one ring                 The ops pass I3 in grant order a
                                                 batch due. A commit after a seal opens the next batch.
 Two commits one cycle apart, slot full          The second commit sees the slot flag set by the first at the end of
                                                 its I3, so it marks the batch due. No doorbell is lost.
+Refusal for room and another op on one ring     ECO 1. The ops pass I3 in grant order and each sees the other's ring
+                                                state through the bypass. A refusal after a closing commit or seal
+                                                finds an empty batch and changes nothing. A refusal after a commit
+                                                that did not close closes the batch with that message in it, or marks
+                                                it due if the slot is full. A second refusal, and a commit, after a
+                                                refusal that closed find the next batch empty. A refusal after one
+                                                that marked the batch due is refused by the due flag and changes
+                                                nothing. A seal after a refusal that closed does nothing, and a seal
+                                                that finds the batch due closes it with reason 0 once the slot is
+                                                empty.
+Head return and refusal for room on one ring    ECO 1. A refusal that uses the old head (see the head return row)
+                                                closes the open batch as any refusal for room does, so the batch is
+                                                announced early with reason 0. Which of the two happens is free.
 CONTROL, RING_LIMITS or RING_AGE write          The write is applied at one core_clk edge. Limits are read in I2, so
 in traffic                                      an op in I2 or I3 at that edge may use either value, and the order
                                                 is free.

@@ -351,7 +351,8 @@ age seal                  2         NUM_RINGS cycles (64), one cycle per other r
                                     the round robin, plus 1 cycle per handler map access. Accesses come at most
                                     once per register frame (63 core cycles).
 message                   3         NUM_RINGS + 8 cycles (72), three other ports' messages, one seal per ring,
-                                    up to three seals caused by those messages, and one handler map access
+                                    up to three seals caused by those messages (by a commit, or in ECO 1 by a
+                                    refusal), and one handler map access
 ========================  ========  ===========================================================================
 
 Seals cannot starve messages, because a ring can be sealed only while its doorbell slot is empty and a seal that closes
@@ -445,6 +446,18 @@ full the batch is marked due with that reason instead.
 A seal op at I3 does nothing if the batch has no messages. Otherwise, if the slot is full, it marks the batch due with
 reason age (3) unless it is already due. Otherwise it closes the batch with the due reason if one is set, or age.
 
+ECO 1 adds one case to the rules above. A message that is refused because it does not fit (item 3), to a ring whose due
+flag is clear and whose open batch holds at least one message, closes that batch at its I3 with reason ring full (0) if
+the doorbell slot is empty, and otherwise marks the batch due with reason ring full. The message itself stays refused
+and is offered again. A message refused by the due flag, and a refusal to a ring whose open batch is empty, change
+nothing. Release 1.2 has no such case: there a refusal never changes the ring's state, and a batch closes only on a
+limit or a seal. The test for messages in the open batch reads the batch messages field of the ring state row, from
+the macro or the bypass, so a refusal in the cycle after a closing commit to the same ring finds the batch empty and
+changes nothing. Because the head is read in I2, a refusal on a head one cycle old can close the open batch while the
+ring has just gained room, and the batch is then announced early with reason ring full. A close by refusal writes no
+payload at I4. Its descriptor, the closed end to the consume unit and the timers' update are written as for any
+other close.
+
 A close sets the slot flag, clears the due flag, and leaves the ring with batch start equal to the new tail, zero
 messages and bytes, and the sequence number plus one modulo 16. The doorbell takes the closed batch's start, word
 count (tail minus start), messages, bytes, sequence and reason.
@@ -510,7 +523,9 @@ the time base. Each ring has a deadline, an open flag, a due flag with its reaso
 
 When a commit adds the first message of a batch without closing it, its I4 sets the ring's deadline to the time base
 plus the ring's age limit and sets the open flag. The due flag and its reason are set at the end of the I3 that finds
-the slot full, and a due batch keeps its first reason. A seal that closes the batch clears the due flag at the end of
+the slot full, and a due batch keeps its first reason. In ECO 1 a refusal for room that finds the slot full is such an I3 too, and sets the due
+flag with reason ring full (0). The seal request that a due flag raises once the slot is empty then closes the batch
+with that reason. A seal that closes the batch clears the due flag at the end of
 its I3, and every close clears the open flag at its I4. A ring requests an age seal when it is open, its present age
 limit is non-zero, the time base minus the deadline is non-negative as a signed 16-bit value, and its doorbell slot is
 empty. It also requests a seal when its due flag is set and its slot is empty. A ring whose seal op is in I0 to I4 does
@@ -567,7 +582,7 @@ Bits     Field            Meaning
 [34:27]  message count    messages in the batch
 [46:35]  byte count       sum of the messages' byte counts
 [50:47]  sequence         batch sequence number of the ring, modulo 16
-[52:51]  close reason     1 count limit, 2 byte limit, 3 age
+[52:51]  close reason     0 ring full (ECO 1 only, section 8.4), 1 count limit, 2 byte limit, 3 age
 [63:53]  reserved         0
 =======  ===============  ==================================================================================
 
