@@ -163,3 +163,90 @@ make model translates each run with Rumur, compiles the verifier with gcc -O2 -m
 minutes, all under build/model/. The target fails if a passing run finds an error or does not finish, or if a
 counterexample run does not end with its named error. Rumur is the Debian package rumur, and the target installs
 nothing. The models are not part of CI.
+
+ECO 1 models
+~~~~~~~~~~~~
+
+ECO 1 changes the I3 verdict of section 8.4. A message refused because it does not fit, to a ring whose due flag is
+clear and whose open batch holds a message, closes that batch with reason 0 (ring full) when the doorbell slot is
+empty, or marks it due with that reason when the slot is full. The message stays refused. Both models get the change
+as a patch that make applies to a copy of model/murphi/, so the released models above are run as they are. In the
+patched models the constant ROOM_CLOSE is true for ECO 1's rule and false for release 1.2's, and NO_LIMIT_RING takes
+ring 1's count and byte limits and its age seal away. Ring 1 of such a configuration is still sealed while its batch is
+due, since the seal arbiter serves due batches.
+
+The following choices were made for ECO 1.
+
+* The ring without limits or age seal is ring 1 of each model rather than a third ring, to keep the state space near
+  the released one.
+* A ring without limits or age seal always keeps its newest messages in an open batch, even with the change, so the
+  empty state of the deadlock property can no longer be reached. The property now asks that every port, slot and
+  channel can empty, that every ring with a limit or an age seal can empty, and that a ring without them can be left
+  holding its open batch alone (batch start at the head). On the released configuration this is the property above.
+* On release 1.2's rules the ring protocol model stops at Rumur's own deadlock check, a state in which no rule
+  changes anything, before the liveness proof starts. That is the same property in its strongest form.
+* The pipeline model still has no liveness property. A trial of "every port drains" as a liveness property, on
+  release 1.2's rules with the ring without limits (6.6 million states), still had 6.2 million states unproved when it
+  was stopped after five minutes, and the same configuration with ECO 1 has twice as many states. The model instead
+  checks at every refusal for room that the refused message waits on something that frees the ring: closed words
+  that the cores will return (batch start beyond the head), a batch that this refusal closes or marks due, or an age
+  seal. The doorbell wait and seal wait bounds above limit how long a closed or due batch waits for its doorbell, and
+  the ring protocol model proves that the cores' head returns then drain every port.
+* A refusal that closes the batch is a ring op in I4 and the bypass source for the next op, as a closing commit is. A
+  refusal that marks the batch due or changes nothing leaves the row as it was, so it is left out of I4 as in the
+  released model.
+* The reason code 0 is added to the model's reasons. A due batch keeps its first reason, since the refusal acts only
+  while the due flag is clear.
+* The pipeline run of the released configuration with the change took 320 s for 39.9 million states, over the limit
+  of five minutes, so ECO 1's run of it sends one-word messages only to ring 0. Ring 0 closes every batch at the commit
+  that opens it, so its open batch is empty at every refusal and the change never acts there.
+
+The runs are listed below, with the figures printed by make model with 4 threads. The two stall runs keep release 1.2's
+rule with the ring that has no limits or age seal, and they must end with the error named. Every cover statement was
+hit in the passing runs that keep them. The two pipeline runs without covers are the four-port run, as before, and
+the run without limits, in which no age seal can be requested, so the covers of a seal that meets a closed batch are
+out of reach.
+
+========================  ======================================  ==================================  ===========  ======
+Run                       Configuration                           Outcome                             States       Time
+========================  ======================================  ==================================  ===========  ======
+eco1_ring_protocol        as specified, with ECO 1                no error, liveness proved           4,121,116    115 s
+eco1_ring_no_limit        ring 1 without limits or age seal       no error, liveness proved           1,824,678    40 s
+eco1_ring_stall           as above, release 1.2's rule            deadlock                            1,009        0 s
+eco1_pipeline             as specified, one-word messages to      no error                            15,008,831   125 s
+                          ring 0
+eco1_pipeline_four_ports  4 ports, ring 0 only                    no error                            39,660       1 s
+eco1_pipeline_no_limit    ring 1 without limits or age seal       no error                            14,173,209   110 s
+eco1_pipeline_stall       as above, release 1.2's rule            message refused with nothing to     2,403        0 s
+                                                                  free its ring
+========================  ======================================  ==================================  ===========  ======
+
+The shortest counterexample of each stall run, from a run with one thread, is given below. Runs with 4 threads stop at
+the same error, but their traces can be longer.
+
+* Pipeline model, ring 1 of 2 words. Port 0 holds A (1 word) and port 1 holds B (2 words), both for ring 1. A is
+  granted at n and B at n+1. A commits at I3 in cycle n+3 and leaves 1 word free in an open batch that no limit
+  closes. B reaches I3 at n+4, takes the row from the bypass and is refused. Nothing is closed or due and no word is
+  announced, so no head can return and B is refused at every later offer.
+* Ring protocol model, ring 1 of 4 words. Port 0 commits 1 word and then 2 words to ring 1, and then each port holds a
+  2-word message for it. Both are refused, the 3 words of the open batch are never closed, and no rule changes the
+  state.
+
+With ECO 1, B's first refusal closes the batch with reason 0. Its doorbell leaves, the core returns the head, and B
+commits at its next offer after that. The pipeline trace, scaled to rings of 32 words, is the stimulus of ECO 1's
+directed testbench case for a ring without limits or age seal.
+
+The ECO 1 runs also found a race that release 1.2 already has. A seal op that is still in I0 to I2 when a commit, or
+with ECO 1 a refusal for room, closes its batch at I3 reaches I3 one to three cycles later. If the ring's next batch has
+opened in between, the seal closes that batch for age at once, or marks it due with reason age if the slot is still
+full, because a seal acts on any batch with messages (section 8.4). The batch is closed early with reason 3, and no
+message or doorbell is lost. In the released pipeline model ring 0 closes every batch at its commit and ring 1's byte
+limit closes a batch only when the ring is full, so no next batch can open in time. The released model reaches the race
+when its rings are given 3 words, where the byte limit of 2 words leaves room. A refusal for room leaves room too, so
+ECO 1's pipeline model reaches it at its own size. Its age reason property therefore also accepts a batch closed for age
+that a seal op granted for the previous batch of its ring has taken, and a cover shows that this is reached. The bound
+of section 10 on the time at which an age seal closes a batch holds only when no close meets a seal op in flight. ECO 1
+does not change this behaviour.
+
+make model applies the patch under build/eco1/murphi/ and runs ECO 1's models under build/eco1/model/, with the same
+run rule, time limit and checks as the released runs.
