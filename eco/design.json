@@ -102,7 +102,9 @@
       "+test=ring_full",
       "+test=regs",
       "+test=axi",
-      "+test=seals"
+      "+test=seals",
+      "+test=misconfigured",
+      "+test=refusals"
     ]
   },
   "spec": "doc/specification.rst",
