@@ -104,7 +104,8 @@
       "+test=axi",
       "+test=seals",
       "+test=misconfigured",
-      "+test=refusals"
+      "+test=refusals",
+      "+test=counterexample"
     ]
   },
   "spec": "doc/specification.rst",

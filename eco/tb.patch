@@ -18,43 +18,54 @@
  
    // Clock edges, reset drives and observed readiness, for the run steps
    event       core_tick;
-@@ -223,6 +224,7 @@
+@@ -223,8 +224,14 @@
    bit         ring_reset_window = 0;
    realtime    host_frame_start = 0.0;
    longint     doorbells_seen = 0;
 +  realtime    last_doorbell_time = 0.0;
    longint     doorbell_bytes = 0;
  
++  // Ring and transfer edge of every doorbell, the edge counted as the handler
++  // map's model counts its clock
++  int         doorbell_rings [$];
++  longint     doorbell_edges [$];
++
    // Latest rising edge of each clock, set by its generator ahead of the edge
-@@ -342,6 +344,10 @@
+   realtime    core_rise_time = 0.0;
+   realtime    ring_rise_time = 0.0;
+@@ -342,6 +349,11 @@
      longint      retry_reads;
      longint      access_count;
  
-+    // Clock edges of the reads of one handler, for runs that time its grants
-+    int          watched_handler;
++    // Clock edges of the reads of watched handlers, for runs that time grants
++    bit          watched [HANDLERS];
 +    longint      watched_reads [$];
++    int          watched_read_handlers [$];
 +
      function new();
        in_reset = 1;
        reset_edge = 0;
-@@ -370,6 +376,7 @@
+@@ -370,6 +382,8 @@
        message_reads = 0;
        retry_reads = 0;
        access_count = 0;
-+      watched_handler = -1;
++      for (int h = 0; h < HANDLERS; h++)
++        watched[h] = 0;
      endfunction
  
      function string edge_text(longint clock_edge);
-@@ -540,6 +547,8 @@
+@@ -540,6 +554,10 @@
          return;
        end
        message_reads++;
-+      if (int'(access.address) == watched_handler)
++      if (watched[access.address]) begin
 +        watched_reads.push_back(access.clock_edge);
++        watched_read_handlers.push_back(int'(access.address));
++      end
        if (!settle_read(int'(access.address)))
          fail($sformatf("%s: read at handler %0d, which no message or HMAP_DATA read is waiting for",
                         edge_text(access.clock_edge), access.address));
-@@ -622,10 +631,12 @@
+@@ -622,10 +640,12 @@
      logic [127:0] words [$];
      bit           blind;
      bit           read_done;
@@ -67,7 +78,7 @@
      endfunction
    endclass
  
-@@ -864,6 +875,42 @@
+@@ -864,6 +884,42 @@
        committed_bytes += message.bytes;
      endfunction
  
@@ -110,7 +121,7 @@
      // Batch payload read back: split it into messages, in order per port
      function void batch_read(amq_batch batch);
        doorbell_t doorbell;
-@@ -873,12 +920,14 @@
+@@ -873,12 +929,14 @@
        int last_bytes;
        int r;
        string problem;
@@ -125,7 +136,7 @@
        while (position < doorbell.words) begin
          int found_port;
          int found_index;
-@@ -913,6 +962,8 @@
+@@ -913,6 +971,8 @@
            messages++;
            bytes += message.bytes;
            last_bytes = message.bytes;
@@ -134,7 +145,7 @@
          end
        end
        batches_checked++;
-@@ -923,6 +974,7 @@
+@@ -923,6 +983,7 @@
        check(bytes == doorbell.bytes, $sformatf("%s: messages hold %0d bytes", doorbell_text(doorbell), bytes));
        problem = ring[r].check_last_message(doorbell, last_bytes);
        check(problem == "", $sformatf("%s: %s", doorbell_text(doorbell), problem));
@@ -142,7 +153,7 @@
      endfunction
  
      // Batch not read back, on a ring that only one port feeds
-@@ -932,11 +984,13 @@
+@@ -932,11 +993,13 @@
        int bytes;
        int last_bytes;
        int port;
@@ -156,7 +167,7 @@
        blind_batches++;
        for (int i = 0; i < doorbell.messages; i++) begin
          amq_message message;
-@@ -949,9 +1003,12 @@
+@@ -949,9 +1012,12 @@
          words += message.words;
          bytes += message.bytes;
          last_bytes = message.bytes;
@@ -169,7 +180,7 @@
      endfunction
  
      // ------------------------------------------------------------------------
-@@ -1113,12 +1170,18 @@
+@@ -1113,12 +1179,18 @@
      longint       bursts_done;
      doorbell_t    doorbell_log [$];
  
@@ -188,7 +199,7 @@
        reset();
      endfunction
  
-@@ -1292,8 +1355,10 @@
+@@ -1292,8 +1364,12 @@
        int r;
        batch = new();
        batch.doorbell = decode_doorbell(data);
@@ -196,10 +207,12 @@
        doorbell_log.push_back(batch.doorbell);
        doorbells_seen++;
 +      last_doorbell_time = $realtime;
++      doorbell_rings.push_back(batch.doorbell.ring);
++      doorbell_edges.push_back(fakeram7_256x32_log_pkg::clock_edges + 1);
        doorbell_bytes += batch.doorbell.bytes;
        if (!scoreboard.doorbell_received(batch))
          return;
-@@ -1334,7 +1399,9 @@
+@@ -1334,7 +1410,9 @@
        r = int'(data[7:0]);
        new_head = data[18:8];
        if (r < NUM_RINGS && scoreboard.ring[r].head_acceptable(new_head)) begin
@@ -400,7 +413,7 @@
          '{"CONTROL",      16'h0004, 1, 32'h0000_0384, 32'h0000_FFFF},
          '{"STATUS",       16'h0008, 0, 32'h0000_0001, 32'h0000_0000},
          '{"HMAP_INDEX",   16'h000C, 1, 32'h0000_0000, 32'h0000_00FF},
-@@ -2325,6 +2336,535 @@
+@@ -2325,6 +2336,681 @@
        check_all_counters();
      endtask
  
@@ -453,9 +466,9 @@
 +
 +    // Ring 10 has no limit and no age seal, rings 11 to 14 are set by the
 +    // software rule, and every port sends to all five. Ring 10's batches close
-+    // only on refusals for room. The limits are ten times the longest pause
-+    // and settling time that the run shows on a working design, where the
-+    // port FIFOs hide the waits for ring 10, and far below the watchdog.
++    // only on refusals for room. The limits lie far above the pauses and
++    // settling times of a working design, where the port FIFOs hide the
++    // waits for ring 10, and far below the watchdog.
 +    // Release 1.2 never closes ring 10's batch, so its ports stop for good.
 +    task automatic run_misconfigured();
 +      localparam int      RING = 10;
@@ -607,6 +620,22 @@
 +      check(core_agent.ring_batches[ring].size() == 0, $sformatf("ring %0d batches still unread", ring));
 +    endtask
 +
++    // Handler map reads of the given handlers from now on, and of no other
++    function automatic void watch_handlers(int first, int second = -1);
++      for (int h = 0; h < HANDLERS; h++)
++        hmap_check.watched[h] = (h == first || h == second);
++      hmap_check.watched_reads.delete();
++      hmap_check.watched_read_handlers.delete();
++    endfunction
++
++    // Edges of the watched reads of one handler
++    function automatic void reads_of(int handler, output longint edges [$]);
++      edges.delete();
++      foreach (hmap_check.watched_reads[i])
++        if (hmap_check.watched_read_handlers[i] == handler)
++          edges.push_back(hmap_check.watched_reads[i]);
++    endfunction
++
 +    // The open batch of a ring with no limit closes by the age limit written
 +    task automatic flush_ring(int ring);
 +      set_age(ring, 1);
@@ -643,15 +672,14 @@
 +      wait_sent(2000);
 +      core_cycles(60);
 +
-+      hmap_check.watched_handler = 8'h63;
-+      hmap_check.watched_reads.delete();
++      watch_handlers(8'h63);
 +      send(new_message(2, 8'h63, 1, 16));
 +      send(new_message(3, 8'h63, 1, 16));
 +      wait_sent(2000);
 +      core_cycles(200);
 +      grants = hmap_check.watched_reads.size();
 +      check(grants > 2, $sformatf("two one-word messages to due ring 4 were granted only %0d times", grants));
-+      hmap_check.watched_handler = -1;
++      watch_handlers(-1);
 +
 +      release_doorbells(earlier + 4);
 +      doorbell = ring_doorbell(4, 0);
@@ -778,8 +806,7 @@
 +        wait_sent(2000);
 +        core_cycles(60);
 +
-+        hmap_check.watched_handler = 8'h68;
-+        hmap_check.watched_reads.delete();
++        watch_handlers(8'h68);
 +        for (int p = 0; p < NUM_PORTS; p++) begin
 +          amq_message message;
 +          message = new_message(p, 8'h68, 4, 64);
@@ -790,7 +817,7 @@
 +        core_cycles(100);
 +        if (hmap_check.watched_reads.size() >= 2 && hmap_check.watched_reads[1] == hmap_check.watched_reads[0] + 1)
 +          adjacent++;
-+        hmap_check.watched_handler = -1;
++        watch_handlers(-1);
 +        if (slot_full)
 +          release_doorbells(earlier + 4);
 +
@@ -824,7 +851,6 @@
 +      before_return = 0;
 +      at_return = 0;
 +      after_return = 0;
-+      hmap_check.watched_handler = 8'h67;
 +      core_agent.watched_ring = 8;
 +
 +      // Steps of four cycles until the grant comes before the head return,
@@ -853,7 +879,7 @@
 +        wait_sent(2000);
 +        core_cycles(40);
 +
-+        hmap_check.watched_reads.delete();
++        watch_handlers(8'h67);
 +        core_agent.watched_heads.delete();
 +        message = new_message(0, 8'h67, 4, 64);
 +        send(message);
@@ -899,7 +925,7 @@
 +          delay = (delay > 3) ? delay - 3 : 0;
 +        end
 +      end
-+      hmap_check.watched_handler = -1;
++      watch_handlers(-1);
 +      core_agent.watched_ring = -1;
 +      check(at_return >= 1 && before_return >= 1 && after_return >= 1,
 +            $sformatf("stale head: %0d first grants before the head return, %0d at it and %0d after it",
@@ -933,17 +959,151 @@
 +      check_heads(4, 9);
 +    endtask
 +
++    // ========================================================================
++    // counterexample: the protocol models' trace of a ring that stops a port
++    // ========================================================================
++
++    // Port 0 fills ring 12, which has neither limit nor age seal, to 29 words
++    // in one open batch: A1 of one word, then A2 to A8 of four. B (four
++    // words, port 1) does not fit. Release 1.2 refuses B at every offer, so
++    // C and the rest of port 1's traffic to ring 13 wait behind it and port 1
++    // stops. With the change B's first refusal closes the batch with reason
++    // ring full, and the doorbell leaves as fast as that of a limit close.
++    task automatic fill_ring_twelve(int gap);
++      amq_message message;
++      send(new_message(0, 8'hE0, 1, 16));
++      for (int n = 0; n < 7; n++)
++        send(new_message(0, 8'hE0, 4, 64));
++      message = new_message(1, 8'hE1, 4, 64);
++      message.gap_before = gap;
++      if (gap >= 0)
++        send(message);
++    endtask
++
++    function automatic void check_ring_twelve(string form, logic [10:0] start);
++      doorbell_t first;
++      doorbell_t flushed;
++      first = ring_doorbell(12, 0);
++      flushed = ring_doorbell(12, 1);
++      check(first.start == start && first.words == 29 && first.messages == 8 && first.reason == REASON_FULL &&
++            flushed.messages == 1 && flushed.words == 4 && flushed.reason == REASON_AGE &&
++            ring_doorbell(12, 2).ring < 0,
++            $sformatf("%s: ring 12 doorbells%s, first %s", form, doorbell_list(), doorbell_text(first)));
++    endfunction
++
++    task automatic run_counterexample();
++      longint    edges [$];
++      longint    grant_b;
++      longint    grant_c;
++      longint    doorbell_b;
++      longint    doorbell_c;
++      int        first_c;
++      int        close_b;
++      int        tight;
++      int        gap;
++      logic [10:0] start;
++
++      start_up();
++      set_tick_period(16);
++      set_ring(12, 0, 0, 0);
++      set_ring(13, 1, 0, 0);
++      set_handler(8'hE0, make_entry(12, 4'b0011, 64));
++      set_handler(8'hE1, make_entry(12, 4'b0011, 64));
++      set_handler(8'hE2, make_entry(13, 4'b0011, 64));
++      db_ready_percent = 100;
++
++      // As traced: B after every A has committed, then C and 40 more
++      // one-word messages to ring 13
++      core_agent.doorbell_log.delete();
++      start = scoreboard.ring[12].next_start;
++      fill_ring_twelve(-1);
++      wait_sent(4000);
++      core_cycles(100);
++      check(ring_doorbell(12, 0).ring < 0, $sformatf("counterexample: ring 12 doorbells%s before B", doorbell_list()));
++      watch_handlers(8'hE1, 8'hE2);
++      doorbell_rings.delete();
++      doorbell_edges.delete();
++      ports_watched = 1;
++      fork
++        watch_ports("counterexample", 500.0);
++      join_none
++      send(new_message(1, 8'hE1, 4, 64));
++      for (int n = 0; n < 41; n++)
++        send(new_message(1, 8'hE2, 1, 16));
++      wait_sent(4000);
++      wait_batches(13, 41, 4000);
++      ports_watched = 0;
++      core_cycles(300);
++
++      // B closes the batch at its first grant and C follows B
++      reads_of(8'hE1, edges);
++      grant_b = (edges.size() > 0) ? edges[0] : 0;
++      reads_of(8'hE2, edges);
++      grant_c = (edges.size() > 0) ? edges[0] : 0;
++      close_b = -1;
++      first_c = -1;
++      foreach (doorbell_rings[i]) begin
++        if (doorbell_rings[i] == 12 && close_b < 0)
++          close_b = i;
++        if (doorbell_rings[i] == 13 && first_c < 0)
++          first_c = i;
++      end
++      check(close_b >= 0 && first_c > close_b && grant_c > grant_b,
++            $sformatf("counterexample: ring 12 doorbell %0d and C's doorbell %0d, B granted at edge %0d and C at %0d",
++                      close_b, first_c, grant_b, grant_c));
++      if (close_b >= 0 && first_c >= 0) begin
++        doorbell_b = doorbell_edges[close_b] - grant_b;
++        doorbell_c = doorbell_edges[first_c] - grant_c;
++        check(doorbell_b == doorbell_c,
++              $sformatf("counterexample: doorbell %0d edges after the refusal's grant, %0d after a count close's",
++                        doorbell_b, doorbell_c));
++        $display("counterexample: doorbell %0d edges after the grant of the refusal that closed the batch", doorbell_b);
++      end
++      watch_handlers(-1);
++      flush_ring(12);
++      check_ring_twelve("counterexample", start);
++
++      // Tightest form: B granted in the cycle after A8, its I3 taking the
++      // row from the bypass. The gap before B moves a port cycle a round.
++      tight = 0;
++      gap = 16;
++      while (gap < 28 && tight == 0) begin
++        longint reads_a [$];
++        longint reads_b [$];
++        core_agent.doorbell_log.delete();
++        start = scoreboard.ring[12].next_start;
++        watch_handlers(8'hE0, 8'hE1);
++        fill_ring_twelve(gap);
++        wait_sent(4000);
++        core_cycles(300);
++        reads_of(8'hE0, reads_a);
++        reads_of(8'hE1, reads_b);
++        if (reads_a.size() == 8 && reads_b.size() > 1 && reads_b[0] == reads_a[7] + 1)
++          tight++;
++        watch_handlers(-1);
++        flush_ring(12);
++        check_ring_twelve($sformatf("counterexample, gap %0d", gap), start);
++        gap++;
++      end
++      check(tight == 1, "counterexample: B never met A8 in the next cycle");
++      $display("counterexample: B refused in the cycle after A8 at a gap of %0d port cycles", gap - 1);
++
++      check_all_counters();
++      check_heads(12, 13);
++    endtask
++
    endclass
  
  endpackage
 --- a/tb/arras_amq_tb.sv
 +++ b/tb/arras_amq_tb.sv
-@@ -381,6 +381,8 @@
+@@ -381,6 +381,9 @@
        "seals":     runs.run_seals();
        "resets":    runs.run_resets();
        "reset_min": runs.run_reset_min();
 +      "misconfigured": runs.run_misconfigured();
 +      "refusals":  runs.run_refusals();
++      "counterexample": runs.run_counterexample();
        default:     fail($sformatf("unknown run %s", test_name));
      endcase
      runs.finish_run(test_name);
