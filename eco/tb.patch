@@ -413,11 +413,10 @@
          '{"CONTROL",      16'h0004, 1, 32'h0000_0384, 32'h0000_FFFF},
          '{"STATUS",       16'h0008, 0, 32'h0000_0001, 32'h0000_0000},
          '{"HMAP_INDEX",   16'h000C, 1, 32'h0000_0000, 32'h0000_00FF},
-@@ -2325,6 +2336,681 @@
+@@ -2324,6 +2335,681 @@
+       drain(20000);
        check_all_counters();
      endtask
- 
-+
 +    // ========================================================================
 +    // misconfigured: a ring with neither limit nor age seal, fed by every port
 +    // ========================================================================
@@ -576,7 +575,7 @@
 +
 +    // ========================================================================
 +    // refusals: refusals for room with the doorbell slot full, into an empty
-+    // batch, and on a head one cycle old
++    // batch, after a closing commit and on a head one cycle old
 +    // ========================================================================
 +
 +    // Two doorbells of ring 5 (count limit 1) fill the output register and
@@ -854,10 +853,11 @@
 +      core_agent.watched_ring = 8;
 +
 +      // Steps of four cycles until the grant comes before the head return,
-+      // then back and one cycle a step until it has done so twice
++      // then back and one cycle a step until it has done so twice. A failure
++      // ends the sweep, since every later round would wait out its timeouts.
 +      delay = 0;
 +      fine = 0;
-+      while (delay < 80 && before_return < 2) begin
++      while (delay < 80 && before_return < 2 && errors == 0) begin
 +        amq_message message;
 +        doorbell_t  doorbell;
 +        longint     head_edge;
@@ -1064,10 +1064,11 @@
 +      check_ring_twelve("counterexample", start);
 +
 +      // Tightest form: B granted in the cycle after A8, its I3 taking the
-+      // row from the bypass. The gap before B moves a port cycle a round.
++      // row from the bypass. The gap before B moves a port cycle a round,
++      // and a failure ends the sweep.
 +      tight = 0;
 +      gap = 16;
-+      while (gap < 28 && tight == 0) begin
++      while (gap < 28 && tight == 0 && errors == 0) begin
 +        longint reads_a [$];
 +        longint reads_b [$];
 +        core_agent.doorbell_log.delete();
@@ -1091,10 +1092,9 @@
 +      check_all_counters();
 +      check_heads(12, 13);
 +    endtask
-+
+ 
    endclass
  
- endpackage
 --- a/tb/arras_amq_tb.sv
 +++ b/tb/arras_amq_tb.sv
 @@ -381,6 +381,9 @@
