@@ -413,11 +413,11 @@
          '{"CONTROL",      16'h0004, 1, 32'h0000_0384, 32'h0000_FFFF},
          '{"STATUS",       16'h0008, 0, 32'h0000_0001, 32'h0000_0000},
          '{"HMAP_INDEX",   16'h000C, 1, 32'h0000_0000, 32'h0000_00FF},
-@@ -2324,6 +2335,681 @@
+@@ -2323,6 +2334,683 @@
+       queue_traffic(10, 0);
        drain(20000);
        check_all_counters();
-     endtask
-+    // ========================================================================
++    endtask    // ========================================================================
 +    // misconfigured: a ring with neither limit nor age seal, fed by every port
 +    // ========================================================================
 +
@@ -963,16 +963,16 @@
 +    // counterexample: the protocol models' trace of a ring that stops a port
 +    // ========================================================================
 +
-+    // Port 0 fills ring 12, which has neither limit nor age seal, to 29 words
-+    // in one open batch: A1 of one word, then A2 to A8 of four. B (four
-+    // words, port 1) does not fit. Release 1.2 refuses B at every offer, so
++    // Port 0 fills ring 12, which has neither limit nor age seal, to three
++    // words short of full in one open batch: A1 of one word, then A2 to A8
++    // of four at 64 rings. B (four words, port 1) does not fit. Release 1.2 refuses B at every offer, so
 +    // C and the rest of port 1's traffic to ring 13 wait behind it and port 1
 +    // stops. With the change B's first refusal closes the batch with reason
 +    // ring full, and the doorbell leaves as fast as that of a limit close.
 +    task automatic fill_ring_twelve(int gap);
 +      amq_message message;
 +      send(new_message(0, 8'hE0, 1, 16));
-+      for (int n = 0; n < 7; n++)
++      for (int n = 0; n < RING_WORDS / 4 - 1; n++)
 +        send(new_message(0, 8'hE0, 4, 64));
 +      message = new_message(1, 8'hE1, 4, 64);
 +      message.gap_before = gap;
@@ -985,7 +985,8 @@
 +      doorbell_t flushed;
 +      first = ring_doorbell(12, 0);
 +      flushed = ring_doorbell(12, 1);
-+      check(first.start == start && first.words == 29 && first.messages == 8 && first.reason == REASON_FULL &&
++      check(first.start == start && first.words == RING_WORDS - 3 && first.messages == RING_WORDS / 4 &&
++            first.reason == REASON_FULL &&
 +            flushed.messages == 1 && flushed.words == 4 && flushed.reason == REASON_AGE &&
 +            ring_doorbell(12, 2).ring < 0,
 +            $sformatf("%s: ring 12 doorbells%s, first %s", form, doorbell_list(), doorbell_text(first)));
@@ -1063,12 +1064,14 @@
 +      flush_ring(12);
 +      check_ring_twelve("counterexample", start);
 +
-+      // Tightest form: B granted in the cycle after A8, its I3 taking the
-+      // row from the bypass. The gap before B moves a port cycle a round,
-+      // and a failure ends the sweep.
++      // Tightest form: B granted in the cycle after the last A, its I3 taking
++      // the row from the bypass. B's three beats end with the A stream's when
++      // the gap before B is three beats shorter than that stream. The gap
++      // moves a port cycle a round from a little earlier, and a failure ends
++      // the sweep.
 +      tight = 0;
-+      gap = 16;
-+      while (gap < 28 && tight == 0 && errors == 0) begin
++      gap = 3 * (RING_WORDS / 4 - 1) - 5;
++      while (gap < 3 * (RING_WORDS / 4 - 1) + 7 && tight == 0 && errors == 0) begin
 +        longint reads_a [$];
 +        longint reads_b [$];
 +        core_agent.doorbell_log.delete();
@@ -1079,22 +1082,21 @@
 +        core_cycles(300);
 +        reads_of(8'hE0, reads_a);
 +        reads_of(8'hE1, reads_b);
-+        if (reads_a.size() == 8 && reads_b.size() > 1 && reads_b[0] == reads_a[7] + 1)
++        if (reads_a.size() == RING_WORDS / 4 && reads_b.size() > 1 && reads_b[0] == reads_a[RING_WORDS / 4 - 1] + 1)
 +          tight++;
 +        watch_handlers(-1);
 +        flush_ring(12);
 +        check_ring_twelve($sformatf("counterexample, gap %0d", gap), start);
 +        gap++;
 +      end
-+      check(tight == 1, "counterexample: B never met A8 in the next cycle");
-+      $display("counterexample: B refused in the cycle after A8 at a gap of %0d port cycles", gap - 1);
++      check(tight == 1, "counterexample: B never met the last A in the next cycle");
++      $display("counterexample: B refused in the cycle after the last A at a gap of %0d port cycles", gap - 1);
 +
 +      check_all_counters();
 +      check_heads(12, 13);
-+    endtask
+     endtask
  
    endclass
- 
 --- a/tb/arras_amq_tb.sv
 +++ b/tb/arras_amq_tb.sv
 @@ -381,6 +381,9 @@
