@@ -102,7 +102,10 @@
       "+test=ring_full",
       "+test=regs",
       "+test=axi",
-      "+test=seals"
+      "+test=seals",
+      "+test=misconfigured",
+      "+test=refusals",
+      "+test=counterexample"
     ]
   },
   "spec": "doc/specification.rst",
