@@ -9,13 +9,13 @@ ECO_SRC      := $(BUILD)/$(ECO_NAME)/src
 ECO_PATCHES  := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO_BASE     := $(shell find rtl model/amq_ref_pkg.sv model/macros model/cells tb -type f 2>/dev/null | sort)
 
-$(ECO_SRC)/applied.md5: $(ECO_BASE) $(ECO_PATCHES) eco/eco.mk
+$(ECO_SRC)/applied.md5: $(ECO_BASE) $(ECO_PATCHES)
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)/model
 	@cp -r rtl tb $(ECO_SRC)/
 	@cp -r model/amq_ref_pkg.sv model/macros model/cells $(ECO_SRC)/model/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch \
+	  patch -s -p1 -F0 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch \
 	    || { echo "ECO 1: $$patch does not apply"; exit 1; }; \
 	done
 	@md5sum $(ECO_BASE) $(ECO_PATCHES) > $@
@@ -43,7 +43,7 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/stamps/synth.md5
 
 $(ECO_TOP)/stamps/synth.md5: $(ECO_SRC)/applied.md5 $(arras_amq_SDC) $(filter %_SS.lib,$(arras_amq_PORT_LIBS)) $(SYNTH_SCRIPT) \
                              flow/common/libraries.tcl FORCE
-	$(call write_stamp,$(ECO_SRC)/applied.md5 $(arras_amq_SDC) $(filter %_SS.lib,$(arras_amq_PORT_LIBS)) $(SYNTH_SCRIPT) flow/common/libraries.tcl,$(arras_amq_SYNTH_ENV) $(SYNTH_RUN))
+	$(call write_stamp,$(ECO_RTL) $(arras_amq_SDC) $(filter %_SS.lib,$(arras_amq_PORT_LIBS)) $(SYNTH_SCRIPT) flow/common/libraries.tcl,$(arras_amq_SYNTH_ENV) $(SYNTH_RUN))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_TOP)/synth.v
@@ -57,11 +57,13 @@ ECO_LIBERTY  = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT
                  $(wildcard $(arras_amq_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
                $(arras_amq_MEM_LIBS) $(filter %_SS.lib,$(arras_amq_PORT_LIBS))
 
-$(ECO_TOP)/patch/patch.tcl: $(BUILD)/arras_amq/synth.v $(ECO_TOP)/synth.v $(arras_amq_FINAL).v scripts/eco_patch.py
+# u_port0's scan_in is fed by the top's chain segments in layout and by the
+# scan_in port in synthesis, so it is held out, as sign-off holds it.
+$(ECO_TOP)/patch/patch.tcl: $(ECO_TOP)/synth.v $(arras_amq_FINAL).v scripts/eco_patch.py
 	@mkdir -p $(@D)
 	@echo "ECO 1: patch"
-	@python3 scripts/eco_patch.py --old $(BUILD)/arras_amq/synth.v --new $(ECO_TOP)/synth.v \
-	  --routed $(arras_amq_FINAL).v --liberty $(ECO_LIBERTY) --out $@ --report $(@D)/patch.txt \
+	@python3 scripts/eco_patch.py --new $(ECO_TOP)/synth.v --routed $(arras_amq_FINAL).v --held 'u_port0/scan_in*' \
+	  --liberty $(ECO_LIBERTY) --out $@ --report $(@D)/patch.txt \
 	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/patch.log
 

@@ -4,23 +4,29 @@
 # ============================================================================
 """Derive a functional ECO patch.
 
-The old and new netlists are syntheses of the released and the patched RTL.
-Both are cut at the same points (ports, registers, latches, clock gates,
+The routed netlist of the released layout and the synthesis of the patched
+RTL are cut at the same points (ports, registers, latches, clock gates,
 macros and partitions, matched by instance name), and every net is given a
 signature by simulating its cone on random values at the cuts. A cut input
-whose signature differs between the two is a changed sink. Its new cone is
-copied from the new netlist, gate by gate, back to nets whose signature an
-old net has too and whose driver still stands in the routed netlist, which
-are reused. The patch lists the new cells, their connections and the sinks
-to move, as Tcl data for the layout's ECO stage, which proves nothing: the
-ECO netlist is checked for equivalence against the new synthesis after it.
+whose signature differs between the two is a changed sink. Where moving the
+loads of one routed net to a new function puts changed sinks right and
+leaves the others as they are, the patch does that. Other changed sinks
+take their new cone, copied gate by gate back to routed nets with the same
+signature, which are reused. ABC then proves the patched routed netlist
+equal to the new synthesis at every cut input. Where it finds a difference,
+the reused nets that its counterexample tells apart are copied instead, or
+the failing sinks' cones are copied back to the cut points, and the proof
+runs again. The patch lists the new cells, their connections, the rewired
+nets and the sinks to move, as Tcl data for the layout's ECO stage.
 """
 
 import argparse
 import gzip
 import hashlib
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -316,8 +322,9 @@ def random_bits(key):
 class Model:
     """Combinational view of a netlist cut at its sequential cells and boxes."""
 
-    def __init__(self, netlist, cells, boxes):
+    def __init__(self, netlist, cells, boxes, pattern=None):
         self.netlist = netlist
+        self.pattern = pattern
         self.driver = {}
         self.loads = defaultdict(list)
         self.sinks = {}
@@ -363,7 +370,10 @@ class Model:
                 stack.pop()
                 continue
             if current in self.sources:
-                self.values[current] = random_bits(self.sources[current])
+                if self.pattern is None:
+                    self.values[current] = random_bits(self.sources[current])
+                else:
+                    self.values[current] = MASK if self.pattern.get(self.sources[current]) else 0
                 stack.pop()
                 continue
             driver = self.driver.get(current)
@@ -407,13 +417,14 @@ def balanced(signature):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--old", required=True, help="synthesis of the released RTL")
     parser.add_argument("--new", required=True, help="synthesis of the patched RTL")
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--held", nargs="*", default=[], help="cut inputs left out, as INSTANCE/PIN with * allowed")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell and box views")
     parser.add_argument("--prefix", default="eco1_", help="name prefix of new cells and nets")
     parser.add_argument("--out", required=True, help="Tcl data of the patch")
     parser.add_argument("--report", required=True, help="text summary of the patch")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC, which proves the patch")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
@@ -425,15 +436,21 @@ def main():
         cell["compiled"] = {pin: compile(compile_function(expr, cell["pins"]), "liberty", "eval")
                             for pin, expr in cell["functions"].items()}
 
-    old = Model(Netlist(args.old), cells, boxes)
     new = Model(Netlist(args.new), cells, boxes)
     routed = Netlist(args.routed)
+    old = Model(routed, cells, boxes)
 
-    missing_sinks = sorted(set(old.sinks) ^ set(new.sinks))
+    # Cut inputs of the new synthesis, less those held out (scan hops that
+    # layout feeds from the chains). The routed netlist has more, such as
+    # the scan flops' SI and SE pins, which the change leaves alone.
+    held = [re.compile(re.escape(pattern).replace(r"\*", ".*")) for pattern in args.held]
+    compared = sorted(sink for sink in new.sinks
+                      if not any(pattern.fullmatch(sink[5:]) for pattern in held))
+    missing_sinks = [sink for sink in compared if sink not in old.sinks]
     if missing_sinks:
-        raise SystemExit(f"eco_patch: the netlists' cut points differ: {missing_sinks[:8]}")
+        raise SystemExit(f"eco_patch: cut inputs of the new netlist are not in the routed one: {missing_sinks[:8]}")
 
-    changed = sorted(sink for sink in new.sinks if old.value(old.sinks[sink]) != new.value(new.sinks[sink]))
+    changed = [sink for sink in compared if old.value(old.sinks[sink]) != new.value(new.sinks[sink])]
     if not changed:
         raise SystemExit("eco_patch: no cut input differs between the two netlists")
     for net in list(old.driver) + list(old.sources):
@@ -458,8 +475,8 @@ def main():
         if driver[0] != "assign" and driver[0] in old.gates:
             gate_outputs[driver[0]].append(net)
     sink_of_net = defaultdict(list)
-    for sink, net in old.sinks.items():
-        sink_of_net[net].append(sink)
+    for sink in compared:
+        sink_of_net[old.sinks[sink]].append(sink)
 
     def fanout(net):
         found = []
@@ -511,7 +528,7 @@ def main():
 
     # Each new function is tried on the old nets nearest to it in signature.
     # A trial whose fanout meets a taken one is tried again after it.
-    def trial_of(net, candidate, overlay, remaining):
+    def trial_of(net, candidate, overlay, remaining, keep=False):
         if net not in fanout_cache:
             fanout_cache[net] = fanout(net)
         downstream = fanout_cache[net]
@@ -525,7 +542,7 @@ def main():
                     fixed.add(sink)
                 elif sink not in remaining and not right:
                     broken += 1
-        return fixed, broken, trial, set(downstream) | {net}
+        return fixed, broken, (trial if keep else None), set(downstream) | {net}
 
     overlay = {}
     substitutions = []
@@ -536,20 +553,21 @@ def main():
         target = new.values[candidate]
         distances = sorted(((old.values[net] ^ target).bit_count(), net) for net in old_cone)
         for distance, net in distances[:NEIGHBOURS]:
-            if 0 < distance <= WIDTH:
+            if distance > 0:
                 pairs.append((net, candidate))
     trials = {}
     for pair in pairs:
         trials[pair] = trial_of(*pair, overlay, remaining)
     while remaining:
         best = None
-        for pair, (fixed, broken, trial, region) in trials.items():
+        for pair, (fixed, broken, _, region) in trials.items():
             if broken == 0 and len(fixed) >= LEAST_FIX and (best is None or len(fixed) > len(trials[best][0])):
                 best = pair
         if best is None:
             break
         net, candidate = best
-        fixed, broken, trial, region = trials.pop(best)
+        del trials[best]
+        fixed, broken, trial, region = trial_of(net, candidate, overlay, remaining, keep=True)
         overlay.update(trial)
         substitutions.append((net, candidate, len(fixed)))
         remaining -= fixed
@@ -578,69 +596,218 @@ def main():
             reference = ("pin", driver[0], driver[1])
         by_signature.setdefault(signature, reference)
 
-    new_cells = []
-    copied = {}
-    reused = {}
-    counter = [0]
+    def build_patch(strict_sinks):
+        """Rewires, moves and new cells. A strict sink's cone is copied back to
+        the cut points, reusing no old net."""
+        new_cells = []
+        copied = {}
+        copied_strict = {}
+        reused = {}
+        counter = [0]
 
-    def resolve(net):
-        if net in copied:
-            return ("new", copied[net])
-        if net.startswith("const:"):
-            raise SystemExit(f"eco_patch: constant {net} reaches a copied gate directly")
-        if net in new.sources:
-            source = new.sources[net]
-            if source.startswith("port:"):
-                return ("port", source[5:])
-            name, pin = source[5:].rsplit("/", 1)
-            if name not in routed.instances:
-                raise SystemExit(f"eco_patch: cut point {name} is not in the routed netlist")
-            return ("pin", name, pin)
-        signature = new.value(net)
-        reference = by_signature.get(signature) if balanced(signature) else None
-        if reference:
-            reused[net] = reference
-            if reference[0] == "source":
-                source = reference[1]
+        def resolve(net, strict=False):
+            memo = copied_strict if strict else copied
+            if net in memo:
+                return ("new", memo[net])
+            if net.startswith("const:"):
+                raise SystemExit(f"eco_patch: constant {net} reaches a copied gate directly")
+            if net in new.sources:
+                source = new.sources[net]
                 if source.startswith("port:"):
                     return ("port", source[5:])
                 name, pin = source[5:].rsplit("/", 1)
+                if name not in routed.instances:
+                    raise SystemExit(f"eco_patch: cut point {name} is not in the routed netlist")
                 return ("pin", name, pin)
-            return reference
-        name, pin = new.driver[net]
-        master, pins, cell = new.gates[name]
-        counter[0] += 1
-        cell_name = f"{args.prefix}{counter[0]}"
-        output_net = f"{args.prefix}net{counter[0]}"
-        copied[net] = output_net
-        outputs = [p for p, d in cell["pins"].items() if d == "output"]
-        if len(outputs) != 1:
-            raise SystemExit(f"eco_patch: {master} has {len(outputs)} outputs; copying it is not supported")
-        connections = [(pin, ("new", output_net))]
-        for input_pin, direction in cell["pins"].items():
-            if direction == "input" and input_pin in pins:
-                input_net = pins[input_pin]
-                if input_net.startswith("const:"):
-                    connections.append((input_pin, ("tie", input_net[-1])))
-                else:
-                    connections.append((input_pin, resolve(input_net)))
-        new_cells.append((cell_name, master, connections))
-        return ("new", output_net)
+            signature = new.value(net)
+            reference = None
+            if not strict and net not in banned and balanced(signature):
+                reference = by_signature.get(signature)
+            if reference:
+                reused[net] = reference
+                if reference[0] == "source":
+                    source = reference[1]
+                    if source.startswith("port:"):
+                        return ("port", source[5:])
+                    name, pin = source[5:].rsplit("/", 1)
+                    return ("pin", name, pin)
+                return reference
+            name, pin = new.driver[net]
+            master, pins, cell = new.gates[name]
+            counter[0] += 1
+            cell_name = f"{args.prefix}{counter[0]}"
+            output_net = f"{args.prefix}net{counter[0]}"
+            memo[net] = output_net
+            outputs = [p for p, d in cell["pins"].items() if d == "output"]
+            if len(outputs) != 1:
+                raise SystemExit(f"eco_patch: {master} has {len(outputs)} outputs; copying it is not supported")
+            connections = [(pin, ("new", output_net))]
+            for input_pin, direction in cell["pins"].items():
+                if direction == "input" and input_pin in pins:
+                    input_net = pins[input_pin]
+                    if input_net.startswith("const:"):
+                        connections.append((input_pin, ("tie", input_net[-1])))
+                    else:
+                        connections.append((input_pin, resolve(input_net, strict)))
+            new_cells.append((cell_name, master, connections))
+            return ("new", output_net)
 
-    rewires = []
-    for net, candidate, _ in substitutions:
-        name, pin = old.driver[net]
-        rewires.append((name, pin, resolve(candidate)))
+        rewires = []
+        for net, candidate, _ in substitutions:
+            name, pin = old.driver[net]
+            rewires.append((name, pin, resolve(candidate)))
 
-    moves = []
-    for sink in sorted(remaining):
-        target = resolve(new.sinks[sink])
-        if sink.startswith("port:"):
-            raise SystemExit(f"eco_patch: output port {sink[5:]} changes, which the ECO stage does not patch")
-        name, pin = sink[5:].rsplit("/", 1)
-        if name not in routed.instances:
-            raise SystemExit(f"eco_patch: changed sink {name} is not in the routed netlist")
-        moves.append((name, pin, target))
+        moves = []
+        for sink in sorted(remaining | strict_sinks):
+            if sink.startswith("port:"):
+                raise SystemExit(f"eco_patch: output port {sink[5:]} changes, which the ECO stage does not patch")
+            target = resolve(new.sinks[sink], sink in strict_sinks)
+            name, pin = sink[5:].rsplit("/", 1)
+            if name not in routed.instances:
+                raise SystemExit(f"eco_patch: changed sink {name} is not in the routed netlist")
+            moves.append((name, pin, target))
+        return new_cells, rewires, moves, reused
+
+    # ------------------------------------------------------------------------
+    # Proof: the old netlist with the patch against the new one, at every cut
+    # input, by combinational equivalence. A sink that fails is copied again
+    # with no reuse, until the proof passes.
+    # ------------------------------------------------------------------------
+
+    def net_of(reference):
+        if reference[0] in ("new", "port"):
+            return reference[1]
+        if reference[0] == "tie":
+            return f"const:{reference[1]}"
+        return old.netlist.instances[reference[1]][1][reference[2]]
+
+    def patched_netlist(new_cells, rewires, moves):
+        patched = Netlist.__new__(Netlist)
+        patched.ports = dict(old.netlist.ports)
+        patched.widths = dict(old.netlist.widths)
+        patched.assigns = list(old.netlist.assigns)
+        patched.instances = {name: (master, dict(pins)) for name, (master, pins) in old.netlist.instances.items()}
+        for name, pin, target in rewires:
+            moved_net = old.netlist.instances[name][1][pin]
+            target_net = net_of(target)
+            for other, (master, pins) in patched.instances.items():
+                cell = cells.get(master) or boxes.get(master)
+                for other_pin, net in pins.items():
+                    if net == moved_net and cell["pins"].get(other_pin) == "input":
+                        pins[other_pin] = target_net
+        for name, pin, target in moves:
+            patched.instances[name][1][pin] = net_of(target)
+        for cell_name, master, connections in new_cells:
+            patched.instances[cell_name] = (master, {pin: net_of(ref) for pin, ref in connections})
+        return patched
+
+    names = {}
+
+    def blif_name(key, kind):
+        if key not in names:
+            names[key] = f"{kind}{len(names)}"
+        return names[key]
+
+    def write_blif(model, path, source_keys, sink_keys):
+        lines = [".model cut", ".inputs " + " ".join(blif_name(k, "i") for k in source_keys),
+                 ".outputs " + " ".join(blif_name(k, "o") for k in sink_keys)]
+        net_names = {}
+
+        def name_of(net):
+            if net in model.sources:
+                return blif_name(model.sources[net], "i")
+            if net not in net_names:
+                net_names[net] = f"n{len(net_names)}"
+                driver = model.driver.get(net)
+                if net.startswith("const:"):
+                    lines.append(f".names {net_names[net]}" + ("\n1" if net.endswith("1") else ""))
+                elif driver is None:
+                    lines.append(f".names {net_names[net]}")
+                elif driver[0] == "assign":
+                    lines.append(f".names {name_of(driver[1])} {net_names[net]}\n1 1")
+            return net_names[net]
+
+        truth = {}
+        for name, (master, pins, cell) in model.gates.items():
+            inputs = [p for p, d in cell["pins"].items() if d == "input" and p in pins]
+            for pin, code in cell["compiled"].items():
+                if pin not in pins:
+                    continue
+                key = (master, pin, tuple(inputs))
+                if key not in truth:
+                    rows = []
+                    for row in range(1 << len(inputs)):
+                        values = {p: (row >> index) & 1 for index, p in enumerate(inputs)}
+                        if eval(code, {"MASK": 1}, {"v": values}) & 1:
+                            rows.append("".join(str((row >> index) & 1) for index in range(len(inputs))) + " 1"
+                                        if inputs else "1")
+                    truth[key] = rows
+                rows = truth[key]
+                header = " ".join([name_of(pins[p]) for p in inputs] + [name_of(pins[pin])])
+                lines.append(f".names {header}" + ("\n" + "\n".join(rows) if rows else ""))
+        for key in sink_keys:
+            lines.append(f".names {name_of(model.sinks[key])} {blif_name(key, 'o')}\n1 1")
+        lines.append(".end")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    source_keys = sorted(set(old.sources.values()) | set(new.sources.values()))
+    sink_keys = compared
+    proof_dir = os.path.join(os.path.dirname(os.path.abspath(args.out)), "proof")
+    os.makedirs(proof_dir, exist_ok=True)
+    write_blif(new, f"{proof_dir}/new.blif", source_keys, sink_keys)
+    strict_sinks = set()
+    banned = set()
+    for attempt in range(1, 41):
+        new_cells, rewires, moves, reused = build_patch(strict_sinks)
+        write_blif(Model(patched_netlist(new_cells, rewires, moves), cells, boxes), f"{proof_dir}/patched.blif",
+                   source_keys, sink_keys)
+        run = subprocess.run([args.abc, "-c", f"cec -T 1800 -C 1000000 {proof_dir}/new.blif {proof_dir}/patched.blif"],
+                             capture_output=True, text=True, timeout=3600)
+        with open(f"{proof_dir}/cec{attempt}.log", "w") as handle:
+            handle.write(run.stdout + run.stderr)
+        if "Networks are equivalent" in run.stdout:
+            print(f"eco_patch: proof {attempt}: the patched netlist equals the new one at all {len(sink_keys)} "
+                  f"cut inputs")
+            break
+        failed = re.search(r"Verification failed for at least \d+ outputs:(.*)", run.stdout)
+        if not failed:
+            raise SystemExit(f"eco_patch: the equivalence run gave no verdict, see {proof_dir}/cec{attempt}.log")
+        by_name = {name: key for key, name in names.items()}
+        failing = {by_name[name] for name in failed.group(1).split() if name in by_name}
+        pattern_text = re.search(r"Input pattern:(.*)", run.stdout)
+        if not failing or not pattern_text:
+            raise SystemExit(f"eco_patch: proof {attempt} failed without a readable counterexample, "
+                             f"see {proof_dir}/cec{attempt}.log")
+
+        # A reused old net that differs from its new twin on the counterexample
+        # is banned from reuse. Where none does, the failing sinks are copied
+        # back to the cut points.
+        pattern = {}
+        for item in pattern_text.group(1).split():
+            name, value = item.split("=")
+            pattern[by_name[name]] = value == "1"
+        old_on_pattern = Model(old.netlist, cells, boxes, pattern)
+        new_on_pattern = Model(new.netlist, cells, boxes, pattern)
+        false_matches = set()
+        for net, reference in reused.items():
+            if reference[0] == "source":
+                continue
+            old_net = old.netlist.instances[reference[1]][1][reference[2]]
+            if old_on_pattern.value(old_net) != new_on_pattern.value(net):
+                false_matches.add(net)
+        if false_matches - banned:
+            banned |= false_matches
+            print(f"eco_patch: proof {attempt} fails at {sorted(failing)[:2]}; {len(false_matches)} reused nets "
+                  f"differ on its counterexample and are copied instead")
+            continue
+        if failing <= strict_sinks:
+            raise SystemExit(f"eco_patch: proof {attempt} fails at {sorted(failing)[:4]}, which are copied already")
+        print(f"eco_patch: proof {attempt} fails at {sorted(failing)[:2]} with no false reuse on its "
+              f"counterexample; copying the cones of those sinks back to the cut points")
+        strict_sinks |= failing
+    else:
+        raise SystemExit("eco_patch: the patch was not proved after 40 attempts")
 
     def tcl_reference(reference):
         if reference[0] == "new":
@@ -665,6 +832,56 @@ def main():
             handle.write(f"  {{{{{db_name(name)}}} {pin} {tcl_reference(target)}}}\n")
         handle.write("}\n")
 
+    # ------------------------------------------------------------------------
+    # Expected layout figures: the routed netlist's cells that the change
+    # leaves without loads, and the nets whose pins change
+    # ------------------------------------------------------------------------
+
+    routed_loads = defaultdict(set)
+    routed_driver = {}
+    for name, (master, pins) in routed.instances.items():
+        cell = cells.get(master) or boxes.get(master)
+        if cell is None:
+            continue
+        for pin, net in pins.items():
+            if cell["pins"].get(pin) == "output":
+                routed_driver[net] = name
+            else:
+                routed_loads[net].add((name, pin))
+    changed_nets = set()
+    for name, pin, target in rewires:
+        net = routed.instances[name][1][pin]
+        changed_nets.add(net)
+        routed_loads[net] = set()
+    for name, pin, target in moves:
+        for net, loads in routed_loads.items():
+            if (name, pin) in loads:
+                loads.discard((name, pin))
+                changed_nets.add(net)
+                break
+    swept = set()
+    queue = [net for net in changed_nets]
+    while queue:
+        net = queue.pop()
+        name = routed_driver.get(net)
+        if name is None or name in swept or routed_loads[net] or net in routed.ports:
+            continue
+        master, pins = routed.instances[name]
+        cell = cells.get(master)
+        if cell is None or cell["sequential"] or not cell["functions"]:
+            continue
+        outputs = [n for p, n in pins.items() if cell["pins"].get(p) == "output"]
+        if any(routed_loads[n] or n in routed.ports for n in outputs):
+            continue
+        swept.add(name)
+        for pin, input_net in pins.items():
+            if cell["pins"].get(pin) == "input":
+                routed_loads[input_net].discard((name, pin))
+                changed_nets.add(input_net)
+                queue.append(input_net)
+    new_nets = {f"{args.prefix}net{index}" for index in range(len(new_cells))}
+    ties = sum(1 for _, _, connections in new_cells for _, ref in connections if ref[0] == "tie")
+
     masters = defaultdict(int)
     for _, master, _ in new_cells:
         masters[master] += 1
@@ -675,11 +892,16 @@ def main():
         handle.write(f"rewired nets    {len(rewires)}\n")
         for net, candidate, fixed in substitutions:
             handle.write(f"  loads of {net} ({'/'.join(old.driver[net])}) take a new function, {fixed} sinks\n")
-        handle.write(f"moved sinks     {len(moves)}\n")
+        handle.write(f"moved sinks     {len(moves)} ({len(strict_sinks)} copied without reuse after a failed proof)\n")
         handle.write(f"new cells       {len(new_cells)}\n")
         for master, count in sorted(masters.items()):
             handle.write(f"  {count:5d} {master}\n")
         handle.write(f"reused nets     {len(reused)}\n")
+        handle.write(f"expected layout figures, before repair\n")
+        handle.write(f"  cells added   {len(new_cells) + ties} ({ties} of them ties)\n")
+        handle.write(f"  cells removed {len(swept)} (left without loads in the routed netlist)\n")
+        handle.write(f"  nets changed  {len(changed_nets) + len(new_nets)} ({len(new_nets)} new, "
+                     f"{len(changed_nets)} standing nets whose pins change)\n")
         handle.write(f"signatures      {EVEN} random values per cut point with ones at 1/2, {SPARSE} at 1/8, {SPARSE} at 7/8\n")
     print(f"eco_patch: {len(changed)} changed sinks, {len(rewires)} rewired nets, {len(moves)} moved sinks, "
           f"{len(new_cells)} new cells, {len(reused)} reused nets")
