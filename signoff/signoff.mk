@@ -10,10 +10,24 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 # Function checks on the sources
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-bench
+# The two levels' runs go side by side, the partition's with the cores that
+# the top's leaves free, and the partition's output follows the top's.
+SIGNOFF_CORES     ?= $(shell nproc)
+SIGNOFF_SIDE_JOBS  = $(shell echo $$(( $(SIGNOFF_CORES) > $(SIGNOFF_JOBS) + 1 ? $(SIGNOFF_CORES) - $(SIGNOFF_JOBS) : 1 )))
+
+.PHONY: signoff-bench signoff-bench-eco1
 signoff-bench:
-	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/amq_port.bench
-	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/arras_amq.bench
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_SIDE_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/amq_port.bench > $(SIGNOFF_OUT)/amq_port.bench.log 2>&1 & partition=$$!; \
+	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS) \
+	  --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/arras_amq.bench; top=$$?; \
+	wait $$partition; status=$$?; cat $(SIGNOFF_OUT)/amq_port.bench.log; \
+	test $$top -eq 0 -a $$status -eq 0
+
+# ECO 1's patched design and testbench
+signoff-bench-eco1: $(ECO_SRC)/applied.md5
+	$(SIGNOFF) run signoff/arras_amq_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/arras_amq_eco1.bench
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -41,7 +55,7 @@ signoff-arras_amq: signoff-amq_port
 
 # Each step runs even when an earlier one failed, so that one landing shows
 # every miss; the last line counts them.
-CI_STEPS := signoff-bench amq_port equiv equiv-bad xcheck xcheck-bad \
+CI_STEPS := signoff-bench signoff-bench-eco1 amq_port equiv equiv-bad xcheck xcheck-bad \
             check-floorplan-amq_port check-floorplan-negative \
             scan-sim-amq_port scan-sim-fault-amq_port signoff-early
 
