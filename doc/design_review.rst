@@ -10,7 +10,9 @@ R13 to R17 are cases found while the specification was written, R18 and R19 were
 R20 to R26 were found while both levels were closed for hand-off. R27 to R37 come from the review of the spread top
 floorplan of release 1.1, given only the requirements, the specification and the plan, and R38 was found in its runs.
 R39 to R43 come from the review of the top's clock structure of release 1.2, given only the requirements and the
-specification with its new section 17.5, and R44 to R51 were found in the runs and tests of that release.
+specification with its new section 17.5, and R44 to R51 were found in the runs and tests of that release. R52 to R59 come
+from the review of ECO 1, given only the requirements, the specification and the change, with worked cases, and R60 is
+the hazard that ECO 1 removes, shown by the protocol models and the bench.
 Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
 their plusarg (test=NAME), flow runs by their stage or their run record's title, and the protocol models and the capture
 mask by their make targets. Section numbers refer to the ARRAS-AMQ specification.
@@ -221,4 +223,43 @@ R50  medium    Three partition mutants survived the bench of release 1.1:   The 
 R51  low       A sign-off run with --only power read the top's power as     The record is renewed only by a whole       run record 'release 1.2',
                101.1 mW, where a whole run reads 107.0 mW, and a record     recorded run.                               section 6
                renewed from it failed the whole run's record check.
+R52  medium    A refusal in the cycle after a closing commit to the same    The test reads the batch messages field of  tb test=refusals (closing commit
+               ring must find the batch empty. With the seal timers' open   the row that I3 uses, from the macro or     then refusal, both slot states);
+               flag, which changes at I4, as the test for messages, it      the bypass (section 8.4).                   make model (eco1 pipeline runs)
+               would close an empty batch and send a doorbell of 0 words
+               (ECO 1).
+R53  high      A refusal that finds the slot full marks the batch due with  The due flag is a flop of its own beside    tb test=refusals (db_ready held
+               reason 0. A design that codes 'not due' as reason 0 would    its 2-bit reason, and a seal of a due       low, one reason-0 doorbell after
+               never mark it due, or would close it for age (ECO 1).        batch takes the stored reason, 0 included   the slot drains)
+                                                                            (sections 8.4 and 10).
+R54  medium    A refusal on a head one cycle old closes the open batch      Accepted and stated (section 8.4,           tb test=refusals (head return
+               with reason 0 while the ring has just gained room (ECO 1).   interface document section 5). The          swept against the grant)
+                                                                            reference model allows for the head of the
+                                                                            cycle before.
+R55  low       A seal op granted before a close reaches I3 after it, and    No change to the design, which ECO 1        make model (eco1 pipeline runs,
+               can seal the next batch at once with reason 3, so reason 3   leaves as it is. Listed in the integration  with the age check that accepts
+               does not prove that a batch aged. Release 1.2 has the same   notes' known weaknesses and the protocol    it and a cover of it)
+               race, and ECO 1 makes it more frequent.                      models document.
+R56  medium    A ring with no reachable limit and no age seal keeps its     Stated in interface section 4.1: software   tb test=misconfigured (final
+               ports alive with ECO 1, but its last open batch is           that needs every message delivered keeps    RING_AGE write flushes exactly
+               announced only when later traffic to it is refused.          the ring rule, and a RING_AGE write         the open batch)
+                                                                            flushes the open batch.
+R57  medium    Reason 0 is new to the doorbell, and a check that reasons    Section 12.2 lists reason 0 as ECO 1's,     tb test=workload, ring_full and
+               are non-zero or that batches reach their count limit is now  and interface section 4.1 tells software    misconfigured; reference model's
+               wrong. Rings with limits also get short reason-0 batches     to accept it on every ring. The reference   reason-0 checks
+               when the cores return heads slowly.                          model checks that a reason-0 batch reached
+                                                                            no limit and that a waiting message did
+                                                                            not fit.
+R58  high      The I4 of a refused op that closes must write the            The I4 close work follows the close flag    tb scoreboard (each batch starts
+               descriptor and the closed end and no payload. Qualified by   alone, and the payload write the commit     at the previous end, sequence
+               a commit, the slot would send its previous descriptor again  (section 8.4).                              steps by one); tb
+               (ECO 1).                                                                                                 test=counterexample
+R59  low       The ID register's reset value and the concurrent-requests    ID reads 0x414D5102 with ECO 1. The table   tb test=regs and resets
+               table change with ECO 1, although the register map does      has rows for a refusal for room meeting
+               not.                                                         another op and a head return, marked as
+                                                                            ECO 1's.
+R60  high      On release 1.2's rules a ring with no limit and no age seal  ECO 1's close on a refusal for room         make model (eco1 stall runs fail
+               stops its ports: the models' stall runs and the bench's      (section 8.4).                              on release 1.2's rule, eco1 runs
+               misconfigured run fail there, as the change intends.                                                     pass); tb test=misconfigured and
+                                                                                                                        counterexample
 ===  ========  ===========================================================  ==========================================  ================================

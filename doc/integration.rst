@@ -295,6 +295,10 @@ The handler cores must follow the rules below.
 3. db_ready may be held low for any time. Batches then wait in their rings' doorbell slots, and further messages to a
    ring whose slot is full are refused once its next batch is due, so a core that stops taking doorbells stops its
    rings.
+4. A core accepts every close reason of the specification's section 12.2. With ECO 1 that includes reason 0 (ring
+   full), which any ring gives when a message does not fit while the ring's open batch holds messages, limits or not.
+   A reason-0 batch is read and its head returned like any other. ID reads 0x414D5102 with ECO 1 and 0x414D5101 in
+   release 1.2, so software can tell which rule applies.
 
 The register ring host keeps one frame outstanding and waits up to 128 ring_clk cycles for the response, as the
 interface document's section 3.6 says. A frame sent before the previous response has arrived can be dropped without a
@@ -327,8 +331,9 @@ order.
 1. Wait for STATUS bit 0 (initialization done), which is set within 300 core cycles of the release of core_rst_n.
 2. Write CONTROL if a tick period other than 1 us is wanted.
 3. Write RING_LIMITS and RING_AGE of every ring in use. Every ring that a handler will name needs a non-zero age
-   limit or a small enough count limit, as section 4.1 of the interface document states, or a full ring stops the
-   ports that send to it.
+   limit or a small enough count limit, as section 4.1 of the interface document states. In release 1.2 a full ring
+   without them stops the ports that send to it. With ECO 1 the ports keep running, since a message refused for room
+   closes the ring's open batch, but the last batch of such a ring waits until later traffic to it is refused.
 4. Write the handler map through HMAP_INDEX and HMAP_DATA.
 
 A port reset may be applied alone at any time, and the other ports and the top keep running. A core reset alone
@@ -575,4 +580,11 @@ The limits below are known and not mended in this hand-off.
    survivors: the port reset held at 1 at the header check's held final position (make proof-hdr-check) and one port
    FIFO entry's clock gate on the inverted port clock (make proof-fifo-entry, k-induction on six groups of lemmas with
    both clocks free, about six minutes). The three proofs cover functional mode only, with scan_en and test_mode at 0.
+7. A seal op granted for a ring's batch reaches I3 three cycles later. If a commit, or with ECO 1 a refusal for room,
+   has closed that batch and a new one has opened in between, the seal closes or marks due the new batch at once with
+   reason 3, so reason 3 does not prove that a batch reached its age. Release 1.2 has the same race, which ECO 1 makes
+   more frequent. The protocol models accept it in their age check and cover it (protocol models document, ECO 1).
+8. With ECO 1, batch sizes on every ring depend on how soon the cores return heads: under back-pressure a ring with a
+   count limit gets reason-0 batches shorter than its limit. A ring with neither limit nor age seal announces its last
+   open batch only when later traffic to it is refused, or when RING_AGE is written, which flushes it.
 

@@ -439,9 +439,11 @@ Refusal for room and another op on one ring     ECO 1. The ops pass I3 in grant 
                                                 nothing. A seal after a refusal that closed does nothing, and a seal
                                                 that finds the batch due closes it with reason 0 once the slot is
                                                 empty.
-Head return and refusal for room on one ring    ECO 1. A refusal that uses the old head (see the head return row)
-                                                closes the open batch as any refusal for room does, so the batch is
-                                                announced early with reason 0. Which of the two happens is free.
+Head return and refusal for room on one ring    ECO 1. An op whose I3 begins before edge E + 2 uses the old head
+                                                (see the head return row). If it is refused for room, it closes the
+                                                open batch as any refusal for room does, so the batch is announced
+                                                early with reason 0 although the new head would have let the message
+                                                fit.
 CONTROL, RING_LIMITS or RING_AGE write          The write is applied at one core_clk edge. Limits are read in I2, so
 in traffic                                      an op in I2 or I3 at that edge may use either value, and the order
                                                 is free.
