@@ -67,8 +67,10 @@ eqcheck-arras_amq-eco1-synth: $(ECO_TOP)/synth.v $(ECO_SRC)/applied.md5 $(EQUIV_
 	@$(EQUIV_COMMAND) $(arras_amq_eco1_EQUIV_WORDS) -netlist $(ECO_TOP)/synth.v -hints $(ECO_TOP)/synth_stages \
 	  -work $(EQUIV_OUT)/arras_amq_eco1/synth
 
-eqcheck-arras_amq-eco1: $(ECO_TOP)/final.v $(ECO_SRC)/applied.md5 $(EQUIV_JOB)
-	@echo "equivalence of ECO 1's routed netlist (amq_port boxed) with the patched RTL"
-	@$(EQUIV_COMMAND) $(arras_amq_eco1_EQUIV_WORDS) -netlist $(ECO_TOP)/final.v -hints $(ECO_TOP)/synth_stages \
+# The routed netlist is compared with the patched synthesis, register by
+# register, and the synthesis with the RTL by the target above.
+eqcheck-arras_amq-eco1: $(ECO_TOP)/final.v $(ECO_TOP)/synth.v $(ECO_SRC)/applied.md5 $(EQUIV_JOB)
+	@echo "equivalence of ECO 1's routed netlist (amq_port boxed) with the patched synthesis"
+	@$(EQUIV_COMMAND) $(arras_amq_eco1_EQUIV_WORDS) -netlist $(ECO_TOP)/final.v -golden $(ECO_TOP)/synth.v \
 	  -constants "scan_en=0 test_mode=0" -remove_ports "scan_out" -tie_pins "u_port0/scan_in" \
 	  -work $(EQUIV_OUT)/arras_amq_eco1/final

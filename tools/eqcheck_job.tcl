@@ -15,6 +15,7 @@ set settings [dict create \
   blackboxes   "" \
   box_libs     "" \
   tie_pins     "" \
+  golden       "" \
   checker      eqcheck \
   budget       600 \
   threads      4 \
@@ -91,6 +92,9 @@ foreach path $rtl {
   lappend sources [exec realpath $path]
 }
 set netlist [exec realpath $netlist]
+if {$golden ne ""} {
+  set golden [exec realpath $golden]
+}
 if {$hints ne ""} {
   if {![file isdirectory $hints]} {
     error "eqcheck_job.tcl: hint folder $hints is missing"
@@ -127,23 +131,26 @@ set x_findings [llength [regexp -all -inline -line {^(x|undriven|full_case|paral
 # Netlist copy
 # ----------------------------------------------------------------------------
 
-set text [read_text $netlist]
-if {![regexp -indices "module $top\\s*\\(\[^;\]*\\);" $text header_span]} {
-  error "eqcheck_job.tcl: no module $top in $netlist"
-}
-set header [string range $text {*}$header_span]
-set body   [string range $text [expr {[lindex $header_span 1] + 1}] end]
-
 # Scan outputs leave the port list, and their nets stay as wires
-foreach port $remove_ports {
-  if {![regsub "\\m$port\\M,?\\s*" $header {} header]} {
-    error "eqcheck_job.tcl: port $port is not in the header of $top"
+proc without_ports {path top remove_ports} {
+  set text [read_text $path]
+  if {![regexp -indices "module $top\\s*\\(\[^;\]*\\);" $text header_span]} {
+    error "eqcheck_job.tcl: no module $top in $path"
   }
-  if {![regsub "(\\n\\s*)output(\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;)" $body {\1wire\2} body]} {
-    error "eqcheck_job.tcl: no output declaration of $port in $top"
+  set header [string range $text {*}$header_span]
+  set body   [string range $text [expr {[lindex $header_span 1] + 1}] end]
+  foreach port $remove_ports {
+    if {![regsub "\\m$port\\M,?\\s*" $header {} header]} {
+      error "eqcheck_job.tcl: port $port is not in the header of $top"
+    }
+    if {![regsub "(\\n\\s*)output(\\s+(\\\[\[^\]\]*\\\]\\s*)?$port\\s*;)" $body {\1wire\2} body]} {
+      error "eqcheck_job.tcl: no output declaration of $port in $top"
+    }
   }
+  regsub {,(\s*)\)\s*;$} $header {\1);} header
+  return [list [string range $text 0 [expr {[lindex $header_span 0] - 1}]] $header $body]
 }
-regsub {,(\s*)\)\s*;$} $header {\1);} header
+lassign [without_ports $netlist $top $remove_ports] prefix header body
 
 # Negative test: one AND gate becomes an OR gate
 if {$mutate} {
@@ -156,7 +163,7 @@ if {$mutate} {
   puts "eqcheck_job: gate $gate changed from AND2x2_ASAP7_75t_$flavour to OR2x2_ASAP7_75t_$flavour"
 }
 
-set net_text "[string range $text 0 [expr {[lindex $header_span 0] - 1}]]$header$body"
+set net_text "$prefix$header$body"
 
 # Box input pins tied to 0 in both designs, as sign-off holds them
 proc tie_pin {text inst pin width} {
@@ -166,7 +173,13 @@ proc tie_pin {text inst pin width} {
   }
   return $text
 }
-set ref_text [read_text in/ref.v]
+# A golden netlist, where one is given, stands in for the reference, whose
+# box declarations are still used
+if {$golden ne ""} {
+  set ref_text [join [without_ports $golden $top $remove_ports] ""]
+} else {
+  set ref_text [read_text in/ref.v]
+}
 foreach tie $tie_pins {
   lassign [split $tie /] inst pin
   if {![regexp "\\m$inst\\s*\\(\[^;\]*?\\.$pin\\s*\\(\\s*\\{(\[^()\]*)\\}\\s*\\)" $net_text -> bits]} {
@@ -207,9 +220,14 @@ lappend job "  - \['in/net.v', 'in/ref.v.boxes'\]"
 lappend job "verilog_design1_top: '$top'"
 lappend job "verilog_design2_top: '$top'"
 lappend job "liberty_files: [quoted_list $libraries]"
-lappend job "mode: replace"
-lappend job "golden_x: free"
-lappend job "coarse_cells: true"
+if {$golden ne ""} {
+  lappend job "mode: settled"
+  lappend job "coarse_cells: false"
+} else {
+  lappend job "mode: replace"
+  lappend job "golden_x: free"
+  lappend job "coarse_cells: true"
+}
 lappend job "clock: [quoted_list $clocks]"
 if {[llength $clocks] > 1} {
   lappend job "control_rule: off"
@@ -282,7 +300,7 @@ puts [join $summary \n]
 # on exit 1 with NOT-EQUIVALENT, never on a run that gave no answer.
 if {$expect eq "equivalent"} {
   if {$exit_code == 0 && $verdict eq "EQUIVALENT"} {
-    puts "eqcheck_job: $top is equivalent to its RTL"
+    puts "eqcheck_job: $top is equivalent to [expr {$golden ne "" ? $golden : "its RTL"}]"
     exit 0
   }
   puts "eqcheck_job: $top FAILED (exit $exit_code, verdict $verdict), see [file join $work out]"
