@@ -31,6 +31,7 @@ include scripts/correlate.mk
 include scripts/handoff.mk
 include tools/checks_tools.mk
 include model/murphi/model.mk
+include eco/murphi.mk
 include tb/bench.mk
 include tests/cases/proofs/proofs.mk
 

@@ -130,5 +130,3 @@ eco-frozen-check: $(ECO_TOP)/final.def $(arras_amq_FINAL).def
 	  || { diff signoff/arras_amq_eco1.frozen.toml $(ECO_TOP)/frozen.toml | head -20; \
 	       echo "ECO 1: the layout's removed and moved cells differ from signoff/arras_amq_eco1.frozen.toml"; exit 1; }
 	@echo "ECO 1: frozen table matches the layout"
-
-include eco/murphi.mk
