@@ -93,9 +93,12 @@ $(HANDOFF_OUT)/$(1)/$(1)_SS.spef: $(HANDOFF_OUT)/stamps/$(1).md5 scripts/handoff
 $(HANDOFF_OUT)/$(1)/$(1)_TT.spef $(HANDOFF_OUT)/$(1)/$(1)_FF.spef: $(HANDOFF_OUT)/$(1)/$(1)_SS.spef
 	ln -f $$< $$@
 
-# Each mode's constraints as the level's sign-off configuration names them
-$(HANDOFF_OUT)/$(1)/$(1).func.sdc: signoff/$(1).toml $(HANDOFF_OUT)/stamps/$(1).md5 scripts/handoff_inputs.py
-	python3 -B scripts/handoff_inputs.py sdc --config signoff/$(1).toml --level $(1) --out $$(@D)
+# Each mode's constraints as the level's sign-off configuration and the
+# files that it includes name them
+$(HANDOFF_OUT)/$(1)/$(1).func.sdc: signoff/$(1).toml $(wildcard signoff/$(1).*.toml) $(HANDOFF_OUT)/stamps/$(1).md5 \
+                                   scripts/handoff_inputs.py
+	python3 -B scripts/handoff_inputs.py sdc --config signoff/$(1).toml --define floorplan=$(TOP_FLOORPLAN) \
+	  --level $(1) --out $$(@D)
 	@test -s $$@ || { echo "signoff/$(1).toml names no func mode"; exit 1; }
 endef
 

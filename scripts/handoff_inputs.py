@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import glob
 import hashlib
 import json
 import os
@@ -24,10 +25,42 @@ def sha256(path):
 # Constraints as sign-off reads them
 # ----------------------------------------------------------------------------
 
+class ConfigError(Exception):
+    pass
+
+
+def read_config(path, values):
+    """A configuration and the files it includes, in the order sign-off reads them."""
+    try:
+        with open(path, "rb") as file:
+            config = tomllib.load(file)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ConfigError(f"{path} can't be read ({error})")
+    values = {**config.get("vars", {}), **values}
+    included = config.get("include", [])
+    configs = [config]
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in values.items():
+            name = name.replace(f"${key}", str(value))
+        name = os.path.expandvars(name)
+        if "$" in name:
+            raise ConfigError(f"{path}: include {name} names an unknown variable")
+        paths = sorted(glob.glob(name))
+        if not paths:
+            raise ConfigError(f"{path}: include {name} matches no file")
+        for included_path in paths:
+            configs += read_config(included_path, values)
+    return configs
+
+
 def copy_sdc(args):
-    with open(args.config, "rb") as file:
-        config = tomllib.load(file)
-    modes = config.get("mode", [])
+    values = dict(pair.partition("=")[::2] for pair in args.define)
+    try:
+        configs = read_config(args.config, values)
+    except ConfigError as error:
+        print(error, file=sys.stderr)
+        return 1
+    modes = [mode for config in configs for mode in config.get("mode", [])]
     if not modes:
         print(f"{args.config} has no [[mode]] entry", file=sys.stderr)
         return 1
@@ -111,6 +144,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     sdc = commands.add_parser("sdc", help="copy each mode's SDC of a sign-off configuration")
     sdc.add_argument("--config", required=True)
+    sdc.add_argument("--define", nargs="*", default=[], metavar="NAME=VALUE", help="as signoff run -D")
     sdc.add_argument("--level", required=True)
     sdc.add_argument("--out", required=True)
     spef = commands.add_parser("signoff-spef", help="sign-off's SPEF of a corner, if made from this DEF")
