@@ -12,16 +12,18 @@ include tools/scan.mk
 include flow/common/flow.mk
 
 # ----------------------------------------------------------------------------
-# Levels
+# Levels and the top's ECO
 # ----------------------------------------------------------------------------
 
 include flow/amq_port/amq_port.mk
 include flow/arras_amq/arras_amq.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
+include scripts/top_layout.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/correlate.mk
@@ -30,7 +32,6 @@ include tools/checks_tools.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include tests/cases/proofs/proofs.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

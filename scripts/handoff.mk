@@ -2,12 +2,11 @@
 # handoff.mk  Hand-off views, their read-back and the hold reports
 # ============================================================================
 
-HANDOFF_OUT       := $(BUILD)/handoff
+HANDOFF_OUT       := $(BUILD)/handoff$(OWN_SUFFIX)
 HANDOFF_LEVELS    := amq_port arras_amq
 HANDOFF_PARTITION := amq_port
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift
-HANDOFF_SIGNOFF   := $(BUILD)/signoff
 HANDOFF_CHECKS    := $(HANDOFF_OUT)/checks
 HANDOFF_HOLD      := $(HANDOFF_OUT)/hold
 HANDOFF_CASES     := $(HANDOFF_OUT)/cases
@@ -42,8 +41,9 @@ handoff_expect = mkdir -p $(dir $(1)) && { if $(2) > $(1) 2>&1; then grep -E '$(
 
 # The hand-off never starts a flow stage. It takes each level's final files
 # as they stand, after checking that every stage stamp of the level still
-# matches its input files, so that no stage would run again.
-handoff_finals = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds
+# matches its input files, so that no stage would run again. The top's are
+# those of scripts/top_layout.mk.
+handoff_finals = $(foreach suffix,odb def v gds,$(call layout_dir,$(1))/final.$(suffix))
 
 HANDOFF_amq_port_VIEWS  := $(arras_amq_PORT_LEF) $(arras_amq_PORT_LIBS)
 HANDOFF_arras_amq_VIEWS :=
@@ -54,12 +54,12 @@ $(HANDOFF_OUT)/stamps/$(1).md5: FORCE
 	@for file in $(call handoff_finals,$(1)) $(HANDOFF_$(1)_VIEWS); do \
 	  test -s $$$$file || { echo "$$$$file is missing: build the level's final layout and views first"; exit 1; }; \
 	done
-	@for stamp in $(BUILD)/$(1)/stamps/*.md5; do \
+	@for stamp in $(call layout_dir,$(1))/stamps/*.md5; do \
 	  stale=$$$$(grep -v ' -$$$$' $$$$stamp | md5sum -c --quiet 2>/dev/null | sed 's/: FAILED.*//'); \
 	  test -z "$$$$stale" || { echo "$$$$stamp no longer matches $$$$stale: the layout of $(1) is stale"; exit 1; }; \
 	done
-	@for file in $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds; do \
-	  test ! $(BUILD)/$(1)/final.def -nt $$$$file || { echo "$$$$file is older than the final DEF"; exit 1; }; \
+	@for file in $(call layout_dir,$(1))/final.v $(call layout_dir,$(1))/final.gds; do \
+	  test ! $(call layout_dir,$(1))/final.def -nt $$$$file || { echo "$$$$file is older than the final DEF"; exit 1; }; \
 	done
 	$$(call write_stamp,$(call handoff_finals,$(1)) $(HANDOFF_$(1)_VIEWS),$(1))
 endef
@@ -80,7 +80,7 @@ HANDOFF_$(1)_FILES := $(foreach suffix,odb def v gds lef,$(HANDOFF_OUT)/$(1)/$(1
 # Database, DEF, netlist and GDS as the flow wrote them
 $(HANDOFF_OUT)/$(1)/$(1).%: $(HANDOFF_OUT)/stamps/$(1).md5
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.$$* $$@
+	cp $(call layout_dir,$(1))/final.$$* $$@
 
 # One extraction serves every corner, since the kit has one set of wire
 # rules; the corner files are links to it.
@@ -88,18 +88,18 @@ $(HANDOFF_OUT)/$(1)/$(1)_SS.spef: $(HANDOFF_OUT)/stamps/$(1).md5 scripts/handoff
 	@mkdir -p $$(@D) $(HANDOFF_OUT)/logs
 	@echo "$(1): parasitics"
 	@$$(call handoff_cmd,$(HANDOFF_OUT)/logs/$(1)_spef.log,\
-	  LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def SPEF=$$@ MACRO_LEFS="$(2)" $$(HANDOFF_EXTRACT) scripts/handoff_spef.tcl)
+	  LEVEL=$(1) DEF=$(call layout_dir,$(1))/final.def SPEF=$$@ MACRO_LEFS="$(2)" $$(HANDOFF_EXTRACT) scripts/handoff_spef.tcl)
 
 $(HANDOFF_OUT)/$(1)/$(1)_TT.spef $(HANDOFF_OUT)/$(1)/$(1)_FF.spef: $(HANDOFF_OUT)/$(1)/$(1)_SS.spef
 	ln -f $$< $$@
 
 # Each mode's constraints as the level's sign-off configuration and the
 # files that it includes name them
-$(HANDOFF_OUT)/$(1)/$(1).func.sdc: signoff/$(1).toml $(wildcard signoff/$(1).*.toml) $(HANDOFF_OUT)/stamps/$(1).md5 \
+$(HANDOFF_OUT)/$(1)/$(1).func.sdc: $(call signoff_config,$(1)) $(wildcard signoff/$(1).*.toml) $(HANDOFF_OUT)/stamps/$(1).md5 \
                                    scripts/handoff_inputs.py
-	python3 -B scripts/handoff_inputs.py sdc --config signoff/$(1).toml --define floorplan=$(TOP_FLOORPLAN) \
+	python3 -B scripts/handoff_inputs.py sdc --config $(call signoff_config,$(1)) --define floorplan=$(TOP_FLOORPLAN) \
 	  --level $(1) --out $$(@D)
-	@test -s $$@ || { echo "signoff/$(1).toml names no func mode"; exit 1; }
+	@test -s $$@ || { echo "$(call signoff_config,$(1)) names no func mode"; exit 1; }
 endef
 
 $(eval $(call handoff_level_rules,amq_port,))
@@ -122,7 +122,7 @@ $(HANDOFF_OUT)/arras_amq/arras_amq_%.lib: $(HANDOFF_OUT)/stamps/arras_amq.md5 $(
                                           scripts/handoff_views.tcl $(FLOW_SETUP)
 	@mkdir -p $(@D) $(HANDOFF_OUT)/logs
 	@echo "arras_amq: views $*"
-	@DESIGN=arras_amq STAGE=views_$* STAGE_INPUT=$(arras_amq_FINAL).odb VIEW_CORNER=$* VIEWS_DIR=$(@D) \
+	@DESIGN=arras_amq STAGE=views_$* STAGE_INPUT=$(TOP_FINAL).odb VIEW_CORNER=$* VIEWS_DIR=$(@D) \
 	  VIEW_SPEF=$(HANDOFF_OUT)/arras_amq/arras_amq_$*.spef RESULTS_DIR=$(HANDOFF_OUT)/work/arras_amq $(arras_amq_ENV) \
 	  $(PNR_RUN) scripts/handoff_views.tcl > $(HANDOFF_OUT)/logs/arras_amq_views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_OUT)/logs/arras_amq_views_$*.log; echo "arras_amq views $* failed"; exit 1; }
@@ -185,8 +185,8 @@ handoff-check-$(1): $$(HANDOFF_$(1)_FILES) $(if $(filter arras_amq,$(1)),$$(HAND
 	  $(if $(filter arras_amq,$(1)),UNLOADED_CELLS=fail) $$(call handoff_netlist_run,$(1),$(1).v,$(HANDOFF_CHECKS)/$(1)/$(1)_SS.pins))
 	@echo "=== $(1): parasitics of each corner read onto the netlist"
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
-	  signoff=$$$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(HANDOFF_SIGNOFF)/$(1) --level $(1) \
-	    --def $(BUILD)/$(1)/final.def --corner $$$$corner); \
+	  signoff=$$$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(call signoff_dir,$(1)) --level $(1) \
+	    --def $(call layout_dir,$(1))/final.def --corner $$$$corner); \
 	  $$(call handoff_cmd,$(HANDOFF_CHECKS)/$(1)/parasitics_$$$$corner.log,\
 	    SIGNOFF_SPEF=$$$$signoff $$(call handoff_spef_run,$(1),$$$$corner,$(1).v,$(1)_$$$$corner.spef)) || status=1; \
 	done; exit $$$$status
@@ -257,6 +257,14 @@ check-handoff-negative: $(HANDOFF_arras_amq_FILES) $(HANDOFF_amq_port_FILES)
 	  '^FAIL +top cells of the GDS: amq_port_renamed$$')
 	@echo "each read-back of the hand-off failed on its bad copy, as it must"
 
+# An ECO's sign-off record lists release 1.2's final DEF beside the ECO's.
+# The hand-off must take the ECO's parasitics and IR figures from it, and
+# none from a record whose ECO layout is not the one handed on.
+.PHONY: check-handoff-records
+check-handoff-records:
+	@rm -rf $(HANDOFF_CASES)/records
+	@python3 -B tests/cases/handoff/signoff_records.py --out $(HANDOFF_CASES)/records
+
 # ----------------------------------------------------------------------------
 # Hold reports
 # ----------------------------------------------------------------------------
@@ -275,13 +283,13 @@ $(HANDOFF_HOLD_EXPORT)/$(1).export: $(HANDOFF_OUT)/$(1)/$(1).v $(HANDOFF_$(1)_SP
 	@mkdir -p $$(@D)
 	@ln -sf $$(abspath $(HANDOFF_OUT)/$(1)/$(1).v) $$(@D)/$(1).v
 	@sources=; for corner in $(HANDOFF_CORNERS); do \
-	  spef=$$$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(HANDOFF_SIGNOFF)/$(1) --level $(1) \
-	    --def $(BUILD)/$(1)/final.def --corner $$$$corner 2>/dev/null); \
+	  spef=$$$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(call signoff_dir,$(1)) --level $(1) \
+	    --def $(call layout_dir,$(1))/final.def --corner $$$$corner 2>/dev/null); \
 	  if [ -n "$$$$spef" ]; then sources="$$$$sources $$$$corner:sign-off"; \
 	  else spef=$(HANDOFF_OUT)/$(1)/$(1)_$$$$corner.spef; sources="$$$$sources $$$$corner:hand-off"; fi; \
 	  ln -sf $$$$(realpath $$$$spef) $$(@D)/$(1).$$$$(echo $$$$corner | tr A-Z a-z).spef; \
 	done; \
-	printf '%-11s %s\n' level $(1) stage final def $(BUILD)/$(1)/final.def \
+	printf '%-11s %s\n' level $(1) stage final def $(call layout_dir,$(1))/final.def \
 	  parasitics "$$$${sources# }" tree yes > $$@
 	@echo "$(1): parasitics by corner, $$$$(grep '^parasitics' $$@ | cut -c13-)"
 endef
@@ -357,23 +365,28 @@ HANDOFF_NOTES := doc/integration.rst
 .PHONY: pin-order
 pin-order: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/stamps/$(level).md5)
 	@python3 -B scripts/integration_tables.py --doc $(HANDOFF_NOTES) --run "$(HANDOFF_RUN)" --target pin-order \
-	  --pin-order $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/final.def)
+	  --pin-order $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call layout_dir,$(level))/final.def)
 
 # Supply pins and IR drop, clock insertion from the hold reports' sessions,
 # and the scan chains. The chain reports come with the scan stitch stage and
 # the capture masks with make capture-mask, which the target checks, not runs.
 # The layout stamps already hold the constraints, so a mask is current when
-# it is not older than the placed layout it was read from.
+# it is not older than the layout it was read from.
+HANDOFF_MASKS := $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call layout_dir,$(level))/scan/capture_mask.txt)
+
 .PHONY: integration-tables
 integration-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/stamps/$(level).md5) $(HANDOFF_HOLD_TABLES)
 	@for level in $(HANDOFF_LEVELS); do \
 	  test -s $(BUILD)/$$level/scan/chains.txt || { echo "$(BUILD)/$$level/scan/chains.txt is missing"; exit 1; }; \
-	  mask=$(BUILD)/$$level/scan/capture_mask.txt; \
+	done
+	@for pair in $(foreach level,$(HANDOFF_LEVELS),$(call check_db,$(level)).odb=$(call layout_dir,$(level))/scan/capture_mask.txt); do \
+	  layout=$${pair%%=*}; mask=$${pair#*=}; \
 	  test -s $$mask || { echo "$$mask is missing: run make capture-mask"; exit 1; }; \
-	  test ! $(BUILD)/$$level/place.odb -nt $$mask || { echo "$$mask is older than its layout: run make capture-mask"; exit 1; }; \
+	  test ! $$layout -nt $$mask || { echo "$$mask is older than its layout: run make capture-mask"; exit 1; }; \
 	done
 	@python3 -B scripts/integration_tables.py --doc $(HANDOFF_NOTES) --run "$(HANDOFF_RUN)" --target integration-tables \
-	  --supplies $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/final.def) --signoff $(HANDOFF_SIGNOFF) \
+	  --supplies $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call layout_dir,$(level))/final.def) \
+	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call signoff_dir,$(level))) \
 	  --clocks $(HANDOFF_HOLD) \
 	  --chains $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/scan/chains.txt) \
-	  --masks $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/scan/capture_mask.txt)
+	  --masks $(HANDOFF_MASKS)

@@ -91,10 +91,13 @@ def signoff_spef(args):
         return 0
     inputs = json.load(open(report)).get("inputs", {})
     wanted = os.path.normpath(args.def_file)
+    # An ECO's sign-off also records the final DEF that it started from, so
+    # the DEF is matched by its folder, not by the level's name.
+    folder = os.path.basename(os.path.dirname(wanted))
     recorded = [value for key, value in inputs.items()
-                if os.path.normpath(key) == wanted or key.endswith(f"/{args.level}/final.def")]
+                if os.path.normpath(key) == wanted or key.endswith(f"/{folder}/final.def")]
     if len(recorded) != 1:
-        print(f"{report} records no single final.def of {args.level}", file=sys.stderr)
+        print(f"{report} records no single final.def of {folder}", file=sys.stderr)
         return 0
     if recorded[0] != sha256(args.def_file):
         print(f"sign-off in {args.signoff} read another layout than {args.def_file}", file=sys.stderr)

@@ -104,6 +104,26 @@ def specification_needs(path):
 # Tables
 # ----------------------------------------------------------------------------
 
+# The hold sessions take sign-off's parasitics of a corner where sign-off has
+# read the layout, else the hand-off's extraction; the export says which.
+def parasitics_source(folder, level):
+    path = os.path.join(folder, "export", f"{level}.export")
+    if not os.path.exists(path):
+        raise TableError(f"{path} is missing: the sessions' netlist was not exported")
+    sources = {}
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "parasitics":
+            sources = dict(word.split(":", 1) for word in words[1:])
+    if not sources:
+        raise TableError(f"{path} has no parasitics line")
+    if set(sources.values()) == {"sign-off"}:
+        return "sign-off's parasitics"
+    if set(sources.values()) == {"hand-off"}:
+        return "the hand-off's own extraction, since sign-off has not read this layout"
+    return "parasitics of " + ", ".join(f"{source} at {corner}" for corner, source in sources.items())
+
+
 def hold_table(folder, level):
     reports = {(mode, corner): hold_summary(folder, level, mode, corner) for mode in MODES for corner in CORNERS}
     timing = {report["timing"] for report in reports.values()}
@@ -155,7 +175,7 @@ def main():
         for level, kind in LEVELS.items():
             timing, table = hold_table(args.reports, level)
             parts += [f"Hold slack of the {kind} {level} at each corner and mode is listed below in ps, from the "
-                      f"final layout of the run '{args.run}' with sign-off's parasitics, timed "
+                      f"final layout of the run '{args.run}' with {parasitics_source(args.reports, level)}, timed "
                       f"{'; '.join(sorted(timing))}.", "", table, ""]
         for level, kind in LEVELS.items():
             report, table, modes, other = buffer_table(args.reports, level, needs)

@@ -180,14 +180,17 @@ def spacing_text(centres):
     return ", ".join(micron(centre) for centre in centres)
 
 
-def signoff_figures(folder, level, def_path):
+def signoff_figures(folder, def_path):
     """Sign-off's figures where its report read this very DEF."""
-    report = os.path.join(folder, level, "report.json")
+    report = os.path.join(folder, "report.json")
     if not os.path.exists(report):
         return None
     data = json.load(open(report))
     digest = hashlib.sha256(open(def_path, "rb").read()).hexdigest()
-    recorded = [value for key, value in data.get("inputs", {}).items() if key.endswith(f"{level}/final.def")]
+    # An ECO's sign-off also records the final DEF that it started from, so
+    # the DEF is matched by its folder, not by the level's name.
+    layout = os.path.basename(os.path.dirname(os.path.normpath(def_path)))
+    recorded = [value for key, value in data.get("inputs", {}).items() if key.endswith(f"{layout}/final.def")]
     if recorded != [digest]:
         return None
     return data.get("figures", {})
@@ -210,7 +213,7 @@ def supplies_block(defs, signoff, run):
                 centres = [(x1 + x2) / 2 if upright else (y1 + y2) / 2 for x1, y1, x2, y2 in boxes]
                 rows.append([level, pin["name"], layer, str(len(boxes)), "/".join(micron(width) for width in widths),
                              "vertical, x" if upright else "horizontal, y", spacing_text(centres)])
-        figures = signoff_figures(signoff, level, defs[level])
+        figures = signoff_figures(signoff[level], defs[level])
         share = "2% of 3%" if kind == "top" else "1% of 3%"
         if figures and "ir_drop_pct" in figures:
             drops.append([level, share, f"{figures['ir_drop_pct']:.2f}% ({figures['ir_drop_mv']:.2f} mV)"])
@@ -376,7 +379,8 @@ def main():
     parser.add_argument("--target", required=True, help="make target named in the blocks")
     parser.add_argument("--pin-order", nargs="+", metavar="LEVEL=DEF")
     parser.add_argument("--supplies", nargs="+", metavar="LEVEL=DEF")
-    parser.add_argument("--signoff", help="sign-off's output folder, for the IR figures")
+    parser.add_argument("--signoff", nargs="+", metavar="LEVEL=FOLDER",
+                        help="sign-off's output folder of each level, for the IR figures")
     parser.add_argument("--clocks", metavar="HOLD_REPORTS")
     parser.add_argument("--chains", nargs="+", metavar="LEVEL=CHAINS")
     parser.add_argument("--masks", nargs="+", metavar="LEVEL=MASK")
@@ -392,7 +396,8 @@ def main():
                                 pin_order_block(level_args(args.pin_order, "DEF"), args.run))
         if args.supplies:
             new = replace_block(new, "supply pins", f"make {args.target}",
-                                supplies_block(level_args(args.supplies, "DEF"), args.signoff, args.run))
+                                supplies_block(level_args(args.supplies, "DEF"),
+                                               level_args(args.signoff or [], "sign-off folder"), args.run))
         if args.clocks:
             new = replace_block(new, "clock insertion", f"make {args.target}", clocks_block(args.clocks, args.run))
         if args.chains:

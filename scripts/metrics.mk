@@ -2,7 +2,7 @@
 # metrics.mk  Hold buffers, SLVT, clock trees, flat timing and channels
 # ============================================================================
 
-METRICS_OUT         := $(BUILD)/metrics
+METRICS_OUT         := $(BUILD)/metrics$(OWN_SUFFIX)
 METRICS_CASES       := tests/cases/metrics
 METRICS_LEVELS      ?= amq_port arras_amq
 METRICS_MODES       ?= func shift
@@ -23,14 +23,11 @@ METRICS_STA          = sta -no_init -exit
 # Levels
 # ----------------------------------------------------------------------------
 
-# Databases of a level in the flow's order, each named by its stage unless
-# the level's make fragment names it otherwise (the finish stage writes final)
-metrics_layouts = $(foreach stage,$($(1)_STAGES) $($(1)_LATE_STAGES),$(or $($(1)_$(stage)_DB),$(stage)))
-
+# The top's folder, databases and tree stage are those of scripts/top_layout.mk.
 METRICS_amq_port     = METRIC_LEVEL=amq_port LAYOUT_DIR=$(BUILD)/amq_port \
-                       LAYOUT_STAGES="$(call metrics_layouts,amq_port)" TREE_STAGE=$(METRICS_TREE_STAGE)
-METRICS_arras_amq    = METRIC_LEVEL=arras_amq LAYOUT_DIR=$(BUILD)/arras_amq \
-                       LAYOUT_STAGES="$(call metrics_layouts,arras_amq)" TREE_STAGE=$(METRICS_TREE_STAGE) \
+                       LAYOUT_STAGES="$(call layout_stages,amq_port)" TREE_STAGE=$(METRICS_TREE_STAGE)
+METRICS_arras_amq    = METRIC_LEVEL=arras_amq LAYOUT_DIR=$(TOP_DIR) \
+                       LAYOUT_STAGES="$(TOP_STAGES)" TREE_STAGE=$(TOP_TREE_STAGE) \
                        MACRO_LEFS="$(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)" MACRO_LIBS="$(arras_amq_MEM_LIBS)"
 
 # Lines of the tools that make leaves out of what it prints; the logs keep them
@@ -55,7 +52,7 @@ metrics_expect = mkdir -p $(dir $(1)) && { if $(2) > $(1) 2>&1; then grep -v -E 
 define metrics_export_rules
 $(METRICS_OUT)/stamps/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(foreach stage,$(call metrics_layouts,$(1)),$(BUILD)/$(1)/$(stage).def) 2>/dev/null; \
+	@{ md5sum $(foreach stage,$(call layout_stages,$(1)),$(call layout_dir,$(1))/$(stage).def) 2>/dev/null; \
 	  md5sum scripts/export_level.tcl scripts/metrics_setup.tcl; echo '$(METRICS_$(1))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
@@ -202,7 +199,7 @@ check-flat-timing-negative:
 # ----------------------------------------------------------------------------
 
 METRICS_CHANNELS = PARTITION=amq_port PARTITION_DIR=$(BUILD)/amq_port START_STAGE=$(METRICS_START_STAGE) \
-                   LAYOUT_DIR=$(BUILD)/arras_amq LAYOUT_STAGES="$(call metrics_layouts,arras_amq)" \
+                   LAYOUT_DIR=$(TOP_DIR) LAYOUT_STAGES="$(TOP_STAGES)" \
                    MACRO_LEFS="$(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)"
 
 .PHONY: check-channels check-channels-negative
@@ -224,18 +221,22 @@ check-channels-negative:
 
 # Arrival at each hung clock pin of the top on sign-off's extraction, one
 # corner a session, against the tree stage's estimate. A report for the run
-# records; the clock tree check judges skew and slew.
-METRICS_HUNG_SPEF := $(BUILD)/signoff/arras_amq/parasitics
+# records; the clock tree check judges skew and slew. An ECO keeps release
+# 1.2's clock trees, so the estimates are always release 1.2's.
+METRICS_HUNG_SPEF      := $(TOP_SIGNOFF)/parasitics
+METRICS_HUNG_ESTIMATES := $(BUILD)/arras_amq/reports/cts.hangs
 
 .PHONY: hung-pins
-hung-pins: $(BUILD)/arras_amq/final.odb
+hung-pins: $(TOP_FINAL).odb
+	@test -d $(METRICS_HUNG_SPEF) \
+	  || { echo "hung-pins: $(METRICS_HUNG_SPEF) is missing: run signoff run $(TOP_CONFIG) first"; exit 1; }
 	@mkdir -p $(METRICS_OUT)/hung_pins $(METRICS_OUT)/logs
 	@status=0; for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  $(call metrics_cmd,$(METRICS_OUT)/logs/hung_pins_$$lower.log,\
 	    DESIGN=arras_amq STAGE=hung_pins RESULTS_DIR=$(METRICS_OUT)/hung_pins $(arras_amq_ENV) VIEW_CORNER=$$lower \
-	    LAYOUT=$(BUILD)/arras_amq/final.odb SPEF=$(METRICS_HUNG_SPEF)/$$corner.spef \
-	    ESTIMATES=$(BUILD)/arras_amq/reports/cts.hangs OUTPUT=$(METRICS_OUT)/hung_pins/$$lower.txt \
+	    LAYOUT=$(TOP_FINAL).odb SPEF=$(METRICS_HUNG_SPEF)/$$corner.spef \
+	    ESTIMATES=$(METRICS_HUNG_ESTIMATES) OUTPUT=$(METRICS_OUT)/hung_pins/$$lower.txt \
 	    $(PNR_RUN) scripts/hung_pins.tcl) || status=1; \
 	done; exit $$status
 

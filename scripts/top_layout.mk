@@ -1,0 +1,66 @@
+# ============================================================================
+# top_layout.mk  Top layout read by the own checks and the hand-off
+# ============================================================================
+
+# Empty for release 1.2's top, or an ECO on its database (TOP_ECO=eco1). The
+# partition is release 1.2's in both cases.
+TOP_ECO ?=
+
+# Databases of a level in the flow's order, each named by its stage unless
+# the level's make fragment names it otherwise (the finish stage writes final)
+flow_layouts = $(foreach stage,$($(1)_STAGES) $($(1)_LATE_STAGES),$(call stage_db,$(1),$(stage)))
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+ifeq ($(TOP_ECO),)
+
+TOP_DIR          := $(BUILD)/arras_amq
+TOP_STAGES       := $(call flow_layouts,arras_amq)
+TOP_TREE_STAGE    = $(METRICS_TREE_STAGE)
+TOP_CHECK_DB     := $(arras_amq_LAST)
+TOP_FINAL        := $(arras_amq_FINAL)
+TOP_CONFIG       := signoff/arras_amq.toml
+TOP_SIGNOFF      := $(BUILD)/signoff/arras_amq
+TOP_SOURCE_ROOT  :=
+TOP_SOURCE_STAMP :=
+OWN_SUFFIX       :=
+
+# ----------------------------------------------------------------------------
+# ECO on release 1.2's top
+# ----------------------------------------------------------------------------
+
+else ifeq ($(TOP_ECO),$(ECO_NAME))
+
+# Only the ECO's own stages are read, never release 1.2's. The first of them
+# starts from release 1.2's final database, which already holds the clock
+# trees and their hold repair, so it stands as the tree stage. The ECO has
+# no placement stage, so the floorplan, scan and capture checks read its
+# final database.
+TOP_DIR          := $(ECO_TOP)
+TOP_STAGES       := $(foreach stage,$(ECO_STAGES),$(firstword $(subst :, ,$(stage))))
+TOP_TREE_STAGE   := $(firstword $(TOP_STAGES))
+TOP_CHECK_DB     := $(ECO_TOP)/final
+TOP_FINAL        := $(ECO_TOP)/final
+TOP_CONFIG       := signoff/arras_amq_$(ECO_NAME).toml
+TOP_SIGNOFF      := $(BUILD)/signoff/arras_amq-$(ECO_NAME)
+TOP_SOURCE_ROOT  := $(ECO_SRC)/
+TOP_SOURCE_STAMP := $(ECO_SRC)/applied.md5
+OWN_SUFFIX       := _$(ECO_NAME)
+
+else
+$(error TOP_ECO=$(TOP_ECO) is no ECO of the top; eco/eco.mk builds $(ECO_NAME))
+endif
+
+# ----------------------------------------------------------------------------
+# Files of each level
+# ----------------------------------------------------------------------------
+
+# Layout folder, databases and sign-off of a level
+is_top         = $(filter arras_amq,$(1))
+layout_dir     = $(if $(call is_top,$(1)),$(TOP_DIR),$(BUILD)/$(1))
+layout_stages  = $(if $(call is_top,$(1)),$(TOP_STAGES),$(call flow_layouts,$(1)))
+check_db       = $(if $(call is_top,$(1)),$(TOP_CHECK_DB),$($(1)_LAST))
+signoff_config = $(if $(call is_top,$(1)),$(TOP_CONFIG),signoff/$(1).toml)
+signoff_dir    = $(if $(call is_top,$(1)),$(TOP_SIGNOFF),$(BUILD)/signoff/$(1))
