@@ -2,11 +2,13 @@
 # xcheck.mk  Four-state reset simulation of the whole top
 # ============================================================================
 
-XCHECK_OUT       := $(BUILD)/checks/xcheck
-XCHECK_BENCH     := tb/xcheck/arras_amq_xcheck_tb.sv
-XCHECK_SOURCES    = rtl/amq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
-                    $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
-                    $(sort $(wildcard model/macros/*.v)) $(sort $(wildcard model/cells/*.v)) $(XCHECK_BENCH)
+# With an ECO of the top (scripts/top_layout.mk), its patched copy of the
+# sources is simulated in place of the released files.
+XCHECK_OUT       := $(BUILD)/checks$(OWN_SUFFIX)/xcheck
+XCHECK_BENCH     := $(TOP_SOURCE_ROOT)tb/xcheck/arras_amq_xcheck_tb.sv
+XCHECK_SOURCES    = $(addprefix $(TOP_SOURCE_ROOT),rtl/amq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+                      $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+                      $(sort $(wildcard model/macros/*.v)) $(sort $(wildcard model/cells/*.v))) $(XCHECK_BENCH)
 XCHECK_SEED      ?= 1
 XCHECK_BAD_RESET ?= port2
 XCHECK_LIMIT_S   ?= 600
@@ -15,7 +17,7 @@ XCHECK_LIMIT_S   ?= 600
 XCHECK_SIM = timeout $(XCHECK_LIMIT_S) $(SIM_RUN) sim --timescale 1ns/1ps --threads 1 \
              --top arras_amq_xcheck_tb --seed $(XCHECK_SEED) -f $(XCHECK_OUT)/files.f
 
-$(XCHECK_OUT)/files.f: FORCE
+$(XCHECK_OUT)/files.f: $(TOP_SOURCE_STAMP) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(XCHECK_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
