@@ -12,11 +12,12 @@ include tools/scan.mk
 include flow/common/flow.mk
 
 # ----------------------------------------------------------------------------
-# Levels
+# Levels and the top's ECO
 # ----------------------------------------------------------------------------
 
 include flow/amq_port/amq_port.mk
 include flow/arras_amq/arras_amq.mk
+include eco/eco.mk
 
 # ECO 1 on release 1.2's top
 include eco/eco.mk
@@ -25,6 +26,7 @@ include eco/eco.mk
 # Own checks
 # ----------------------------------------------------------------------------
 
+include scripts/top_layout.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/correlate.mk

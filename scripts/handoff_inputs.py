@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import glob
 import hashlib
 import json
 import os
@@ -24,10 +25,42 @@ def sha256(path):
 # Constraints as sign-off reads them
 # ----------------------------------------------------------------------------
 
+class ConfigError(Exception):
+    pass
+
+
+def read_config(path, values):
+    """A configuration and the files it includes, in the order sign-off reads them."""
+    try:
+        with open(path, "rb") as file:
+            config = tomllib.load(file)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ConfigError(f"{path} can't be read ({error})")
+    values = {**config.get("vars", {}), **values}
+    included = config.get("include", [])
+    configs = [config]
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in values.items():
+            name = name.replace(f"${key}", str(value))
+        name = os.path.expandvars(name)
+        if "$" in name:
+            raise ConfigError(f"{path}: include {name} names an unknown variable")
+        paths = sorted(glob.glob(name))
+        if not paths:
+            raise ConfigError(f"{path}: include {name} matches no file")
+        for included_path in paths:
+            configs += read_config(included_path, values)
+    return configs
+
+
 def copy_sdc(args):
-    with open(args.config, "rb") as file:
-        config = tomllib.load(file)
-    modes = config.get("mode", [])
+    values = dict(pair.partition("=")[::2] for pair in args.define)
+    try:
+        configs = read_config(args.config, values)
+    except ConfigError as error:
+        print(error, file=sys.stderr)
+        return 1
+    modes = [mode for config in configs for mode in config.get("mode", [])]
     if not modes:
         print(f"{args.config} has no [[mode]] entry", file=sys.stderr)
         return 1
@@ -58,10 +91,13 @@ def signoff_spef(args):
         return 0
     inputs = json.load(open(report)).get("inputs", {})
     wanted = os.path.normpath(args.def_file)
+    # An ECO's sign-off also records the final DEF that it started from, so
+    # the DEF is matched by its folder, not by the level's name.
+    folder = os.path.basename(os.path.dirname(wanted))
     recorded = [value for key, value in inputs.items()
-                if os.path.normpath(key) == wanted or key.endswith(f"/{args.level}/final.def")]
+                if os.path.normpath(key) == wanted or key.endswith(f"/{folder}/final.def")]
     if len(recorded) != 1:
-        print(f"{report} records no single final.def of {args.level}", file=sys.stderr)
+        print(f"{report} records no single final.def of {folder}", file=sys.stderr)
         return 0
     if recorded[0] != sha256(args.def_file):
         print(f"sign-off in {args.signoff} read another layout than {args.def_file}", file=sys.stderr)
@@ -111,6 +147,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     sdc = commands.add_parser("sdc", help="copy each mode's SDC of a sign-off configuration")
     sdc.add_argument("--config", required=True)
+    sdc.add_argument("--define", nargs="*", default=[], metavar="NAME=VALUE", help="as signoff run -D")
     sdc.add_argument("--level", required=True)
     sdc.add_argument("--out", required=True)
     spef = commands.add_parser("signoff-spef", help="sign-off's SPEF of a corner, if made from this DEF")
