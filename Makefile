@@ -19,9 +19,6 @@ include flow/amq_port/amq_port.mk
 include flow/arras_amq/arras_amq.mk
 include eco/eco.mk
 
-# ECO 1 on release 1.2's top
-include eco/eco.mk
-
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
