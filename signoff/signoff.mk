@@ -71,7 +71,8 @@ ci:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
-# Every level to GDS, the sign-off command on each, then the own checks
+# Every level to GDS, release 1.2's top and ECO 1 on it, the sign-off command
+# on each, then the own checks on both tops
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
@@ -80,4 +81,8 @@ signoff:
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory arras_amq-final
 	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco-final eco-frozen-check
+	$(SIGNOFF) run signoff/arras_amq_eco1.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck hung-pins
+	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck hung-pins TOP_ECO=eco1
+	$(MAKE) --no-print-directory -k equiv-eco1
