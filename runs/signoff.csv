@@ -33,3 +33,20 @@ arras_amq,setup_slack_ns,0.090528
 arras_amq,synth_cells,40022
 arras_amq,timed_endpoints,51903
 arras_amq,wire_length_um,1.02547e+06
+arras_amq-eco1,bench_cycles,44050
+arras_amq-eco1,bench_doorbell_latency_ns,27.4
+arras_amq-eco1,bench_ingest_gbps,460.8
+arras_amq-eco1,bench_line_gbps,200
+arras_amq-eco1,cell_area_um2,10229.4
+arras_amq-eco1,core_area_um2,62670
+arras_amq-eco1,die_area_um2,63265.5
+arras_amq-eco1,excepted_endpoints,15608
+arras_amq-eco1,exceptions,19
+arras_amq-eco1,hold_slack_ns,0.005028
+arras_amq-eco1,max_delays_ns,16.231
+arras_amq-eco1,period_ns,1.111
+arras_amq-eco1,power_mw,107.031
+arras_amq-eco1,setup_slack_ns,0.040952
+arras_amq-eco1,synth_cells,41588
+arras_amq-eco1,timed_endpoints,51903
+arras_amq-eco1,wire_length_um,1.04581e+06
