@@ -35,6 +35,9 @@ arras_amq   final      +58.4 (e)  0       -        9,860     0       10,391 (g) 
 arras_amq   final      +91.9      0       +5.1     -         0       10,211 (g)    release_1_2.rst
 amq_port    final      +187.8     0       +6.2     0         0       3,306.2       release_1_2.rst
 arras_amq   final      +90.5      0       +5.0     7,911     0       10,216.0      release_1_2.rst
+arras_amq   eco        -241 (e)   -       -        -         0       -             eco_1.rst
+arras_amq   final      +37.6      0       +5.0     -         0       10,229        eco_1.rst
+arras_amq   final      +41.0      0       +5.0     -         0       10,229.4      eco_1.rst
 ==========  =========  =========  ======  =======  ========  ======  ============  ========================
 
 (a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
@@ -50,4 +53,6 @@ and 5). Attempt 1 stopped in global routing and gives its clock tree stage's set
 (g) is the flow's cell area. The two rows after them are release 1.1, built from a clean checkout. The five rows from
 release_1_2.rst are the clock structure's trials 1, 2 and 4 and release 1.2 itself; trial 1 stopped in global routing
 and gives its clock tree stage's setup. From release 1.2 the overflow column counts the gcell edges over the adjusted
-capacity after the route stage's repair, which detailed routing then cleared.
+capacity after the route stage's repair, which detailed routing then cleared. The three rows from eco_1.rst are ECO
+1's first and second patch trials and ECO 1 itself, each an ECO on release 1.2's routed top. The first gives its ECO
+stage's setup before repair, and the second failed sign-off's equivalence check.
