@@ -130,3 +130,15 @@ eco-frozen-check: $(ECO_TOP)/final.def $(arras_amq_FINAL).def
 	  || { diff signoff/arras_amq_eco1.frozen.toml $(ECO_TOP)/frozen.toml | head -20; \
 	       echo "ECO 1: the layout's removed and moved cells differ from signoff/arras_amq_eco1.frozen.toml"; exit 1; }
 	@echo "ECO 1: frozen table matches the layout"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# New cells in red and removed cells in blue, over the macros and partitions
+$(ECO_TOP)/cells.png: $(ECO_TOP)/final.def $(arras_amq_FINAL).def scripts/eco_picture.py
+	@python3 scripts/eco_picture.py --start $(arras_amq_FINAL).def --final $(ECO_TOP)/final.def \
+	  --lef $(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF) --out $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/cells.png

@@ -129,6 +129,15 @@ shifted beside them. They are listed with the 205 removed cells under frozen.exc
 signoff/arras_amq_eco1.frozen.toml, which scripts/eco_frozen.py writes from the two DEFs and ``make eco-frozen-check``
 compares with the layout. The ports, pins, pin order, outline and clock tree are unchanged.
 
+The picture below, from ``make eco-picture`` (scripts/eco_picture.py), shows the 352 new cells in red and the 205
+removed cells in blue over the die's macros and partitions. Most new cells stand among the flops that they feed, the
+seal timers' due flags and reasons and the doorbell's slot flags (x 136 to 153 um, y 127 to 160 um), where most of the
+removed cells stood too. The rest lie between them and the update pipeline's I3 logic west of the ring-state macros.
+
+.. image:: images/arras_amq_eco1_cells.png
+   :width: 600
+   :alt: ECO 1's new cells in red and removed cells in blue on the top's die
+
 4 Sign-off and own checks
 =========================
 
