@@ -13,12 +13,25 @@ document, sections 4.1 and 5). The released rtl/, model/, tb/, constraints and f
 builds release 1.2 from them. The change is three patches in eco/, which make applies to a copy of the sources under
 the build folder, with a fourth for the protocol models.
 
-The runs below were made in the working checkout. Its build folder took release 1.2's partition and top from release
-1.2's clean-checkout run of af87752 (final DEF MD5 eb36737031366fd791c85d4bd2d8f5c5 for the partition and
+The runs of sections 2 to 6 were made in the working checkout. Its build folder took release 1.2's partition and top
+from release 1.2's clean-checkout run of af87752 (final DEF MD5 eb36737031366fd791c85d4bd2d8f5c5 for the partition and
 88ca60b4dd56f03571a2c7b148ba8fcb for the top), which make takes as up to date, since their stamps match the unchanged
-sources. The ECO was built on them by make, and its final DEF has MD5 03365232513ed55e6cfb45cb1c793e33. Release 1.3's
-single clean-checkout ``make signoff``, which builds the partition, release 1.2's top and the ECO in one run, is not
-recorded yet (section 7).
+sources. The ECO was built on them by make, and its final DEF has MD5 03365232513ed55e6cfb45cb1c793e33.
+
+Release 1.3's single ``make signoff SIGNOFF_JOBS=8`` then ran in a fresh clone of commit f09ce32 with an empty build
+folder, from 13:38 UTC, beside the other runs of this record. By 15:52 it had built the partition, release 1.2's top and
+the ECO and signed off all three::
+
+  SIGNOFF PASS amq_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS arras_amq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS arras_amq-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The lock check had no reference copy in the fresh clone. The partition's and release 1.2's final DEFs are
+byte-identical to release 1.2's (the MD5s above), the ECO's patch came out the same (366 changed cut inputs, 2 rewired
+nets, 68 moved pins, 352 new cells), its frozen table matched the layout, and its final DEF is byte-identical to the
+working checkout's (MD5 03365232513ed55e6cfb45cb1c793e33). Every sign-off figure equals that of section 4, and the record
+check passed against the rows of runs/signoff.csv. The own checks on both tops and the ECO's equivalence runs, which
+``make signoff`` runs last, were still running when this record was written (section 7).
 
 2 The change and its cone
 =========================
@@ -270,12 +283,10 @@ about 11. Release 1.2's 11 steps took 1,022 to 1,160 s on an idle machine.
 7 What failed or went unchecked
 ===============================
 
-1. Release 1.3 is not signed off yet. Its single clean-checkout ``make signoff`` of commit f09ce32, which builds the
-   partition, release 1.2's top and the ECO and runs every sign-off and own check, started at 13:38 UTC in a fresh
-   clone with an empty build folder and had not finished when this record was written. Until it has, the figures
-   above come from the working checkout, where release 1.2's partition and top were copied in from release 1.2's own
-   clean-checkout run of af87752 (their DEFs equal byte for byte) and the ECO was built on them by make. The base's
-   byte-identical rebuild is claimed for that run only.
+1. Release 1.3's clean-checkout ``make signoff`` of f09ce32 passed sign-off at all three levels with byte-identical
+   layouts (section 1), but its own checks on both tops and the ECO's equivalence runs had not finished when this
+   record was written, so release 1.3 is not declared. The own checks' figures of section 4 come from the working
+   checkout, on a final DEF that is byte-identical to the clean run's.
 2. The review ran on the change text while the RTL patch was already drafted, not before it as planned. None of its
    findings needed a change to the patch.
 3. The age reason check of ECO 1's pipeline model accepts a batch closed for age by a seal granted for the ring's
