@@ -19,19 +19,24 @@ from release 1.2's clean-checkout run of af87752 (final DEF MD5 eb36737031366fd7
 sources. The ECO was built on them by make, and its final DEF has MD5 03365232513ed55e6cfb45cb1c793e33.
 
 Release 1.3's single ``make signoff SIGNOFF_JOBS=8`` then ran in a fresh clone of commit f09ce32 with an empty build
-folder, from 13:38 UTC, beside the other runs of this record. By 15:52 it had built the partition, release 1.2's top and
-the ECO and signed off all three::
+folder, from 13:38 UTC, beside the other runs of this record. It built the partition, release 1.2's top and the ECO and
+signed off all three by 15:52::
 
   SIGNOFF PASS amq_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
   SIGNOFF PASS arras_amq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
   SIGNOFF PASS arras_amq-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-The lock check had no reference copy in the fresh clone. The partition's and release 1.2's final DEFs are
-byte-identical to release 1.2's (the MD5s above), the ECO's patch came out the same (366 changed cut inputs, 2 rewired
-nets, 68 moved pins, 352 new cells), its frozen table matched the layout, and its final DEF is byte-identical to the
-working checkout's (MD5 03365232513ed55e6cfb45cb1c793e33). Every sign-off figure equals that of section 4, and the record
-check passed against the rows of runs/signoff.csv. The own checks on both tops and the ECO's equivalence runs, which
-``make signoff`` runs last, were still running when this record was written (section 7).
+The lock check had no reference copy in the fresh clone. The partition's and release 1.2's final DEFs are byte-identical
+to release 1.2's (the MD5s above), the ECO's patch came out the same (366 changed cut inputs, 2 rewired nets, 68 moved
+pins, 352 new cells), its frozen table matched the layout, and its final DEF is byte-identical to the working checkout's
+(MD5 03365232513ed55e6cfb45cb1c793e33). Every sign-off figure equals that of section 4, and the record check passed
+against the rows of runs/signoff.csv. Then every own script passed on release 1.2's top and on the ECO's: hold buffers
+(6.11% on the ECO top), threshold shares (3.7%), the clock trees in func and shift, flat timing in func (setup +41.0 ps
+at SS, hold +5.0 ps at FF) and in shift (hold +5.0 ps at FF), the channels, the floorplan checks (9 of 9 on each top, 6
+of 6 at the partition), the scan shift of every chain of each final netlist (0 mismatches), the capture masks, the
+four-state reset simulation (119,882 samples, 0 unknown, on each top) and the hung-pin tables, and both equivalence runs
+of make equiv-eco1 passed. The run ended with status 0 at 17:19:44 UTC, after 3 hours 41 minutes beside the other runs
+of this record. This is release 1.3.
 
 2 The change and its cone
 =========================
@@ -283,10 +288,8 @@ about 11. Release 1.2's 11 steps took 1,022 to 1,160 s on an idle machine.
 7 What failed or went unchecked
 ===============================
 
-1. Release 1.3's clean-checkout ``make signoff`` of f09ce32 passed sign-off at all three levels with byte-identical
-   layouts (section 1), but its own checks on both tops and the ECO's equivalence runs had not finished when this
-   record was written, so release 1.3 is not declared. The own checks' figures of section 4 come from the working
-   checkout, on a final DEF that is byte-identical to the clean run's.
+1. The own checks' figures of section 4 come from the working checkout. The clean-checkout run of section 1 repeated
+   them on a byte-identical ECO layout with the same results, and its log holds them.
 2. The review ran on the change text while the RTL patch was already drafted, not before it as planned. None of its
    findings needed a change to the patch.
 3. The age reason check of ECO 1's pipeline model accepts a batch closed for age by a seal granted for the ring's
