@@ -281,9 +281,10 @@ recorded run of section 4. Release 1.2's rows stay as they were.
 
 CI now also runs the ECO's design and bench checks (``signoff run signoff/arras_amq_eco1.toml --only
 lock,design,bench``, about a minute), and runs the two levels' function checks side by side to make room for them. On a
-clean clone of 3628c5b with an empty HOME, .ci/run passed all 12 steps in 1,009 s (14:20 to 14:37 UTC). The machine
-was not idle: the clean-checkout run of section 7 was signing off release 1.2's top beside it, at a load average of
-about 11. Release 1.2's 11 steps took 1,022 to 1,160 s on an idle machine.
+clean clone of 3628c5b with an empty HOME, .ci/run passed all 12 steps in 1,009 s (14:20 to 14:37 UTC). The machine was
+not idle: the clean-checkout run of section 7 was signing off release 1.2's top beside it, at a load average of about
+11. On a clean clone of c018698, the commit of this record, it passed all 12 steps in 862 s on an otherwise idle machine
+(17:22 to 17:37 UTC), against 1,022 to 1,160 s for release 1.2's 11 steps.
 
 7 What failed or went unchecked
 ===============================
