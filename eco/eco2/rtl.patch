@@ -1,0 +1,77 @@
+--- a/rtl/top/amq_seal_timers.sv
++++ b/rtl/top/amq_seal_timers.sv
+@@ -36,6 +36,8 @@
+   logic [15:0]                deadline_new;
+   logic [NUM_RINGS-1:0]       batch_open;
+   logic [NUM_RINGS-1:0]       deadline_clock;
++  logic [NUM_RINGS-1:0]       reached;
++  logic [NUM_RINGS-1:0]       deadline_passed;
+   logic [NUM_RINGS-1:0]       expired;
+ 
+   // ==========================================================================
+@@ -90,8 +92,26 @@
+       deadline <= deadline_new;
+     end
+ 
++    // The compare reads the deadline as reached for 32,768 ticks only, so
++    // the flag below holds it from then until the batch closes.
++    assign reached[ring] = batch_open[ring] && signed'(time_base - deadline) >= 16'sd0;
++
+     assign expired[ring] = batch_open[ring] && age_limit[ring] != 16'd0
+-                        && signed'(time_base - deadline) >= 16'sd0;
++                        && (reached[ring] || deadline_passed[ring]);
++  end
++
++  // Set once an open batch reaches its deadline, whatever the doorbell slot
++  // and the present age limit do, and cleared when a batch opens or closes
++  always_ff @(posedge clk) begin
++    for (int ring = 0; ring < NUM_RINGS; ring++) begin
++      if (!rst_n) begin
++        deadline_passed[ring] <= 1'b0;
++      end else if ((open_set || open_clear) && update_ring == 6'(ring)) begin
++        deadline_passed[ring] <= 1'b0;
++      end else if (reached[ring]) begin
++        deadline_passed[ring] <= 1'b1;
++      end
++    end
+   end
+ 
+   // Batch due: limit reached, or age expired, while the doorbell slot was full
+--- a/rtl/top/amq_word_rx.sv
++++ b/rtl/top/amq_word_rx.sv
+@@ -60,6 +60,7 @@
+ 
+   logic                                          input_valid_next;
+   logic                                          input_first_next;
++  logic                                          input_last_next;
+   logic [BUFFERS-1:0]                            buffer_full_next;
+   logic                                          fill_select_next;
+ 
+@@ -75,8 +76,12 @@
+   assign write_index = input_first ? 2'd0 : word_index;
+   assign complete    = write_word && input_last;
+ 
+-  assign input_valid_next = port_rst_n && (accept || (input_valid && !store));
++  // The port's reset discards the word in the input register, and a word
++  // taken at its first edge, unless it is a last word, which completes its
++  // message.
+   assign input_first_next = accept ? word_first : input_first;
++  assign input_last_next  = accept ? word_last  : input_last;
++  assign input_valid_next = (accept || (input_valid && !store)) && (port_rst_n || input_last_next);
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -140,9 +145,11 @@
+     assign buffer_desc[buffer] = desc;
+   end
+ 
+-  // Partial message dropped on port reset or on a new first word
++  // Partial message dropped on port reset or on a new first word. A last
++  // word kept in the input register through the port's reset still needs
++  // its message's place.
+   always_ff @(posedge clk) begin
+-    if (!rst_n || !port_rst_n) begin
++    if (!rst_n || (!port_rst_n && !input_valid_next)) begin
+       filling    <= 1'b0;
+       word_index <= 2'd0;
+     end else if (write_word) begin
