@@ -18,6 +18,7 @@ include flow/common/flow.mk
 include flow/amq_port/amq_port.mk
 include flow/arras_amq/arras_amq.mk
 include eco/eco.mk
+include eco/eco2/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -1,20 +1,9 @@
 # ============================================================================
-# arras_amq.common.toml  Top level modes, macros, ports and crossings
+# arras_amq.common.toml  Top level macros, ports and crossings
 # ============================================================================
 
-# Shared by release 1.2's top and ECO 1's, which differ in sources and layout
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/arras_amq.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/arras_amq.shift.sdc"]
+# Shared by the tops of release 1.2, ECO 1 and ECO 2, which differ in sources,
+# layout and, for ECO 2, in the functional mode's port constraints
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -13,3 +13,15 @@ floorplan = "spread"
 synth = "build/arras_amq/synth.v"
 def   = "build/arras_amq/final.def"
 gds   = "build/arras_amq/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/arras_amq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/arras_amq.shift.sdc"]

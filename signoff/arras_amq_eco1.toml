@@ -13,6 +13,18 @@ def   = "build/arras_amq_eco1/final.def"
 gds   = "build/arras_amq_eco1/final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/arras_amq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/arras_amq.shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------------
 
