@@ -207,8 +207,11 @@ The credit rules below bind the MAC and the partition alike.
    asserted.
 2. After port_rst_nN is released, the MAC samples portN_credit from the 16th port_clkN cycle on. The partition's first
    credit comes no earlier than that, and the 16 initial credits have all been sent within 40 cycles of the release.
-3. At every port_clkN edge outside port reset, the credits held by the MAC, the beats stored or in flight in the
-   partition, and the credits the partition owes add up to exactly 16. A flush returns every credit it frees.
+3. At every port_clkN edge outside port reset, twice the credits that the MAC holds or has yet to sample, plus the
+   words stored or in flight in the partition, never exceed the FIFO's 32 words. A beat counts as two words from the
+   MAC's send until the partition writes or drops it, a written beat then counts as the words it carries, and a word
+   counts until the port side sees it read or its message rolled back. A flush returns every credit it frees. The MAC
+   therefore never holds more than 16 credits, while more than 16 beats can be stored.
 4. The port side takes core_rst_n through a two-flop synchronizer, so it sees each edge of a core reset two to three
    port_clkN cycles late. From the start of the reset as it sees it until it sees the end, the partition sends no
    credit. Beats sent on credits the MAC already holds are stored and delivered after the core reset.
@@ -237,7 +240,8 @@ AXI4 allows a FIXED burst at most 16. Beat data holds word 2k in axi_rdata[127:0
 where 2k is the byte address divided by 16.
 
 A burst that is not supported (another axi_arsize, axi_arburst WRAP or 3, or an unaligned address) is answered with
-axi_arlen + 1 beats of zero data and axi_rresp 2 (SLVERR), and counts once in AXI_ERR.
+axi_arlen + 1 beats of zero data and axi_rresp 2 (SLVERR), and counts once in AXI_ERR. An unsupported burst keeps the
+timing of a supported burst without bank conflicts.
 
 Bursts are served one after another in the order they were accepted, and the beats of one burst are never interleaved
 with another's. axi_arready is low during core reset and the initialization walk, and from each accept until the cycle
@@ -272,7 +276,7 @@ The bytes of a frame are listed below.
 ====  =====================================================================================================
 Byte  Content
 ====  =====================================================================================================
-0     command: [7] write, [6] read, [5] response, [4] error, [3:0] node
+0     command: [7] write, [6] read, [5] response, [4] error (ignored in a request), [3:0] node
 1     address[15:8]
 2     address[7:0]
 3     data[7:0]
@@ -312,7 +316,8 @@ The host's one-frame rule keeps both cases from arising.
 4 Registers
 ===========
 
-Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved bits read as zero and ignore writes.
+Registers are 32 bits wide at byte addresses that are multiples of 4. An address that is not a multiple of 4 is
+unmapped. Reserved bits read as zero and ignore writes.
 Counters are 16 bits, saturate at 0xFFFF and are cleared only by the reset of their domain. A register whose domain is
 given as ring is answered by the node itself and is always available while ring_rst_n is released.
 

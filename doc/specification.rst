@@ -502,7 +502,8 @@ macro.
 The payload space holds 2,048 words of 16 bytes (32 KiB). Word w lies in bank w mod 8 at row w div 8. A commit writes
 its 1 to 4 words in one cycle at I4. Word i of a message whose first word is at ring pointer p of ring r goes to the
 physical address r x RING_WORDS + ((p + i) mod RING_WORDS), so the words fall into distinct banks even where the ring
-wraps. The 4-to-8 crossbar gives bank b the word whose address is b modulo 8.
+wraps. The 4-to-8 crossbar gives bank b the word whose address is b modulo 8. Every word is stored as received,
+including the bytes of the last word beyond the byte count.
 
 An AXI beat reads bank pair (2k, 2k+1) at one row. The commit write always wins a bank. An AXI read whose pair
 includes a bank written in that cycle waits one cycle and tries again. The banks are single-port, so a read and a write
@@ -673,8 +674,8 @@ ring_rst_n        Every node drops the frame it holds. An access already handed 
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flush at the start of a core reset frees the space of every stored beat, and the partition returns those credits
-after the reset ends, so the sum of section 3.1 of the ARRAS-AMQ interface document stays 16. The MAC can send at most
-16 beats on the credits it holds, which fit the 32 words of the flushed FIFO.
+after the reset ends, so the bound of rule 3 in section 3.1 of the ARRAS-AMQ interface document still holds. The MAC
+can send at most 16 beats on the credits it holds, which fit the 32 words of the flushed FIFO.
 
 16.3 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,12 +918,18 @@ The ingest takes one 64-byte message per core cycle, 4 x 128 bits x 900 MHz = 46
 offer 4 x 256 bits x 195.3125 MHz = 200 Gb/s of beats. The two figures are measured in separate testbench runs.
 
 1. The saturation run (test=saturate) drives the port clocks at 1.25 ns, so the FIFOs never run dry, and sends
-   64-byte messages spread over at least 8 rings with count limit 1. The cores take every doorbell and return heads at
-   once. ingest_gbps is the payload bits of the doorbells that leave in a window of at least 2,000 core cycles,
-   divided by the window's length. Its goal is at least 460.
+   64-byte messages to rings with count limit 1. Each port sends to four rings of its own, 16 in all, so a ring gets at
+   most one message every fourth cycle (section 7.1) and finds its doorbell slot empty. The cores take every doorbell
+   and return heads at once. ingest_gbps is the payload bits of the doorbells that leave in a window of at least 2,000
+   core cycles, divided by the window's length. Its goal is at least 460.
 2. The workload run (test=workload) runs the port clocks at 5,120 ps with MACs that send whenever they hold a credit.
    line_gbps is 256 bits times the beats of committed messages in a window of at least 2,000 port_clk cycles, divided
    by the window's length. 200 is expected, and a figure below 198 shows that the credit loop stalls the MAC.
+
+The ingest figure of 460 holds for traffic that gives no ring a message while its doorbell slot is full. Such a
+message marks the ring's batch due (section 8.4), and the ring's later messages are refused until a seal op has closed
+the batch. A refused message stays at the head of its port's assembly buffers, so the port's later messages wait
+behind it.
 
 20 Floorplan
 ============
