@@ -294,7 +294,8 @@ The handler cores must follow the rules below.
    CONS_ERR.
 3. db_ready may be held low for any time. Batches then wait in their rings' doorbell slots, and further messages to a
    ring whose slot is full are refused once its next batch is due, so a core that stops taking doorbells stops its
-   rings.
+   rings. An open batch whose age has passed meanwhile is sealed after its ring's slot empties, within the wait of the
+   specification's section 7.2, however long db_ready was low.
 4. A core accepts every close reason of the specification's section 12.2. With ECO 1 that includes reason 0 (ring
    full), which any ring gives when a message does not fit while the ring's open batch holds messages, limits or not.
    A reason-0 batch is read and its head returned like any other. ID reads 0x414D5102 with ECO 1 and 0x414D5101 in
@@ -447,7 +448,7 @@ Clock          Insertion, most               Skew, most
 core_clk       595 ps, pin to any flop or    80 ps in a partition, 100 ps across the levels, word
                macro                         interface registers within 30 ps
 port_clk0..3   350 ps                        80 ps in a partition
-ring_clk       not limited                   not limited
+ring_clk       not limited                   80 ps in a partition
 scan_clk       not limited                   not limited
 =============  ============================  ========================================================
 
@@ -586,5 +587,6 @@ The limits below are known and not mended in this hand-off.
    more frequent. The protocol models accept it in their age check and cover it (protocol models document, ECO 1).
 8. With ECO 1, batch sizes on every ring depend on how soon the cores return heads: under back-pressure a ring with a
    count limit gets reason-0 batches shorter than its limit. A ring with neither limit nor age seal announces its last
-   open batch only when later traffic to it is refused, or when RING_AGE is written, which flushes it.
+   open batch only when later traffic to it is refused, or when a non-zero RING_AGE is written, which flushes that
+   batch however long ago it opened.
 

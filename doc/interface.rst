@@ -461,8 +461,13 @@ Register access to a domain in reset            The access is not performed and 
                                                 in its handshake.
 Core reset with a burst in progress             The burst is abandoned. axi_rvalid is low from the first core_clk
                                                 edge of the reset, and no further beat of that burst is sent.
-Port reset with a message on the word           The partition flushes its FIFO and the top discards the port's
-interface                                       partly assembled message and the word in its input register. A last
-                                                word in the input register still completes its message. Complete
-                                                messages in the top's assembly buffers are kept and committed.
+Port reset with a message on the word           The partition flushes its FIFO. The top keeps every message whose
+interface                                       last word has crossed (word_valid and word_ready high), and commits
+                                                it as usual. This includes a last word taken at the first core_clk
+                                                edge of the port's reset as the top sees it, since word_ready comes
+                                                from a flop and can still be high in the cycle that ends at that
+                                                edge. The top discards the port's partly assembled message and a
+                                                word that is not a last word. A port reset therefore loses exactly
+                                                the messages not wholly taken into the top (specification, section
+                                                6.2).
 ==============================================  ===================================================================

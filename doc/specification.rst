@@ -70,7 +70,7 @@ ingest arbiter    one op per cycle into I0, slot priority, round robin over port
 handler map       256 x 32 macro, one entry per handler ID
 update pipeline   stages I0 to I4, two ring state macros, one-deep bypass, initialization walk
 payload store     4-to-8 crossbar, eight 256 x 128 banks, bank arbitration
-seal timers       time base, per-ring deadline, open and due flags
+seal timers       time base, per-ring deadline, open, reached and due flags
 seal arbiter      round robin over rings that request a seal, one grant per cycle
 doorbell          per-ring doorbell slot, round robin doorbell arbiter, output register with one skid entry
 AXI4 read         AR and R channels, bank pair reads, R register with a two-entry skid
@@ -105,7 +105,7 @@ Clock         Levels       Period  Uncertainty, hold/setup   Insertion, most    
 core_clk      both         1111    10 / 30                   595, port to any flop or      80 in a partition, 100
                                                              macro through the partition   across levels
 port_clk0..3  both         5120    10 / 120                  350                           80 in a partition
-ring_clk      both         10000   10 / 120                  not limited                   not limited
+ring_clk      both         10000   10 / 120                  not limited                   80 in a partition
 scan_clk      both         10000   10 / 120                  not limited                   not limited
 ============  ===========  ======  ========================  ============================  ===========================
 
@@ -293,9 +293,15 @@ Bits     Field         Meaning
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top registers every word interface input before use. A word_first while the top holds a partly assembled message
-from that port discards the partial message. The port's reset, as the top sees it through its own synchronizer,
-discards the partial message and the word in the input register. The exception is a last word already in the input
-register, which completes its message. Complete messages in the assembly buffers are kept.
+from that port discards the partial message.
+
+The top sees the port's reset through its own synchronizer, and the reset's first edge is the first core_clk edge at
+which that synchronized reset is low. The top keeps a last word that is in its input register at that edge, and a last
+word that crosses at that edge (section 7.1). Such a word completes its message, waiting in the input register while
+its assembly buffer is still occupied. The partly assembled message and a word that is not a last word are discarded.
+Complete messages in the assembly buffers are kept, and every kept message goes on to its verdict at I3 like any other
+(section 8.4). A port reset therefore discards exactly the messages that were not wholly taken into the top, those
+whose last word never crossed with word_valid and word_ready high.
 
 6.3 Timing budget at the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,8 +338,14 @@ Each port has two assembly buffers of 4 words and a descriptor. Words fill the f
 whole message requests the ingest arbiter. A buffer is freed only by a commit or drop verdict at I3. A refused message
 keeps its buffer and is offered again, so messages from one port to one ring keep their order. A port gets no new grant
 before its previous message's I3 verdict, so a port is granted at most every fourth cycle. With two buffers, four ports
-that each deliver one word per cycle keep the ingest full. word_ready is low during core reset, the initialization walk
-and the port's reset, and while the input register holds a first word whose assembly buffer is still occupied.
+that each deliver one word per cycle keep the ingest full.
+
+word_ready comes from a flop, which each edge loads for the cycle that follows. It is low during core reset and the
+initialization walk, and while the input register holds a first word whose assembly buffer is still occupied. The
+port's reset, as the top's synchronizer gives it, loads word_ready low at the reset's first edge and keeps it low
+until the first edge after the synchronized reset is released. word_ready can therefore still be high in the cycle
+that ends at the reset's first edge, and a word that the partition offers in that cycle crosses at that edge. Section
+6.2 gives which of these words the top keeps.
 
 7.2 Slot priority
 ~~~~~~~~~~~~~~~~~
@@ -520,27 +532,38 @@ At the line rate of 200 Gb/s fewer than half the cycles carry a commit, so the r
 A 16-bit time base advances one tick every CONTROL[15:0] core cycles (900 after reset, 1 us). A down-counter counts
 the period to the next tick and is reloaded at each tick, so a newly written period takes effect from the next tick.
 The first tick comes at the first core_clk edge after the core reset ends. A period of zero holds both the counter and
-the time base. Each ring has a deadline, an open flag, a due flag with its reason, and a registered seal request.
+the time base. Each ring has a deadline, an open flag, a reached flag, a due flag with its reason, and a registered
+seal request.
 
 When a commit adds the first message of a batch without closing it, its I4 sets the ring's deadline to the time base
 plus the ring's age limit and sets the open flag. The due flag and its reason are set at the end of the I3 that finds
-the slot full, and a due batch keeps its first reason. In ECO 1 a refusal for room that finds the slot full is such an I3 too, and sets the due
-flag with reason ring full (0). The seal request that a due flag raises once the slot is empty then closes the batch
-with that reason. A seal that closes the batch clears the due flag at the end of
-its I3, and every close clears the open flag at its I4. A ring requests an age seal when it is open, its present age
-limit is non-zero, the time base minus the deadline is non-negative as a signed 16-bit value, and its doorbell slot is
-empty. It also requests a seal when its due flag is set and its slot is empty. A ring whose seal op is in I0 to I4 does
-not request again. The requests are registered, so the compare over all rings stays off the arbiter's path.
+the slot full, and a due batch keeps its first reason. In ECO 1 a refusal for room that finds the slot full is such an
+I3 too, and sets the due flag with reason ring full (0). The seal request that a due flag raises once the slot is
+empty then closes the batch with that reason. A seal that closes the batch clears the due flag at the end of its I3,
+and every close clears the open flag at its I4.
+
+A ring's deadline is reached when the ring is open and the time base minus the deadline is non-negative as a signed
+16-bit value. The reached flag is set at the end of the first cycle in which the deadline is reached, and cleared by
+the I4 that closes the batch or opens the next one, so the deadline stays reached until the batch closes, whatever
+the doorbell slot and the age limit do meanwhile. The batch is expired while its deadline is reached and the ring's
+present age limit is non-zero. A ring requests an age seal when its batch is expired and its doorbell slot is empty.
+It also requests a seal when its due flag is set and its slot is empty. A ring whose seal op is in I0 to I4 does not
+request again. The requests are registered, so the compare over all rings stays off the arbiter's path.
 
 An age seal therefore closes a batch between (A - 1) x P and A x P + 8 core cycles after the commit that opened it,
-where A is the age limit and P the tick period, when no other op contends. The age limit must be 0 (no age seal) or 1
-to 32,767. Because the compare is signed, a value from 32,770 to 65,535 puts the deadline behind the time base as soon
-as it is set, so the batch counts as expired at once and is sealed as soon as its seal op passes I3. The values 32,768
-and 32,769 are not supported either.
+where A is the age limit and P the tick period, when no other op contends. A batch whose deadline is reached while its
+doorbell slot is full, or while the age limit is 0, keeps it reached. Its seal request is registered at the end of the
+first cycle in which the slot is empty and the age limit non-zero, however long that took, and then waits as section
+7.2 gives.
+
+The age limit must be 0 (no age seal) or 1 to 32,767, because the deadline compare is signed and 16 bits wide. A value
+from 32,770 to 65,535 puts the deadline behind the time base as soon as it is set, so the batch is expired at once and
+is sealed as soon as its seal op passes I3. The values 32,768 and 32,769 are not supported either.
 
 The deadline is set from the age limit in force when the batch opens, while the enable is the present age limit.
-Writing 0 therefore stops the age seal of the open batch. Writing a non-zero value to a ring whose open batch opened
-with age 0 makes that batch expire at once, if fewer than 32,768 ticks have passed since it opened.
+Writing 0 therefore stops the age seal of the open batch, and a later non-zero value lets the batch expire at its
+deadline, or at once if the deadline has been reached meanwhile. A batch that opened with age 0 has its deadline at
+its opening, so writing a non-zero value to its ring makes that batch expire at once, however long ago it opened.
 
 11 Seal arbiter
 ===============
@@ -657,10 +680,11 @@ returns every credit that it frees. Each reset alone does what the table below s
 Reset             Effect
 ================  ==================================================================================================
 port_rst_nN       The port side of partition N is flushed: FIFO empty, partial message dropped, no credits, counters
-                  MSG_COUNT, CRC_ERR, HDR_ERR and CREDIT_ERR cleared. The core side of that FIFO is flushed, and the
-                  top discards the port's partly assembled message and the word in its input register, except a
-                  last word, which completes its message (section 6.2). Complete messages in the top's assembly
-                  buffers are kept and committed. Credits restart as section 4.3 says.
+                  MSG_COUNT, CRC_ERR, HDR_ERR and CREDIT_ERR cleared. The core side of that FIFO is flushed. The top
+                  keeps every message whose last word has crossed the word interface, a last word taken at the
+                  reset's first edge included, and commits it as usual. It discards the port's partly assembled
+                  message and a word that is not a last word (section 6.2), so a port reset loses exactly the
+                  messages that were not wholly taken into the top. Credits restart as section 4.3 says.
 core_rst_n        The top and every partition's core side are reset, and WORDS_OUT is cleared. Each port side sees
                   the reset through its synchronizer, flushes its FIFO once at the start, drops the rest of a
                   message that was being received without counting it, and withholds credits until it sees the
