@@ -545,7 +545,7 @@ and every close clears the open flag at its I4.
 A ring's deadline is reached when the ring is open and the time base minus the deadline is non-negative as a signed
 16-bit value. The reached flag is set at the end of the first cycle in which the deadline is reached, and cleared by
 the I4 that closes the batch or opens the next one, so the deadline stays reached until the batch closes, whatever
-the doorbell slot and the age limit do meanwhile. The batch is expired while its deadline is reached and the ring's
+the doorbell slot and the age limit do meanwhile. The batch is expired while its reached flag is set and the ring's
 present age limit is non-zero. A ring requests an age seal when its batch is expired and its doorbell slot is empty.
 It also requests a seal when its due flag is set and its slot is empty. A ring whose seal op is in I0 to I4 does not
 request again. The requests are registered, so the compare over all rings stays off the arbiter's path.

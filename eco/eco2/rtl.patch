@@ -9,17 +9,19 @@
    logic [NUM_RINGS-1:0]       expired;
  
    // ==========================================================================
-@@ -90,8 +92,26 @@
+@@ -90,8 +92,27 @@
        deadline <= deadline_new;
      end
  
+-    assign expired[ring] = batch_open[ring] && age_limit[ring] != 16'd0
+-                        && signed'(time_base - deadline) >= 16'sd0;
 +    // The compare reads the deadline as reached for 32,768 ticks only, so
 +    // the flag below holds it from then until the batch closes.
 +    assign reached[ring] = batch_open[ring] && signed'(time_base - deadline) >= 16'sd0;
 +
-     assign expired[ring] = batch_open[ring] && age_limit[ring] != 16'd0
--                        && signed'(time_base - deadline) >= 16'sd0;
-+                        && (reached[ring] || deadline_passed[ring]);
++    // The flag alone, one cycle after the compare, so that the compare over
++    // the time base stays off the seal request's path
++    assign expired[ring] = deadline_passed[ring] && age_limit[ring] != 16'd0;
 +  end
 +
 +  // Set once an open batch reaches its deadline, whatever the doorbell slot
