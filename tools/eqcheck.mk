@@ -74,3 +74,24 @@ eqcheck-arras_amq-eco1: $(ECO_TOP)/final.v $(ECO_TOP)/synth.v $(ECO_SRC)/applied
 	@$(EQUIV_COMMAND) $(arras_amq_eco1_EQUIV_WORDS) -netlist $(ECO_TOP)/final.v -golden $(ECO_TOP)/synth.v \
 	  -constants "scan_en=0 test_mode=0" -remove_ports "scan_out" -tie_pins "u_port0/scan_in" \
 	  -work $(EQUIV_OUT)/arras_amq_eco1/final
+
+# ----------------------------------------------------------------------------
+# ECO 2: patched synthesis, and the ECO's routed netlist
+# ----------------------------------------------------------------------------
+
+# As for ECO 1. ECO 2's new flops sit on the chains, which scan_en at 0
+# leaves out of the compare.
+arras_amq_eco2_EQUIV_WORDS = -top arras_amq -rtl "$(ECO2_RTL)" -blackboxes amq_port -box_libs "$(arras_amq_MEM_LIBS)" \
+  -clocks "core_clk port_clk0 port_clk1 port_clk2 port_clk3 ring_clk scan_clk"
+
+.PHONY: eqcheck-arras_amq-eco2-synth eqcheck-arras_amq-eco2
+eqcheck-arras_amq-eco2-synth: $(ECO2_TOP)/synth.v $(ECO2_SRC)/applied.md5 $(EQUIV_JOB)
+	@echo "equivalence of ECO 2's synthesis (amq_port boxed) with the patched RTL"
+	@$(EQUIV_COMMAND) $(arras_amq_eco2_EQUIV_WORDS) -netlist $(ECO2_TOP)/synth.v -hints $(ECO2_TOP)/synth_stages \
+	  -work $(EQUIV_OUT)/arras_amq_eco2/synth
+
+eqcheck-arras_amq-eco2: $(ECO2_TOP)/final.v $(ECO2_TOP)/synth.v $(ECO2_SRC)/applied.md5 $(EQUIV_JOB)
+	@echo "equivalence of ECO 2's routed netlist (amq_port boxed) with the patched synthesis"
+	@$(EQUIV_COMMAND) $(arras_amq_eco2_EQUIV_WORDS) -netlist $(ECO2_TOP)/final.v -golden $(ECO2_TOP)/synth.v \
+	  -constants "scan_en=0 test_mode=0" -remove_ports "scan_out" -tie_pins "u_port0/scan_in" \
+	  -work $(EQUIV_OUT)/arras_amq_eco2/final
