@@ -9,8 +9,9 @@ CHECK_CELL_LEFS   := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7s
 CHECK_TOP_LEFS     = $(arras_amq_MEM_LEFS) $(arras_amq_PORT_LEF)
 SCAN_FAULT_CHAIN  ?= 3
 
-# The chain report is written by the scan stitch stage. An ECO adds no
-# register, so the top's chains stay those of release 1.2's stage.
+# The chain report is written by the scan stitch stage. ECO 1 adds no
+# register, so its chains stay those of release 1.2's stage, and ECO 2's
+# first stage writes its own.
 $(BUILD)/%/scan/chains.txt: $(BUILD)/%/scan_stitch.odb
 	@test -s $@ || { echo "$@ is missing: the scan stitch stage wrote no chain report"; exit 1; }
 
@@ -26,9 +27,9 @@ $(2)/scan/netlist.v: $(3).odb scripts/write_netlist.tcl
 	  || { tail -20 $(2)/logs/scan_netlist.log; echo "netlist of $(1) failed"; exit 1; }
 
 .PHONY: scan-sim-$(1) scan-sim-fault-$(1)
-scan-sim-$(1): $(2)/scan/netlist.v $(BUILD)/$(1)/scan/chains.txt $(5)
+scan-sim-$(1): $(2)/scan/netlist.v $(call chains_of,$(1)) $(5)
 	$$(if $$(SCAN_SIM_RUN),,$$(error SCAN_SIM_RUN is not set; the Makefile must include tools/scan.mk))
-	@python3 -B scripts/scan_shift_sim.py --chains $(BUILD)/$(1)/scan/chains.txt --netlist $(2)/scan/netlist.v \
+	@python3 -B scripts/scan_shift_sim.py --chains $(call chains_of,$(1)) --netlist $(2)/scan/netlist.v \
 	  $(4) --out $(2)/scan/sim > $(2)/logs/scan_sim.log 2>&1 \
 	  || { cat $(2)/logs/scan_sim.log; exit 1; }
 	@$$(SCAN_SIM_RUN) -f $(2)/scan/sim/files.f scripts/scan_shift_tb.sv --top scan_shift_tb \
@@ -41,9 +42,9 @@ scan-sim-$(1): $(2)/scan/netlist.v $(BUILD)/$(1)/scan/chains.txt $(5)
 
 # One chain cut in a copy of the netlist; the simulation must fail on that
 # chain alone.
-scan-sim-fault-$(1): $(2)/scan/netlist.v $(BUILD)/$(1)/scan/chains.txt $(5)
+scan-sim-fault-$(1): $(2)/scan/netlist.v $(call chains_of,$(1)) $(5)
 	$$(if $$(SCAN_SIM_RUN),,$$(error SCAN_SIM_RUN is not set; the Makefile must include tools/scan.mk))
-	@python3 -B scripts/scan_shift_sim.py --chains $(BUILD)/$(1)/scan/chains.txt --netlist $(2)/scan/netlist.v \
+	@python3 -B scripts/scan_shift_sim.py --chains $(call chains_of,$(1)) --netlist $(2)/scan/netlist.v \
 	  $(4) --cut $(SCAN_FAULT_CHAIN) --out $(2)/scan/sim_fault > $(2)/logs/scan_sim_fault.log 2>&1 \
 	  || { cat $(2)/logs/scan_sim_fault.log; exit 1; }
 	@if $$(SCAN_SIM_RUN) -f $(2)/scan/sim_fault/files.f scripts/scan_shift_tb.sv --top scan_shift_tb \
@@ -72,9 +73,9 @@ scan-sim-fault: $(addprefix scan-sim-fault-,$(CHECK_LEVELS))
 
 # $(call capture_rules,LEVEL,FOLDER,DATABASE,LIBERTY OF ITS MACROS)
 define capture_rules
-$(2)/scan/capture_mask.txt: $(3).odb constraints/$(1).func.sdc scripts/capture_endpoints.tcl
+$(2)/scan/capture_mask.txt: $(3).odb $(call func_sdc_of,$(1)) scripts/capture_endpoints.tcl
 	@mkdir -p $(2)/logs
-	@CAPTURE_DB=$$< CAPTURE_SDC=constraints/$(1).func.sdc CAPTURE_LIBS="$(4)" CAPTURE_OUT=$$@ \
+	@CAPTURE_DB=$$< CAPTURE_SDC=$(call func_sdc_of,$(1)) CAPTURE_LIBS="$(4)" CAPTURE_OUT=$$@ \
 	  $$(PNR_RUN) scripts/capture_endpoints.tcl > $(2)/logs/capture_mask.log 2>&1 \
 	  || { tail -20 $(2)/logs/capture_mask.log; echo "capture mask of $(1) failed"; exit 1; }
 	@grep '^capture_endpoints:' $(2)/logs/capture_mask.log
@@ -100,9 +101,9 @@ CHECK_arras_amq_ARGS = --kind top --lef $(CHECK_CELL_LEFS) $(CHECK_TOP_LEFS)
 # $(call check_floorplan_rules,LEVEL)
 define check_floorplan_rules
 .PHONY: check-floorplan-$(1)
-check-floorplan-$(1): $(call check_db,$(1)).odb $(BUILD)/$(1)/scan/chains.txt
+check-floorplan-$(1): $(call check_db,$(1)).odb $(call chains_of,$(1))
 	python3 -B scripts/check_floorplan.py $$(CHECK_$(1)_ARGS) --settings flow/$(1)/settings.tcl \
-	  --def $(call check_db,$(1)).def --chains $(BUILD)/$(1)/scan/chains.txt --notes doc/integration.rst
+	  --def $(call check_db,$(1)).def --chains $(call chains_of,$(1)) --notes doc/integration.rst
 endef
 
 $(foreach level,amq_port arras_amq,$(eval $(call check_floorplan_rules,$(level))))

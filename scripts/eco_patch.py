@@ -16,7 +16,9 @@ signature, which are reused. ABC then proves the patched routed netlist
 equal to the new synthesis at every cut input. Where it finds a difference,
 the reused nets that its counterexample tells apart are copied instead, or
 the failing sinks' cones are copied back to the cut points, and the proof
-runs again. The patch lists the new cells, their connections, the rewired
+runs again. A register that only the new synthesis has is a new cell under
+its synthesis name, clocked from the leaf net of the first standing register
+that it feeds. The patch lists the new cells, their connections, the rewired
 nets and the sinks to move, as Tcl data for the layout's ECO stage.
 """
 
@@ -438,6 +440,30 @@ def main():
 
     new = Model(Netlist(args.new), cells, boxes)
     routed = Netlist(args.routed)
+
+    # A register that synthesis now maps with another suffix ($_SDFF_ for
+    # $_SDFFE_, say) is the same register: the routed one takes the new name.
+    def register_base(name):
+        return name.split("$", 1)[0]
+
+    def is_register(netlist, name):
+        master = netlist.instances[name][0]
+        return master in cells and cells[master]["sequential"] and master not in boxes
+
+    unmatched_new = defaultdict(list)
+    for name in new.netlist.instances:
+        if name not in routed.instances and is_register(new.netlist, name):
+            unmatched_new[register_base(name)].append(name)
+    unmatched_old = defaultdict(list)
+    for name in routed.instances:
+        if name not in new.netlist.instances and is_register(routed, name):
+            unmatched_old[register_base(name)].append(name)
+    renames = []
+    for base, names in sorted(unmatched_new.items()):
+        if len(names) == 1 and len(unmatched_old.get(base, ())) == 1:
+            old_name = unmatched_old[base][0]
+            renames.append((old_name, names[0]))
+            routed.instances[names[0]] = routed.instances.pop(old_name)
     old = Model(routed, cells, boxes)
 
     # Cut inputs of the new synthesis, less those held out (scan hops that
@@ -446,12 +472,24 @@ def main():
     held = [re.compile(re.escape(pattern).replace(r"\*", ".*")) for pattern in args.held]
     compared = sorted(sink for sink in new.sinks
                       if not any(pattern.fullmatch(sink[5:]) for pattern in held))
+
+    # Registers of the new synthesis that the routed netlist lacks. Their
+    # inputs are built by the patch and proved with the rest.
+    added_registers = sorted(name for name, (master, pins) in new.netlist.instances.items()
+                             if name not in routed.instances and master in cells
+                             and cells[master]["sequential"] and master not in boxes)
+    for name in added_registers:
+        master = new.netlist.instances[name][0]
+        if not re.match(r"^DFF[HL]QNx\d+_ASAP7_75t_[A-Z]+$", master):
+            raise SystemExit(f"eco_patch: new register {name} is a {master}, which the ECO stage does not add")
+    added_sinks = sorted(sink for sink in compared if sink[5:].rsplit("/", 1)[0] in added_registers)
+    compared = [sink for sink in compared if sink not in added_sinks]
     missing_sinks = [sink for sink in compared if sink not in old.sinks]
     if missing_sinks:
         raise SystemExit(f"eco_patch: cut inputs of the new netlist are not in the routed one: {missing_sinks[:8]}")
 
     changed = [sink for sink in compared if old.value(old.sinks[sink]) != new.value(new.sinks[sink])]
-    if not changed:
+    if not changed and not added_registers:
         raise SystemExit("eco_patch: no cut input differs between the two netlists")
     for net in list(old.driver) + list(old.sources):
         old.value(net)
@@ -596,6 +634,51 @@ def main():
             reference = ("pin", driver[0], driver[1])
         by_signature.setdefault(signature, reference)
 
+    # Each new register takes the clock leaf of the first standing register
+    # that its output reaches, which the new synthesis clocks from the same
+    # net, so that it lands on a tree branch near its own logic.
+    new_loads = defaultdict(list)
+    for net, loads in new.loads.items():
+        for name, pin in loads:
+            new_loads[net].append(name)
+    new_gate_outputs = defaultdict(list)
+    for net, driver in new.driver.items():
+        if driver[0] != "assign" and driver[0] in new.gates:
+            new_gate_outputs[driver[0]].append(net)
+    new_sink_loads = defaultdict(list)
+    for sink, net in new.sinks.items():
+        if sink.startswith("inst:"):
+            new_sink_loads[net].append(sink[5:].rsplit("/", 1)[0])
+    added_outputs = {}
+    clock_neighbours = {}
+    for name in added_registers:
+        master, pins = new.netlist.instances[name]
+        cell = cells[master]
+        outputs = [p for p, d in cell["pins"].items() if d == "output" and p in pins]
+        if len(outputs) != 1 or "CLK" not in pins:
+            raise SystemExit(f"eco_patch: new register {name} ({master}) needs one output and a CLK pin")
+        added_outputs[name] = (outputs[0], f"{args.prefix}q{len(added_outputs) + 1}")
+        clock_net = pins["CLK"]
+        seen = {pins[outputs[0]]}
+        queue = [pins[outputs[0]]]
+        neighbour = None
+        while queue and neighbour is None:
+            net = queue.pop(0)
+            for load in sorted(new_sink_loads.get(net, ())):
+                if load in routed.instances and load not in added_registers \
+                        and new.netlist.instances.get(load, ("", {}))[1].get("CLK") == clock_net \
+                        and "CLK" in routed.instances[load][1]:
+                    neighbour = load
+                    break
+            for load in new_loads.get(net, ()):
+                for output in new_gate_outputs.get(load, ()):
+                    if output not in seen:
+                        seen.add(output)
+                        queue.append(output)
+        if neighbour is None:
+            raise SystemExit(f"eco_patch: new register {name} reaches no standing register on its clock")
+        clock_neighbours[name] = neighbour
+
     def build_patch(strict_sinks):
         """Rewires, moves and new cells. A strict sink's cone is copied back to
         the cut points, reusing no old net."""
@@ -616,6 +699,8 @@ def main():
                 if source.startswith("port:"):
                     return ("port", source[5:])
                 name, pin = source[5:].rsplit("/", 1)
+                if name in added_outputs:
+                    return ("new", added_outputs[name][1])
                 if name not in routed.instances:
                     raise SystemExit(f"eco_patch: cut point {name} is not in the routed netlist")
                 return ("pin", name, pin)
@@ -638,10 +723,13 @@ def main():
             cell_name = f"{args.prefix}{counter[0]}"
             output_net = f"{args.prefix}net{counter[0]}"
             memo[net] = output_net
-            outputs = [p for p, d in cell["pins"].items() if d == "output"]
-            if len(outputs) != 1:
-                raise SystemExit(f"eco_patch: {master} has {len(outputs)} outputs; copying it is not supported")
+            # A cell with more outputs (a full adder) is copied once, and its
+            # other outputs get nets of their own for later reuse.
             connections = [(pin, ("new", output_net))]
+            for other_pin, direction in cell["pins"].items():
+                if direction == "output" and other_pin != pin and other_pin in pins:
+                    memo[pins[other_pin]] = f"{output_net}_{other_pin}"
+                    connections.append((other_pin, ("new", memo[pins[other_pin]])))
             for input_pin, direction in cell["pins"].items():
                 if direction == "input" and input_pin in pins:
                     input_net = pins[input_pin]
@@ -652,13 +740,30 @@ def main():
             new_cells.append((cell_name, master, connections))
             return ("new", output_net)
 
+        # New registers come first, so that the cones of their inputs can
+        # reach their outputs
+        for name in added_registers:
+            master, pins = new.netlist.instances[name]
+            output_pin, output_net = added_outputs[name]
+            connections = [(output_pin, ("new", output_net))]
+            for pin, net in pins.items():
+                if cells[master]["pins"].get(pin) != "input":
+                    continue
+                if pin == "CLK":
+                    connections.append((pin, ("pin", clock_neighbours[name], "CLK")))
+                elif net.startswith("const:"):
+                    connections.append((pin, ("tie", net[-1])))
+                else:
+                    connections.append((pin, resolve(net, f"inst:{name}/{pin}" in strict_sinks)))
+            new_cells.append((name, master, connections))
+
         rewires = []
         for net, candidate, _ in substitutions:
             name, pin = old.driver[net]
             rewires.append((name, pin, resolve(candidate)))
 
         moves = []
-        for sink in sorted(remaining | strict_sinks):
+        for sink in sorted((remaining | strict_sinks) - set(added_sinks)):
             if sink.startswith("port:"):
                 raise SystemExit(f"eco_patch: output port {sink[5:]} changes, which the ECO stage does not patch")
             target = resolve(new.sinks[sink], sink in strict_sinks)
@@ -752,7 +857,7 @@ def main():
             handle.write("\n".join(lines) + "\n")
 
     source_keys = sorted(set(old.sources.values()) | set(new.sources.values()))
-    sink_keys = compared
+    sink_keys = compared + added_sinks
     proof_dir = os.path.join(os.path.dirname(os.path.abspath(args.out)), "proof")
     os.makedirs(proof_dir, exist_ok=True)
     write_blif(new, f"{proof_dir}/new.blif", source_keys, sink_keys)
@@ -823,10 +928,16 @@ def main():
         handle.write("set eco_cells {\n")
         for cell_name, master, connections in new_cells:
             pins = " ".join("{" + pin + " " + tcl_reference(ref) + "}" for pin, ref in connections)
+            if cell_name in added_outputs:
+                cell_name = "{" + db_name(cell_name) + "}"
             handle.write(f"  {{{cell_name} {master} {{{pins}}}}}\n")
         handle.write("}\nset eco_rewires {\n")
         for name, pin, target in rewires:
             handle.write(f"  {{{{{db_name(name)}}} {pin} {tcl_reference(target)}}}\n")
+        if renames:
+            handle.write("}\nset eco_renames {\n")
+            for old_name, new_name in renames:
+                handle.write(f"  {{{{{db_name(old_name)}}} {{{db_name(new_name)}}}}}\n")
         handle.write("}\nset eco_moves {\n")
         for name, pin, target in moves:
             handle.write(f"  {{{{{db_name(name)}}} {pin} {tcl_reference(target)}}}\n")
@@ -848,6 +959,11 @@ def main():
                 routed_driver[net] = name
             else:
                 routed_loads[net].add((name, pin))
+    # Standing nets that the new cells read keep their drivers
+    for cell_name, master, connections in new_cells:
+        for pin, reference in connections:
+            if reference[0] == "pin" and cells[master]["pins"].get(pin) == "input":
+                routed_loads[net_of(reference)].add((cell_name, pin))
     changed_nets = set()
     for name, pin, target in rewires:
         net = routed.instances[name][1][pin]
@@ -879,7 +995,8 @@ def main():
                 routed_loads[input_net].discard((name, pin))
                 changed_nets.add(input_net)
                 queue.append(input_net)
-    new_nets = {f"{args.prefix}net{index}" for index in range(len(new_cells))}
+    new_nets = {ref[1] for _, _, connections in new_cells for _, ref in connections
+                if ref[0] == "new" and ref[1].startswith(args.prefix)}
     ties = sum(1 for _, _, connections in new_cells for _, ref in connections if ref[0] == "tie")
 
     masters = defaultdict(int)
@@ -893,6 +1010,12 @@ def main():
         for net, candidate, fixed in substitutions:
             handle.write(f"  loads of {net} ({'/'.join(old.driver[net])}) take a new function, {fixed} sinks\n")
         handle.write(f"moved sinks     {len(moves)} ({len(strict_sinks)} copied without reuse after a failed proof)\n")
+        handle.write(f"renamed registers {len(renames)}\n")
+        for old_name, new_name in renames:
+            handle.write(f"  {old_name} is now {new_name}\n")
+        handle.write(f"new registers   {len(added_registers)}\n")
+        for name in added_registers:
+            handle.write(f"  {name} clocked beside {clock_neighbours[name]}\n")
         handle.write(f"new cells       {len(new_cells)}\n")
         for master, count in sorted(masters.items()):
             handle.write(f"  {count:5d} {master}\n")

@@ -2,8 +2,8 @@
 # top_layout.mk  Top layout read by the own checks and the hand-off
 # ============================================================================
 
-# Empty for release 1.2's top, or an ECO on its database (TOP_ECO=eco1). The
-# partition is release 1.2's in both cases.
+# Empty for release 1.2's top, or an ECO: eco1 on release 1.2's database, eco2
+# on ECO 1's. The partition is release 1.2's in every case.
 TOP_ECO ?=
 
 # Databases of a level in the flow's order, each named by its stage unless
@@ -25,6 +25,8 @@ TOP_CONFIG       := signoff/arras_amq.toml
 TOP_SIGNOFF      := $(BUILD)/signoff/arras_amq
 TOP_SOURCE_ROOT  :=
 TOP_SOURCE_STAMP :=
+TOP_CHAINS       := $(BUILD)/arras_amq/scan/chains.txt
+TOP_FUNC_SDC     := constraints/arras_amq.func.sdc
 OWN_SUFFIX       :=
 
 # ----------------------------------------------------------------------------
@@ -47,10 +49,33 @@ TOP_CONFIG       := signoff/arras_amq_$(ECO_NAME).toml
 TOP_SIGNOFF      := $(BUILD)/signoff/arras_amq-$(ECO_NAME)
 TOP_SOURCE_ROOT  := $(ECO_SRC)/
 TOP_SOURCE_STAMP := $(ECO_SRC)/applied.md5
+TOP_CHAINS       := $(BUILD)/arras_amq/scan/chains.txt
+TOP_FUNC_SDC     := constraints/arras_amq.func.sdc
 OWN_SUFFIX       := _$(ECO_NAME)
 
+# ----------------------------------------------------------------------------
+# ECO 2 on ECO 1's top
+# ----------------------------------------------------------------------------
+
+# As for ECO 1. ECO 2 adds flops to the chains, so its first stage writes
+# the chain report, and its functional mode has constraints of its own.
+else ifeq ($(TOP_ECO),$(ECO2_NAME))
+
+TOP_DIR          := $(ECO2_TOP)
+TOP_STAGES       := $(foreach stage,$(ECO2_STAGES),$(firstword $(subst :, ,$(stage))))
+TOP_TREE_STAGE   := $(firstword $(TOP_STAGES))
+TOP_CHECK_DB     := $(ECO2_TOP)/final
+TOP_FINAL        := $(ECO2_TOP)/final
+TOP_CONFIG       := signoff/arras_amq_$(ECO2_NAME).toml
+TOP_SIGNOFF      := $(BUILD)/signoff/arras_amq-$(ECO2_NAME)
+TOP_SOURCE_ROOT  := $(ECO2_SRC)/
+TOP_SOURCE_STAMP := $(ECO2_SRC)/applied.md5
+TOP_CHAINS       := $(ECO2_TOP)/scan/chains.txt
+TOP_FUNC_SDC     := $(ECO2_SDC)
+OWN_SUFFIX       := _$(ECO2_NAME)
+
 else
-$(error TOP_ECO=$(TOP_ECO) is no ECO of the top; eco/eco.mk builds $(ECO_NAME))
+$(error TOP_ECO=$(TOP_ECO) is no ECO of the top; eco/eco.mk builds $(ECO_NAME) and eco/eco2/eco2.mk $(ECO2_NAME))
 endif
 
 # ----------------------------------------------------------------------------
@@ -64,3 +89,5 @@ layout_stages  = $(if $(call is_top,$(1)),$(TOP_STAGES),$(call flow_layouts,$(1)
 check_db       = $(if $(call is_top,$(1)),$(TOP_CHECK_DB),$($(1)_LAST))
 signoff_config = $(if $(call is_top,$(1)),$(TOP_CONFIG),signoff/$(1).toml)
 signoff_dir    = $(if $(call is_top,$(1)),$(TOP_SIGNOFF),$(BUILD)/signoff/$(1))
+chains_of      = $(if $(call is_top,$(1)),$(TOP_CHAINS),$(BUILD)/$(1)/scan/chains.txt)
+func_sdc_of    = $(if $(call is_top,$(1)),$(TOP_FUNC_SDC),constraints/$(1).func.sdc)

@@ -15,7 +15,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 SIGNOFF_CORES     ?= $(shell nproc)
 SIGNOFF_SIDE_JOBS  = $(shell echo $$(( $(SIGNOFF_CORES) > $(SIGNOFF_JOBS) + 1 ? $(SIGNOFF_CORES) - $(SIGNOFF_JOBS) : 1 )))
 
-.PHONY: signoff-bench signoff-bench-eco1
+.PHONY: signoff-bench signoff-bench-eco1 signoff-bench-eco2
 signoff-bench:
 	@mkdir -p $(SIGNOFF_OUT)
 	@$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_SIDE_JOBS) --only lock,design,bench,coverage,mutants \
@@ -25,9 +25,13 @@ signoff-bench:
 	wait $$partition; status=$$?; cat $(SIGNOFF_OUT)/amq_port.bench.log; \
 	test $$top -eq 0 -a $$status -eq 0
 
-# ECO 1's patched design and testbench
+# ECO 1's patched design and testbench, release 1.3's, outside CI
 signoff-bench-eco1: $(ECO_SRC)/applied.md5
 	$(SIGNOFF) run signoff/arras_amq_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/arras_amq_eco1.bench
+
+# ECO 2's, on top of ECO 1's
+signoff-bench-eco2: $(ECO2_SRC)/applied.md5
+	$(SIGNOFF) run signoff/arras_amq_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/arras_amq_eco2.bench
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -55,7 +59,7 @@ signoff-arras_amq: signoff-amq_port
 
 # Each step runs even when an earlier one failed, so that one landing shows
 # every miss; the last line counts them.
-CI_STEPS := signoff-bench signoff-bench-eco1 amq_port equiv equiv-bad xcheck xcheck-bad \
+CI_STEPS := signoff-bench signoff-bench-eco2 amq_port equiv equiv-bad xcheck xcheck-bad \
             check-floorplan-amq_port check-floorplan-negative \
             scan-sim-amq_port scan-sim-fault-amq_port signoff-early
 
@@ -71,18 +75,17 @@ ci:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
-# Every level to GDS, release 1.2's top and ECO 1 on it, the sign-off command
-# on each, then the own checks on both tops
+# Release 1.4: every level to GDS, release 1.2's top, ECO 1 on it and ECO 2
+# on ECO 1, the sign-off command on the partition and on ECO 2's top, then
+# the own checks on both
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory amq_port-final amq_port-views
 	$(SIGNOFF) run signoff/amq_port.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory arras_amq-final
-	$(SIGNOFF) run signoff/arras_amq.toml -D floorplan=$(TOP_FLOORPLAN) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory eco-final eco-frozen-check
-	$(SIGNOFF) run signoff/arras_amq_eco1.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck hung-pins
-	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck hung-pins TOP_ECO=eco1
-	$(MAKE) --no-print-directory -k equiv-eco1
+	$(MAKE) --no-print-directory arras_amq-final eco-final eco-frozen-check eco2-final eco2-frozen-check
+	$(SIGNOFF) run signoff/arras_amq_eco2.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory -k check-metrics scan-sim check-floorplan capture-mask xcheck hung-pins \
+	  TOP_ECO=eco2 CHECK_LEVELS="amq_port arras_amq"
+	$(MAKE) --no-print-directory -k equiv-eco2
