@@ -18,6 +18,7 @@ set core_insertion_ps  [limit CORE_INSERTION_LIMIT_PS 595.0]
 
 set core_clock  core_clk
 set port_clocks {port_clk port_clk?}
+set ring_clock  ring_clk
 set kit_macros  {fakeram* fakeregfile*}
 
 set level     [required METRIC_LEVEL]
@@ -89,12 +90,13 @@ proc matches_any {name patterns} {
 # {group pattern skew_limit insertion_limit} for a clock; an empty limit is
 # reported but not judged.
 proc groups_of {clock} {
-  global level partition instances core_clock port_clocks
+  global level partition instances core_clock port_clocks ring_clock
   global partition_skew_ps across_skew_ps port_insertion_ps core_insertion_ps
   set core [expr {$clock eq $core_clock}]
   set port [matches_any $clock $port_clocks]
+  set ring [expr {$clock eq $ring_clock}]
   if {$partition eq ""} {
-    set skew [expr {$core || $port ? $partition_skew_ps : ""}]
+    set skew [expr {$core || $port || $ring ? $partition_skew_ps : ""}]
     set insertion [expr {$port ? $port_insertion_ps : ""}]
     return [list [list $level * $skew $insertion]]
   }
@@ -107,7 +109,7 @@ proc groups_of {clock} {
     lappend groups [list "all levels" * "" ""]
   }
   foreach inst $instances {
-    lappend groups [list $inst $inst/* [expr {$core || $port ? $partition_skew_ps : ""}] ""]
+    lappend groups [list $inst $inst/* [expr {$core || $port || $ring ? $partition_skew_ps : ""}] ""]
   }
   return $groups
 }

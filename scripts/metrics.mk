@@ -132,9 +132,9 @@ check-clock-tree: $(METRICS_EXPORTS)
 	    MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_STA) scripts/clock_tree.tcl) || status=1; \
 	done; exit $$status
 
-# A partition with one port_clk branch ten buffers late and a clock-path
-# transition limit that no buffer meets. Its parasitics cover one net, so the
-# annotation check must fail too.
+# A partition with one port_clk branch and one ring_clk branch ten buffers
+# late and a clock-path transition limit that no buffer meets. Its parasitics
+# cover one net, so the annotation check must fail too.
 check-clock-tree-negative:
 	@rm -rf $(METRICS_OUT)/cases/clock_tree && mkdir -p $(METRICS_OUT)/cases/clock_tree
 	@cp $(METRICS_CASES)/clock_tree/amq_port.v $(METRICS_CASES)/clock_tree/amq_port.export $(METRICS_OUT)/cases/clock_tree/
@@ -143,7 +143,7 @@ check-clock-tree-negative:
 	  METRIC_LEVEL=amq_port MODE=func SDC_FILE=$(METRICS_CASES)/clock_tree/amq_port.sdc \
 	  EXPORT_DIR=$(METRICS_OUT)/cases/clock_tree $(METRICS_STA) scripts/clock_tree.tcl,\
 	  '^FAIL +parasitics on every driven net' '^FAIL +port_clk skew .* at ss. most 80 ps' \
-	  '^FAIL +clock slew at ss: 20 pins over')
+	  '^FAIL +ring_clk skew .* at ss. most 80 ps' '^FAIL +clock slew at ss: 20 pins over')
 	@echo "the clock tree check failed on its bad input, as it must"
 
 # The top's own export with the wire of bank 7's hung clock net at twenty
