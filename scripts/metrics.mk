@@ -195,6 +195,50 @@ check-flat-timing-negative:
 	@echo "the flat timing check failed on its bad input, as it must"
 
 # ----------------------------------------------------------------------------
+# Partition insertion in ECO 2's constraints
+# ----------------------------------------------------------------------------
+
+# ECO 2's top counts the port stream budgets from the partition's mean
+# port_clk insertion where the partition is its timing view. It is measured
+# on the partition alone with sign-off's parasitics of its final layout, one
+# corner a session, as sign-off measures it.
+PORT_INSERTION_SDC     := constraints/arras_amq_eco2.func.sdc
+PORT_INSERTION_DEF     := $(BUILD)/amq_port/final.def
+PORT_INSERTION_OUT     := $(METRICS_OUT)/port_insertion
+PORT_INSERTION_FIGURES := $(foreach corner,SS TT FF,$(PORT_INSERTION_OUT)/$(corner).txt)
+
+# The layout is read as it stands, never built from here.
+$(PORT_INSERTION_OUT)/%.txt: constraints/amq_port.func.sdc scripts/port_insertion.tcl scripts/metrics_setup.tcl FORCE
+	@test -s $(PORT_INSERTION_DEF) || { echo "$(PORT_INSERTION_DEF) is missing: build the partition first"; exit 1; }
+	@mkdir -p $(@D)
+	@spef=$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(call signoff_dir,amq_port) --level amq_port \
+	  --def $(PORT_INSERTION_DEF) --corner $*); \
+	test -n "$$spef" || { echo "no sign-off parasitics of $(PORT_INSERTION_DEF): run signoff run signoff/amq_port.toml"; exit 1; }; \
+	$(call metrics_cmd,$(METRICS_OUT)/logs/port_insertion_$*.log,\
+	  CORNER=$* DEF=$(PORT_INSERTION_DEF) SPEF=$$spef SDC_FILE=constraints/amq_port.func.sdc OUTPUT=$@ \
+	  $(METRICS_OPENROAD) scripts/port_insertion.tcl)
+
+.PHONY: port-insertion check-port-insertion check-port-insertion-negative
+port-insertion: $(PORT_INSERTION_FIGURES)
+	@python3 -B scripts/port_insertion.py write --sdc $(PORT_INSERTION_SDC) --def $(PORT_INSERTION_DEF) --figures $^
+
+check-port-insertion: $(PORT_INSERTION_FIGURES)
+	@python3 -B scripts/port_insertion.py check --sdc $(PORT_INSERTION_SDC) --def $(PORT_INSERTION_DEF) --figures $^
+
+# The constraints with the slow corner's figure 0.1 ps off
+PORT_INSERTION_CASE := $(METRICS_OUT)/cases/port_insertion/$(notdir $(PORT_INSERTION_SDC))
+
+check-port-insertion-negative: $(PORT_INSERTION_FIGURES)
+	@mkdir -p $(dir $(PORT_INSERTION_CASE))
+	@awk '/^set partition_insertion [{]SS / { $$4 = sprintf("%.1f", $$4 + 0.1) } { print }' $(PORT_INSERTION_SDC) \
+	  > $(PORT_INSERTION_CASE)
+	@! cmp -s $(PORT_INSERTION_SDC) $(PORT_INSERTION_CASE) || { echo "the slow figure was not changed"; exit 1; }
+	@$(call metrics_expect,$(METRICS_OUT)/logs/port_insertion_negative.log,\
+	  python3 -B scripts/port_insertion.py check --sdc $(PORT_INSERTION_CASE) --def $(PORT_INSERTION_DEF) --figures $^,\
+	  '^FAIL +.* holds .*; measured ')
+	@echo "the insertion check failed on a table 0.1 ps off, as it must"
+
+# ----------------------------------------------------------------------------
 # Channels and starting utilization
 # ----------------------------------------------------------------------------
 
@@ -245,7 +289,8 @@ hung-pins: $(TOP_FINAL).odb
 # ----------------------------------------------------------------------------
 
 .PHONY: check-metrics check-metrics-negative
-check-metrics: check-hold-buffers check-vt-share check-clock-tree check-flat-timing check-channels
+check-metrics: check-hold-buffers check-vt-share check-clock-tree check-flat-timing check-channels check-port-insertion
 
 check-metrics-negative: check-hold-buffers-negative check-vt-share-negative check-clock-tree-negative \
-                        check-clock-tree-slow-hang check-flat-timing-negative check-channels-negative
+                        check-clock-tree-slow-hang check-flat-timing-negative check-channels-negative \
+                        check-port-insertion-negative
