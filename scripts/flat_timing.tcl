@@ -54,6 +54,74 @@ judge [expr {![llength $unclocked]}] "every register clocked[expr {[llength $unc
 bound_partition_crossings
 
 # ----------------------------------------------------------------------------
+# Reference of the port stream budgets
+# ----------------------------------------------------------------------------
+
+# The stream and credit budgets count from the mean arrival at the registers
+# of their clock, which in this netlist are the partition's port registers.
+# The reference of their delays is held to that mean at every corner where
+# make gives a tolerance, and reported otherwise.
+set stream_ports {port*_axis_* port*_credit}
+set reference_ps [optional PORT_REFERENCE_PS ""]
+
+set references [dict create]
+dict for {port delay} $::port_delays {
+  foreach pattern $stream_ports {
+    if {[string match $pattern $port]} {
+      dict lappend references $delay $port
+      break
+    }
+  }
+}
+if {![dict size $references]} {
+  judge 0 "no delay on a port stream or credit port was read"
+}
+
+sta::worst_slack_cmd max
+lassign [clock_arrivals [all_registers -edge_triggered -clock_pins]] arrivals
+
+puts ""
+puts [format "%-12s %-6s %9s %10s %13s %10s  %s" clock corner registers mean_ps reference_ps offset_ps reference]
+dict for {delay ports} $references {
+  lassign $delay clock pin
+  set pin_name [expr {$pin eq "" ? "" : [get_full_name $pin]}]
+  set at_pin {}
+  if {$pin ne ""} {
+    set at_pin [lindex [clock_arrivals [list $pin]] 0]
+  }
+  foreach scene [sta::scenes] {
+    if {![dict exists $arrivals $clock $scene]} {
+      judge 0 "$clock reaches no register at $scene, so its ports' reference can't be measured"
+      continue
+    }
+    set times [dict values [dict get $arrivals $clock $scene]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$pin eq ""} {
+      set reference 0.0
+      set source "edge at the clock's source"
+    } elseif {[dict exists $at_pin $clock $scene $pin_name]} {
+      set reference [dict get $at_pin $clock $scene $pin_name]
+      set source $pin_name
+    } else {
+      judge 0 "$clock does not reach the reference pin $pin_name at $scene"
+      continue
+    }
+    set offset [expr {$reference - $mean}]
+    puts [format "%-12s %-6s %9d %10.1f %13.1f %10.1f  %s" $clock $scene [llength $times] $mean $reference $offset $source]
+    if {$reference_ps ne "" && abs($offset) > $reference_ps} {
+      judge 0 [format "%s reference of %d ports such as %s lies %.1f ps from the mean arrival at its registers at %s, most %s ps" \
+        $clock [llength $ports] [lindex [lsort $ports] 0] $offset $scene $reference_ps]
+    }
+  }
+}
+puts ""
+if {$reference_ps eq ""} {
+  say note "the port stream references are reported, not judged"
+} else {
+  say limits "port stream references within $reference_ps ps of the mean arrival at their registers"
+}
+
+# ----------------------------------------------------------------------------
 # Slack per corner
 # ----------------------------------------------------------------------------
 

@@ -78,6 +78,22 @@ def copy_sdc(args):
     return 0
 
 
+def mode_sdc(args):
+    """Prints the one SDC file of a mode, for the own checks that time the level."""
+    values = dict(pair.partition("=")[::2] for pair in args.define)
+    try:
+        configs = read_config(args.config, values)
+    except ConfigError as error:
+        print(error, file=sys.stderr)
+        return 1
+    found = [mode.get("sdc", []) for config in configs for mode in config.get("mode", []) if mode.get("name") == args.mode]
+    if len(found) != 1 or len(found[0]) != 1:
+        print(f"{args.config} names no single SDC file for mode {args.mode}", file=sys.stderr)
+        return 1
+    print(found[0][0])
+    return 0
+
+
 # ----------------------------------------------------------------------------
 # Sign-off's parasitics of this layout
 # ----------------------------------------------------------------------------
@@ -150,6 +166,10 @@ def main():
     sdc.add_argument("--define", nargs="*", default=[], metavar="NAME=VALUE", help="as signoff run -D")
     sdc.add_argument("--level", required=True)
     sdc.add_argument("--out", required=True)
+    single = commands.add_parser("mode-sdc", help="the SDC file of one mode of a sign-off configuration")
+    single.add_argument("--config", required=True)
+    single.add_argument("--define", nargs="*", default=[], metavar="NAME=VALUE", help="as signoff run -D")
+    single.add_argument("--mode", required=True)
     spef = commands.add_parser("signoff-spef", help="sign-off's SPEF of a corner, if made from this DEF")
     spef.add_argument("--signoff", required=True, help="sign-off's output folder of the level")
     spef.add_argument("--level", required=True)
@@ -161,7 +181,7 @@ def main():
     index.add_argument("--dir", required=True)
     index.add_argument("--level", required=True)
     args = parser.parse_args()
-    commands = {"sdc": copy_sdc, "signoff-spef": signoff_spef, "same": same_files, "manifest": manifest}
+    commands = {"sdc": copy_sdc, "mode-sdc": mode_sdc, "signoff-spef": signoff_spef, "same": same_files, "manifest": manifest}
     return commands[args.command](args)
 
 

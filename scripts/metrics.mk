@@ -37,6 +37,11 @@ METRICS_NOISE       := ^\[(INFO|WARNING) |^Warning [0-9]+: |^(OpenSTA|License|Th
 # keeps its log, prints the script's own lines and passes on its status
 metrics_cmd = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -v -E '$(METRICS_NOISE)' $(1); test $$status = 0; }
 
+# $(call metrics_top_sdc,MODE): a shell command that prints the top's
+# constraints of a mode as its sign-off configuration names them
+metrics_top_sdc = python3 -B scripts/handoff_inputs.py mode-sdc --config $(TOP_CONFIG) \
+  --define floorplan=$(TOP_FLOORPLAN) --mode $(1)
+
 # $(call metrics_expect,LOG,COMMAND,PATTERNS): the command must fail, and its
 # log must hold a line for each pattern
 metrics_expect = mkdir -p $(dir $(1)) && { if $(2) > $(1) 2>&1; then grep -v -E '$(METRICS_NOISE)' $(1); \
@@ -127,8 +132,9 @@ check-clock-tree: $(METRICS_EXPORTS)
 	  $(call metrics_cmd,$(METRICS_OUT)/logs/clock_tree_amq_port_$$mode.log,\
 	    METRIC_LEVEL=amq_port MODE=$$mode SDC_FILE=constraints/amq_port.$$mode.sdc \
 	    EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_STA) scripts/clock_tree.tcl) || status=1; \
+	  sdc=$$($(call metrics_top_sdc,$$mode)) || { status=1; continue; }; \
 	  $(call metrics_cmd,$(METRICS_OUT)/logs/clock_tree_arras_amq_$$mode.log,\
-	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=constraints/arras_amq.$$mode.sdc \
+	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=$$sdc \
 	    MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_STA) scripts/clock_tree.tcl) || status=1; \
 	done; exit $$status
 
@@ -166,11 +172,21 @@ check-clock-tree-slow-hang: $(METRICS_EXPORTS)
 # Flat timing
 # ----------------------------------------------------------------------------
 
-.PHONY: check-flat-timing check-flat-timing-negative
+# The functional port stream budgets must count from the mean arrival at
+# the partition's port registers within this figure at every corner. The
+# released constraints count them from the partition's clock pin, and must
+# stay as they are, so there the offset is reported, not judged. In the
+# shift mode they count from scan_clk's mean over both levels.
+METRICS_PORT_REFERENCE_PS ?= 2
+METRICS_RELEASED_SDC      := constraints/arras_amq.func.sdc
+
+.PHONY: check-flat-timing check-flat-timing-negative check-flat-timing-reference-negative
 check-flat-timing: $(METRICS_EXPORTS)
 	@status=0; for mode in $(METRICS_MODES); do \
+	  sdc=$$($(call metrics_top_sdc,$$mode)) || { status=1; continue; }; \
+	  reference=$$(test $$mode = func -a $$sdc != $(METRICS_RELEASED_SDC) && echo $(METRICS_PORT_REFERENCE_PS)); \
 	  $(call metrics_cmd,$(METRICS_OUT)/logs/flat_timing_$$mode.log,\
-	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=constraints/arras_amq.$$mode.sdc \
+	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=$$sdc PORT_REFERENCE_PS=$$reference \
 	    MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/export REPORT_DIR=$(METRICS_OUT)/flat \
 	    $(METRICS_STA) scripts/flat_timing.tcl) || status=1; \
 	done; exit $$status
@@ -193,6 +209,25 @@ check-flat-timing-negative:
 	  '^flat +arras_amq with amq_port as u_port0' '^FAIL +parasitics on every driven net: 12 without' \
 	  '^FAIL +hold at ss: worst slack -')
 	@echo "the flat timing check failed on its bad input, as it must"
+
+# A partition stand-in whose port registers sit four buffers behind its
+# clock pin, with the budgets counted from that pin as the released
+# constraints count them
+check-flat-timing-reference-negative:
+	@rm -rf $(METRICS_OUT)/cases/port_reference && mkdir -p $(METRICS_OUT)/cases/port_reference
+	@for level in arras_amq amq_port; do \
+	  cp $(METRICS_CASES)/port_reference/$$level.v $(METRICS_CASES)/port_reference/$$level.export \
+	    $(METRICS_OUT)/cases/port_reference/; \
+	  for corner in ss tt ff; do \
+	    cp $(METRICS_CASES)/port_reference/$$level.spef $(METRICS_OUT)/cases/port_reference/$$level.$$corner.spef; \
+	  done; \
+	done
+	@$(call metrics_expect,$(METRICS_OUT)/logs/flat_timing_reference_negative.log,\
+	  METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=func SDC_FILE=$(METRICS_CASES)/port_reference/arras_amq.sdc \
+	  PORT_REFERENCE_PS=$(METRICS_PORT_REFERENCE_PS) EXPORT_DIR=$(METRICS_OUT)/cases/port_reference \
+	  REPORT_DIR=$(METRICS_OUT)/cases/port_reference/reports $(METRICS_STA) scripts/flat_timing.tcl,\
+	  '^port_clk0 +ss +2 ' '^FAIL +port_clk0 reference of 2 ports such as port0_axis_tvalid lies -[0-9.]+ ps from the mean arrival at its registers at ss')
+	@echo "the flat timing check failed on budgets counted from the partition's pin, as it must"
 
 # ----------------------------------------------------------------------------
 # Partition insertion in ECO 2's constraints
@@ -292,5 +327,5 @@ hung-pins: $(TOP_FINAL).odb
 check-metrics: check-hold-buffers check-vt-share check-clock-tree check-flat-timing check-channels check-port-insertion
 
 check-metrics-negative: check-hold-buffers-negative check-vt-share-negative check-clock-tree-negative \
-                        check-clock-tree-slow-hang check-flat-timing-negative check-channels-negative \
-                        check-port-insertion-negative
+                        check-clock-tree-slow-hang check-flat-timing-negative check-flat-timing-reference-negative \
+                        check-channels-negative check-port-insertion-negative

@@ -255,14 +255,26 @@ proc leaf_reference {pin} {
   return [lindex $chosen 1]
 }
 
+# The wrappers also keep, for each port, the clock and the reference pin of
+# its delays as {port {clock pin}}, the pin empty where there is none.
 proc guard_reference_pins {} {
   set ::leaf_references [dict create]
+  set ::port_delays [dict create]
   foreach command {set_input_delay set_output_delay} {
     rename $command sdc_$command
     proc $command {args} [string map [list COMMAND sdc_$command] {
+      set reference ""
       set at [lsearch -exact $args -reference_pin]
       if {$at >= 0} {
-        lset args [expr {$at + 1}] [leaf_reference [lindex $args [expr {$at + 1}]]]
+        set reference [leaf_reference [lindex $args [expr {$at + 1}]]]
+        lset args [expr {$at + 1}] $reference
+      }
+      set at [lsearch -exact $args -clock]
+      if {$at >= 0} {
+        set clock [lindex $args [expr {$at + 1}]]
+        foreach port [get_ports -quiet [lindex $args end]] {
+          dict set ::port_delays [get_name $port] [list $clock $reference]
+        }
       }
       uplevel 1 [list COMMAND {*}$args]
     }]
