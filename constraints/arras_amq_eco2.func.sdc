@@ -73,11 +73,12 @@ set_load 3.0 [all_outputs]
 # Port streams and credits, port_clk0 to port_clk3
 # ----------------------------------------------------------------------------
 
-# Mean port_clk insertion of the partition from its clock pin to its
-# registers, in ps, by the corner of its timing view
+# Mean port_clk insertion of the partition in this top, from its clock pin
+# to its registers, in ps, by the corner of its timing view. It follows the
+# slew that the top's tree gives the pin.
 # begin generated: partition insertion (make port-insertion)
-# From the partition's final DEF (md5 eb36737031366fd791c85d4bd2d8f5c5) with sign-off's parasitics
-set partition_insertion {SS 182.4 TT 134.2 FF 107.2}
+# Measured on build/arras_amq_eco1/final.def with both levels' extraction
+set partition_insertion {SS 169.2 TT 125.3 FF 101.0}
 # end generated: partition insertion
 
 # The budgets count from the mean arrival at the partition's port_clk

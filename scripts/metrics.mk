@@ -233,45 +233,53 @@ check-flat-timing-reference-negative:
 # Partition insertion in ECO 2's constraints
 # ----------------------------------------------------------------------------
 
-# ECO 2's top counts the port stream budgets from the partition's mean
-# port_clk insertion where the partition is its timing view. It is measured
-# on the partition alone with sign-off's parasitics of its final layout, one
-# corner a session, as sign-off measures it.
-PORT_INSERTION_SDC     := constraints/arras_amq_eco2.func.sdc
-PORT_INSERTION_DEF     := $(BUILD)/amq_port/final.def
-PORT_INSERTION_OUT     := $(METRICS_OUT)/port_insertion
-PORT_INSERTION_FIGURES := $(foreach corner,SS TT FF,$(PORT_INSERTION_OUT)/$(corner).txt)
+# Where ECO 2's constraints read a partition as its timing view, its port
+# registers' mean arrival is the arrival at its clock pin plus the insertion
+# table in the constraints. The table is the mean arrival at the registers,
+# both levels flat, less the arrival at the pin, partitions as views, on the
+# top's latest layout. The insertion follows the slew that the top's tree
+# gives the pin, so it is measured in the top and not on the partition
+# alone, whose own constraints drive its clock pin from a weaker cell.
+PORT_INSERTION_SDC   := constraints/arras_amq_eco2.func.sdc
+PORT_INSERTION_OUT   := $(METRICS_OUT)/port_insertion
+PORT_INSERTION_PS    ?= 1.0
+PORT_INSERTION_FILES := $(PORT_INSERTION_OUT)/flat.txt $(PORT_INSERTION_OUT)/views.txt
 
-# The layout is read as it stands, never built from here.
-$(PORT_INSERTION_OUT)/%.txt: constraints/amq_port.func.sdc scripts/port_insertion.tcl scripts/metrics_setup.tcl FORCE
-	@test -s $(PORT_INSERTION_DEF) || { echo "$(PORT_INSERTION_DEF) is missing: build the partition first"; exit 1; }
+# $(call port_insertion_run,VIEW): one session of scripts/port_insertion.tcl
+port_insertion_run = sdc=$$($(call metrics_top_sdc,func)) && \
+  $(call metrics_cmd,$(METRICS_OUT)/logs/port_insertion_$(1).log,\
+    PORT_VIEW=$(1) METRIC_LEVEL=arras_amq PARTITION=amq_port SDC_FILE=$$sdc MACRO_LIBS="$(arras_amq_MEM_LIBS)" \
+    PARTITION_VIEWS=$(arras_amq_PORT_VIEWS) EXPORT_DIR=$(METRICS_OUT)/export OUTPUT=$(PORT_INSERTION_OUT)/$(1).txt \
+    $(METRICS_STA) scripts/port_insertion.tcl)
+
+$(PORT_INSERTION_OUT)/%.txt: $(METRICS_EXPORTS) scripts/port_insertion.tcl scripts/metrics_setup.tcl
 	@mkdir -p $(@D)
-	@spef=$$(python3 -B scripts/handoff_inputs.py signoff-spef --signoff $(call signoff_dir,amq_port) --level amq_port \
-	  --def $(PORT_INSERTION_DEF) --corner $*); \
-	test -n "$$spef" || { echo "no sign-off parasitics of $(PORT_INSERTION_DEF): run signoff run signoff/amq_port.toml"; exit 1; }; \
-	$(call metrics_cmd,$(METRICS_OUT)/logs/port_insertion_$*.log,\
-	  CORNER=$* DEF=$(PORT_INSERTION_DEF) SPEF=$$spef SDC_FILE=constraints/amq_port.func.sdc OUTPUT=$@ \
-	  $(METRICS_OPENROAD) scripts/port_insertion.tcl)
+	@$(call port_insertion_run,$*)
+
+# $(call port_insertion_table,MODE,SDC)
+port_insertion_table = python3 -B scripts/port_insertion.py $(1) --sdc $(2) --flat $(PORT_INSERTION_OUT)/flat.txt \
+  --views $(PORT_INSERTION_OUT)/views.txt --layout "$$(grep '^def' $(METRICS_OUT)/export/arras_amq.export | cut -c13-)" \
+  --tolerance $(PORT_INSERTION_PS)
 
 .PHONY: port-insertion check-port-insertion check-port-insertion-negative
-port-insertion: $(PORT_INSERTION_FIGURES)
-	@python3 -B scripts/port_insertion.py write --sdc $(PORT_INSERTION_SDC) --def $(PORT_INSERTION_DEF) --figures $^
+port-insertion: $(PORT_INSERTION_FILES)
+	@$(call port_insertion_table,write,$(PORT_INSERTION_SDC))
 
-check-port-insertion: $(PORT_INSERTION_FIGURES)
-	@python3 -B scripts/port_insertion.py check --sdc $(PORT_INSERTION_SDC) --def $(PORT_INSERTION_DEF) --figures $^
+check-port-insertion: $(PORT_INSERTION_FILES)
+	@$(call port_insertion_table,check,$(PORT_INSERTION_SDC))
 
-# The constraints with the slow corner's figure 0.1 ps off
+# The constraints with the slow corner's figure 2 ps high
 PORT_INSERTION_CASE := $(METRICS_OUT)/cases/port_insertion/$(notdir $(PORT_INSERTION_SDC))
 
-check-port-insertion-negative: $(PORT_INSERTION_FIGURES)
+check-port-insertion-negative: $(PORT_INSERTION_FILES)
 	@mkdir -p $(dir $(PORT_INSERTION_CASE))
-	@awk '/^set partition_insertion [{]SS / { $$4 = sprintf("%.1f", $$4 + 0.1) } { print }' $(PORT_INSERTION_SDC) \
+	@awk '/^set partition_insertion [{]SS / { $$4 = sprintf("%.1f", $$4 + 2) } { print }' $(PORT_INSERTION_SDC) \
 	  > $(PORT_INSERTION_CASE)
 	@! cmp -s $(PORT_INSERTION_SDC) $(PORT_INSERTION_CASE) || { echo "the slow figure was not changed"; exit 1; }
 	@$(call metrics_expect,$(METRICS_OUT)/logs/port_insertion_negative.log,\
-	  python3 -B scripts/port_insertion.py check --sdc $(PORT_INSERTION_CASE) --def $(PORT_INSERTION_DEF) --figures $^,\
-	  '^FAIL +.* holds .*; measured ')
-	@echo "the insertion check failed on a table 0.1 ps off, as it must"
+	  $(call port_insertion_table,check,$(PORT_INSERTION_CASE)),\
+	  '^FAIL +u_port0 at SS: the table puts the port registers [0-9.]+ ps from their mean arrival' 'port insertion: FAIL')
+	@echo "the insertion check failed on a table 2 ps high, as it must"
 
 # ----------------------------------------------------------------------------
 # Channels and starting utilization

@@ -4,91 +4,110 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
-TARGET = "make port-insertion"
-NAME = "partition insertion"
+BEGIN = "# begin generated: partition insertion (make port-insertion)"
+END = "# end generated: partition insertion"
 
 
 class TableError(Exception):
     pass
 
 
-def md5(path):
-    digest = hashlib.md5()
-    with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+def arrivals(path):
+    """{(instance, corner): ps} from the lines that port_insertion.tcl writes."""
+    found = {}
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise TableError(f"{path} can't be read ({error})")
+    for line in text.splitlines():
+        match = re.fullmatch(r"(\S+) (\S+) (ss|tt|ff) (-?\d+\.\d+)", line.strip())
+        if not match:
+            raise TableError(f"{path}: unparsed line '{line}'")
+        found[match[1], match[3].upper()] = float(match[4])
+    if not found:
+        raise TableError(f"{path} holds no arrival")
+    return found
 
 
-def measured(paths):
-    """{corner: ps} from the lines that port_insertion.tcl writes."""
-    figures = {}
-    for path in paths:
-        try:
-            text = open(path).read()
-        except OSError as error:
-            raise TableError(f"{path} can't be read ({error})")
-        for line in text.splitlines():
-            match = re.fullmatch(r"(SS|TT|FF) (-?\d+\.\d)", line.strip())
-            if not match:
-                raise TableError(f"{path}: unparsed line '{line}'")
-            figures[match[1]] = match[2]
-    missing = [corner for corner in CORNERS if corner not in figures]
-    if missing:
-        raise TableError(f"no figure for {', '.join(missing)}")
-    return figures
-
-
-def block(figures, layout):
-    pairs = " ".join(f"{corner} {figures[corner]}" for corner in CORNERS)
-    return [f"# From the partition's final DEF (md5 {layout}) with sign-off's parasitics",
-            f"set partition_insertion {{{pairs}}}"]
+def insertion(flat, views):
+    """{corner: ps}, the mean arrival at the registers less the arrival at the pin, over the instances."""
+    if flat.keys() != views.keys():
+        raise TableError(f"the flat and the views sessions measured other instances or corners: "
+                         f"{sorted(flat.keys() ^ views.keys())}")
+    table = {}
+    for corner in CORNERS:
+        gaps = [flat[key] - views[key] for key in flat if key[1] == corner]
+        if not gaps:
+            raise TableError(f"no arrival at {corner}")
+        table[corner] = sum(gaps) / len(gaps)
+    return table
 
 
 def split(text, path):
-    begin = f"# begin generated: {NAME} ({TARGET})"
-    end = f"# end generated: {NAME}"
     lines = text.split("\n")
-    if lines.count(begin) != 1 or lines.count(end) != 1:
-        raise TableError(f"{path} needs exactly one '{begin}' and one '{end}' line")
-    first, last = lines.index(begin), lines.index(end)
-    if last < first:
-        raise TableError(f"{path}: '{end}' comes before '{begin}'")
+    if lines.count(BEGIN) != 1 or lines.count(END) != 1 or lines.index(END) < lines.index(BEGIN):
+        raise TableError(f"{path} needs one '{BEGIN}' line and one '{END}' line after it")
+    first, last = lines.index(BEGIN), lines.index(END)
     return lines[:first + 1], lines[first + 1:last], lines[last:]
+
+
+def held(block, path):
+    """{corner: ps} of the table that the constraints hold."""
+    for line in block:
+        match = re.fullmatch(r"set partition_insertion \{SS (\S+) TT (\S+) FF (\S+)\}", line)
+        if match:
+            return dict(zip(CORNERS, map(float, match.groups())))
+    raise TableError(f"{path} holds no 'set partition_insertion {{SS .. TT .. FF ..}}' line between its markers")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mode", choices=("write", "check"))
     parser.add_argument("--sdc", required=True, help="constraints that hold the table")
-    parser.add_argument("--def", dest="def_file", required=True, help="the partition's final DEF")
-    parser.add_argument("--figures", nargs="+", required=True, help="files of port_insertion.tcl, one a corner")
+    parser.add_argument("--flat", required=True, help="mean arrivals at the registers, both levels flat")
+    parser.add_argument("--views", required=True, help="arrivals at the partitions' clock pins, partitions as views")
+    parser.add_argument("--layout", required=True, help="the top's layout that was measured")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="ps between the table and each instance")
     args = parser.parse_args()
 
     try:
         text = open(args.sdc).read()
-        head, old, tail = split(text, args.sdc)
-        new = block(measured(args.figures), md5(args.def_file))
+        head, block, tail = split(text, args.sdc)
+        flat, views = arrivals(args.flat), arrivals(args.views)
+        measured = insertion(flat, views)
+        table = measured if args.mode == "write" else held(block, args.sdc)
     except (OSError, TableError) as error:
         print(f"port insertion: {error}", file=sys.stderr)
         return 1
 
     if args.mode == "write":
+        pairs = " ".join(f"{corner} {table[corner]:.1f}" for corner in CORNERS)
+        block = [f"# Measured on {args.layout} with both levels' extraction",
+                 f"set partition_insertion {{{pairs}}}"]
         with open(args.sdc, "w") as file:
-            file.write("\n".join(head + new + tail))
-        print(f"port insertion: {args.sdc}: {new[-1]}")
+            file.write("\n".join(head + block + tail))
+        print(f"port insertion: {args.sdc}: {block[-1]}")
         return 0
 
-    if old != new:
-        print(f"FAIL           {args.sdc} holds '{' / '.join(old)}'; measured '{' / '.join(new)}'")
-        return 1
-    print(f"ok             {args.sdc} holds the measured insertion: {new[-1]}")
-    return 0
+    # Each partition's clock pin plus the table must give its registers'
+    # mean arrival, as a session that reads the partitions as views takes it.
+    failed = 0
+    print(f"{'instance':<10} {'corner':<6} {'pin_ps':>8} {'table_ps':>9} {'sum_ps':>8} {'registers_ps':>13} {'error_ps':>9}")
+    for instance, corner in sorted(flat, key=lambda key: (key[0], CORNERS.index(key[1]))):
+        pin, mean = views[instance, corner], flat[instance, corner]
+        error = pin + table[corner] - mean
+        print(f"{instance:<10} {corner:<6} {pin:8.1f} {table[corner]:9.1f} {pin + table[corner]:8.1f} {mean:13.1f} {error:9.1f}")
+        if abs(error) > args.tolerance:
+            print(f"FAIL           {instance} at {corner}: the table puts the port registers {error:.1f} ps from their mean "
+                  f"arrival, most {args.tolerance:g} ps")
+            failed += 1
+    print(f"measured       {' '.join(f'{corner} {measured[corner]:.1f}' for corner in CORNERS)} ps on {args.layout}")
+    print(f"port insertion: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

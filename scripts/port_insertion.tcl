@@ -1,54 +1,106 @@
 # ============================================================================
-# port_insertion.tcl  Partition's mean port_clk insertion at one corner
+# port_insertion.tcl  Port clock arrivals in and at the partitions
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] metrics_setup.tcl]
 
-set corner [string tolower [required CORNER]]
-set def    [required DEF]
-set spef   [required SPEF]
-set sdc    [required SDC_FILE]
-set out    [required OUTPUT]
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
 
-if {$corner ni $corners} {
-  error "CORNER $corner is none of the corners $corners"
+# flat: the mean arrival at each partition's port_clk registers, with both
+# levels' netlists. views: the arrival at each partition's clock pin, with the
+# partition as its timing view of each corner, as sign-off reads the top.
+set view      [required PORT_VIEW]
+set level     [required METRIC_LEVEL]
+set partition [required PARTITION]
+set sdc       [required SDC_FILE]
+set exports   [required EXPORT_DIR]
+set out       [required OUTPUT]
+
+if {$view ni {flat views}} {
+  error "PORT_VIEW=$view is neither flat nor views"
+}
+
+foreach name [list $level $partition] {
+  set record [export_record $exports $name]
+  if {[dict get $record tree] ne "yes"} {
+    say FAIL "$name: no clock tree yet (stage [dict get $record stage]), so no insertion can be measured"
+    exit 1
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Partition alone, as its sign-off times it
+# Netlist, parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# One corner a session, the constraints read between two reads of the
-# parasitics, clocks propagated and on-chip variation
-set corners [list $corner]
-read_views {}
-read_corners {}
-read_def $def
-read_spef $spef
+if {$view eq "flat"} {
+  set instances [load_exports $exports $level $partition [optional MACRO_LIBS ""]]
+} else {
+  set views_dir [required PARTITION_VIEWS]
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get $corner_tag $corner]
+    foreach lib [concat $liberty($corner) [optional MACRO_LIBS ""] [file join $views_dir ${partition}_$tag.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_verilog [file join $exports $level.v]
+  link_design $level
+  foreach corner $corners {
+    read_spef -corner $corner [file join $exports $level.$corner.spef]
+  }
+  set instances [lsort [lmap cell [get_cells -filter "ref_name == $partition" *] {get_full_name $cell}]]
+  if {![llength $instances]} {
+    error "$level holds no instance of $partition"
+  }
+  say views "$level with $partition as its timing views under [join $instances {, }]"
+}
+
 set ::clock_tree_built 1
+guard_reference_pins
 read_sdc $sdc
-read_spef $spef
 set_operating_conditions -analysis_type on_chip_variation
-say read "$def at $corner with $spef"
+say mode "func from $sdc, clocks propagated, on-chip variation"
+sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
-# Mean arrival at the port_clk registers, from the clock pin
+# Arrivals
 # ----------------------------------------------------------------------------
 
-# The pin's own arrival is taken off, so that the figure adds to the arrival
-# at the partition's pin in the top.
-set head "(port_clk ^) r "
-with_output_to_variable text [list report_arrival -digits 3 [get_ports port_clk]]
-set at [string first $head $text]
-if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-  error "no rising port_clk arrival at the port_clk pin"
+# The clock of each partition is the one at its clock pin.
+set figures {}
+if {$view eq "flat"} {
+  lassign [clock_arrivals [all_registers -edge_triggered -clock_pins]] arrivals
 }
-set pin_arrival [expr {($early + $late) / 2.0}]
-set mean [mean_clock_arrival port_clk]
-set registers [llength [all_registers -clock port_clk -clock_pins]]
-set insertion [format %.1f [expr {$mean - $pin_arrival}]]
-say insertion "port_clk $insertion ps at $corner: mean [format %.3f $mean] ps over $registers registers, pin [format %.3f $pin_arrival] ps"
+foreach instance $instances {
+  set pin [get_pins $instance/port_clk]
+  if {$view eq "flat"} {
+    set pin [leaf_reference $pin]
+  }
+  lassign [clock_arrivals [list $pin]] at_pin
+  if {[dict size $at_pin] != 1} {
+    error "[get_full_name $pin] has [dict size $at_pin] clocks, where one port clock was expected"
+  }
+  set clock [lindex [dict keys $at_pin] 0]
+  foreach corner $corners {
+    if {$view eq "views"} {
+      set time [dict get $at_pin $clock $corner [get_full_name $pin]]
+    } else {
+      set pins [dict filter [dict get $arrivals $clock $corner] key $instance/*]
+      if {[dict size $pins] != [dict size [dict get $arrivals $clock $corner]]} {
+        error "$clock reaches registers outside $instance"
+      }
+      set times [dict values $pins]
+      set time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    lappend figures [format "%s %s %s %.3f" $instance $clock $corner $time]
+    say $view [format "%s %s at %s: %.3f ps%s" $instance $clock $corner $time \
+      [expr {$view eq "flat" ? " over [llength $times] registers" : " at its clock pin"}]]
+  }
+}
 
 set file [open $out w]
-puts $file "[string toupper $corner] $insertion"
+puts $file [join $figures \n]
 close $file
+say wrote $out
