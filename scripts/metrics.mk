@@ -37,6 +37,11 @@ METRICS_NOISE       := ^\[(INFO|WARNING) |^Warning [0-9]+: |^(OpenSTA|License|Th
 # keeps its log, prints the script's own lines and passes on its status
 metrics_cmd = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -v -E '$(METRICS_NOISE)' $(1); test $$status = 0; }
 
+# $(call metrics_top_sdc,MODE): a shell command that prints the top's
+# constraints of a mode as its sign-off configuration names them
+metrics_top_sdc = python3 -B scripts/handoff_inputs.py mode-sdc --config $(TOP_CONFIG) \
+  --define floorplan=$(TOP_FLOORPLAN) --mode $(1)
+
 # $(call metrics_expect,LOG,COMMAND,PATTERNS): the command must fail, and its
 # log must hold a line for each pattern
 metrics_expect = mkdir -p $(dir $(1)) && { if $(2) > $(1) 2>&1; then grep -v -E '$(METRICS_NOISE)' $(1); \
@@ -127,14 +132,15 @@ check-clock-tree: $(METRICS_EXPORTS)
 	  $(call metrics_cmd,$(METRICS_OUT)/logs/clock_tree_amq_port_$$mode.log,\
 	    METRIC_LEVEL=amq_port MODE=$$mode SDC_FILE=constraints/amq_port.$$mode.sdc \
 	    EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_STA) scripts/clock_tree.tcl) || status=1; \
+	  sdc=$$($(call metrics_top_sdc,$$mode)) || { status=1; continue; }; \
 	  $(call metrics_cmd,$(METRICS_OUT)/logs/clock_tree_arras_amq_$$mode.log,\
-	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=constraints/arras_amq.$$mode.sdc \
+	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=$$sdc \
 	    MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/export $(METRICS_STA) scripts/clock_tree.tcl) || status=1; \
 	done; exit $$status
 
-# A partition with one port_clk branch ten buffers late and a clock-path
-# transition limit that no buffer meets. Its parasitics cover one net, so the
-# annotation check must fail too.
+# A partition with one port_clk branch and one ring_clk branch ten buffers
+# late and a clock-path transition limit that no buffer meets. Its parasitics
+# cover one net, so the annotation check must fail too.
 check-clock-tree-negative:
 	@rm -rf $(METRICS_OUT)/cases/clock_tree && mkdir -p $(METRICS_OUT)/cases/clock_tree
 	@cp $(METRICS_CASES)/clock_tree/amq_port.v $(METRICS_CASES)/clock_tree/amq_port.export $(METRICS_OUT)/cases/clock_tree/
@@ -143,7 +149,7 @@ check-clock-tree-negative:
 	  METRIC_LEVEL=amq_port MODE=func SDC_FILE=$(METRICS_CASES)/clock_tree/amq_port.sdc \
 	  EXPORT_DIR=$(METRICS_OUT)/cases/clock_tree $(METRICS_STA) scripts/clock_tree.tcl,\
 	  '^FAIL +parasitics on every driven net' '^FAIL +port_clk skew .* at ss. most 80 ps' \
-	  '^FAIL +clock slew at ss: 20 pins over')
+	  '^FAIL +ring_clk skew .* at ss. most 80 ps' '^FAIL +clock slew at ss: 20 pins over')
 	@echo "the clock tree check failed on its bad input, as it must"
 
 # The top's own export with the wire of bank 7's hung clock net at twenty
@@ -166,11 +172,21 @@ check-clock-tree-slow-hang: $(METRICS_EXPORTS)
 # Flat timing
 # ----------------------------------------------------------------------------
 
-.PHONY: check-flat-timing check-flat-timing-negative
+# The functional port stream budgets must count from the mean arrival at
+# the partition's port registers within this figure at every corner. The
+# released constraints count them from the partition's clock pin, and must
+# stay as they are, so there the offset is reported, not judged. In the
+# shift mode they count from scan_clk's mean over both levels.
+METRICS_PORT_REFERENCE_PS ?= 2
+METRICS_RELEASED_SDC      := constraints/arras_amq.func.sdc
+
+.PHONY: check-flat-timing check-flat-timing-negative check-flat-timing-reference-negative
 check-flat-timing: $(METRICS_EXPORTS)
 	@status=0; for mode in $(METRICS_MODES); do \
+	  sdc=$$($(call metrics_top_sdc,$$mode)) || { status=1; continue; }; \
+	  reference=$$(test $$mode = func -a $$sdc != $(METRICS_RELEASED_SDC) && echo $(METRICS_PORT_REFERENCE_PS)); \
 	  $(call metrics_cmd,$(METRICS_OUT)/logs/flat_timing_$$mode.log,\
-	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=constraints/arras_amq.$$mode.sdc \
+	    METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=$$mode SDC_FILE=$$sdc PORT_REFERENCE_PS=$$reference \
 	    MACRO_LIBS="$(arras_amq_MEM_LIBS)" EXPORT_DIR=$(METRICS_OUT)/export REPORT_DIR=$(METRICS_OUT)/flat \
 	    $(METRICS_STA) scripts/flat_timing.tcl) || status=1; \
 	done; exit $$status
@@ -193,6 +209,77 @@ check-flat-timing-negative:
 	  '^flat +arras_amq with amq_port as u_port0' '^FAIL +parasitics on every driven net: 12 without' \
 	  '^FAIL +hold at ss: worst slack -')
 	@echo "the flat timing check failed on its bad input, as it must"
+
+# A partition stand-in whose port registers sit four buffers behind its
+# clock pin, with the budgets counted from that pin as the released
+# constraints count them
+check-flat-timing-reference-negative:
+	@rm -rf $(METRICS_OUT)/cases/port_reference && mkdir -p $(METRICS_OUT)/cases/port_reference
+	@for level in arras_amq amq_port; do \
+	  cp $(METRICS_CASES)/port_reference/$$level.v $(METRICS_CASES)/port_reference/$$level.export \
+	    $(METRICS_OUT)/cases/port_reference/; \
+	  for corner in ss tt ff; do \
+	    cp $(METRICS_CASES)/port_reference/$$level.spef $(METRICS_OUT)/cases/port_reference/$$level.$$corner.spef; \
+	  done; \
+	done
+	@$(call metrics_expect,$(METRICS_OUT)/logs/flat_timing_reference_negative.log,\
+	  METRIC_LEVEL=arras_amq PARTITION=amq_port MODE=func SDC_FILE=$(METRICS_CASES)/port_reference/arras_amq.sdc \
+	  PORT_REFERENCE_PS=$(METRICS_PORT_REFERENCE_PS) EXPORT_DIR=$(METRICS_OUT)/cases/port_reference \
+	  REPORT_DIR=$(METRICS_OUT)/cases/port_reference/reports $(METRICS_STA) scripts/flat_timing.tcl,\
+	  '^port_clk0 +ss +2 ' '^FAIL +port_clk0 reference of 2 ports such as port0_axis_tvalid lies -[0-9.]+ ps from the mean arrival at its registers at ss')
+	@echo "the flat timing check failed on budgets counted from the partition's pin, as it must"
+
+# ----------------------------------------------------------------------------
+# Partition insertion in ECO 2's constraints
+# ----------------------------------------------------------------------------
+
+# Where ECO 2's constraints read a partition as its timing view, its port
+# registers' mean arrival is the arrival at its clock pin plus the insertion
+# table in the constraints. The table is the mean arrival at the registers,
+# both levels flat, less the arrival at the pin, partitions as views, on the
+# top's latest layout. The insertion follows the slew that the top's tree
+# gives the pin, so it is measured in the top and not on the partition
+# alone, whose own constraints drive its clock pin from a weaker cell.
+PORT_INSERTION_SDC   := constraints/arras_amq_eco2.func.sdc
+PORT_INSERTION_OUT   := $(METRICS_OUT)/port_insertion
+PORT_INSERTION_PS    ?= 1.0
+PORT_INSERTION_FILES := $(PORT_INSERTION_OUT)/flat.txt $(PORT_INSERTION_OUT)/views.txt
+
+# $(call port_insertion_run,VIEW): one session of scripts/port_insertion.tcl
+port_insertion_run = sdc=$$($(call metrics_top_sdc,func)) && \
+  $(call metrics_cmd,$(METRICS_OUT)/logs/port_insertion_$(1).log,\
+    PORT_VIEW=$(1) METRIC_LEVEL=arras_amq PARTITION=amq_port SDC_FILE=$$sdc MACRO_LIBS="$(arras_amq_MEM_LIBS)" \
+    PARTITION_VIEWS=$(arras_amq_PORT_VIEWS) EXPORT_DIR=$(METRICS_OUT)/export OUTPUT=$(PORT_INSERTION_OUT)/$(1).txt \
+    $(METRICS_STA) scripts/port_insertion.tcl)
+
+$(PORT_INSERTION_OUT)/%.txt: $(METRICS_EXPORTS) scripts/port_insertion.tcl scripts/metrics_setup.tcl
+	@mkdir -p $(@D)
+	@$(call port_insertion_run,$*)
+
+# $(call port_insertion_table,MODE,SDC)
+port_insertion_table = python3 -B scripts/port_insertion.py $(1) --sdc $(2) --flat $(PORT_INSERTION_OUT)/flat.txt \
+  --views $(PORT_INSERTION_OUT)/views.txt --layout "$$(grep '^def' $(METRICS_OUT)/export/arras_amq.export | cut -c13-)" \
+  --tolerance $(PORT_INSERTION_PS)
+
+.PHONY: port-insertion check-port-insertion check-port-insertion-negative
+port-insertion: $(PORT_INSERTION_FILES)
+	@$(call port_insertion_table,write,$(PORT_INSERTION_SDC))
+
+check-port-insertion: $(PORT_INSERTION_FILES)
+	@$(call port_insertion_table,check,$(PORT_INSERTION_SDC))
+
+# The constraints with the slow corner's figure 2 ps high
+PORT_INSERTION_CASE := $(METRICS_OUT)/cases/port_insertion/$(notdir $(PORT_INSERTION_SDC))
+
+check-port-insertion-negative: $(PORT_INSERTION_FILES)
+	@mkdir -p $(dir $(PORT_INSERTION_CASE))
+	@awk '/^set partition_insertion [{]SS / { $$4 = sprintf("%.1f", $$4 + 2) } { print }' $(PORT_INSERTION_SDC) \
+	  > $(PORT_INSERTION_CASE)
+	@! cmp -s $(PORT_INSERTION_SDC) $(PORT_INSERTION_CASE) || { echo "the slow figure was not changed"; exit 1; }
+	@$(call metrics_expect,$(METRICS_OUT)/logs/port_insertion_negative.log,\
+	  $(call port_insertion_table,check,$(PORT_INSERTION_CASE)),\
+	  '^FAIL +u_port0 at SS: the table puts the port registers [0-9.]+ ps from their mean arrival' 'port insertion: FAIL')
+	@echo "the insertion check failed on a table 2 ps high, as it must"
 
 # ----------------------------------------------------------------------------
 # Channels and starting utilization
@@ -245,7 +332,8 @@ hung-pins: $(TOP_FINAL).odb
 # ----------------------------------------------------------------------------
 
 .PHONY: check-metrics check-metrics-negative
-check-metrics: check-hold-buffers check-vt-share check-clock-tree check-flat-timing check-channels
+check-metrics: check-hold-buffers check-vt-share check-clock-tree check-flat-timing check-channels check-port-insertion
 
 check-metrics-negative: check-hold-buffers-negative check-vt-share-negative check-clock-tree-negative \
-                        check-clock-tree-slow-hang check-flat-timing-negative check-channels-negative
+                        check-clock-tree-slow-hang check-flat-timing-negative check-flat-timing-reference-negative \
+                        check-channels-negative check-port-insertion-negative
