@@ -19,7 +19,40 @@
    class amq_tb_runs;
  
      int reset_rings = 8;
-@@ -1521,6 +1533,7 @@
+@@ -150,6 +162,22 @@
+     // Resets
+     // ========================================================================
+ 
++    // A release at a core_clk rising edge would race that edge in this
++    // zero-delay simulation and move the initialization walk by one edge,
++    // so such a release is moved 100 ps later
++    task automatic release_core_reset();
++      realtime period;
++      realtime phase;
++      period = real'(core_period_ps) / 1000.0;
++      phase = $realtime - core_rise_time;
++      while (phase > period - 0.05)
++        phase -= period;
++      if (phase < 0.05)
++        #0.1;
++      core_reset_drive = 1'b1;
++      core_in_reset = 0;
++    endtask
++
+     task automatic wait_core_ready(int timeout_cycles);
+       int waited;
+       waited = 0;
+@@ -191,8 +219,7 @@
+       core_in_reset = 1;
+       #(length);
+       ring_reset_drive = 1'b1;
+-      core_reset_drive = 1'b1;
+-      core_in_reset = 0;
++      release_core_reset();
+       #(20.0);
+       port_reset_drive = 4'b1111;
+       wait_core_ready(2000);
+@@ -1521,6 +1548,7 @@
        drain(20000);
  
        age_range();
@@ -27,7 +60,47 @@
  
        check_all_counters();
        check_heads(4, 14);
-@@ -3013,6 +3026,152 @@
+@@ -1622,8 +1650,7 @@
+       core_reset_drive = 1'b0;
+       scoreboard.core_reset($realtime, IN_FLIGHT_NS);
+       #(RESET_NS);
+-      core_reset_drive = 1'b1;
+-      core_in_reset = 0;
++      release_core_reset();
+       wait_core_ready(2000);
+     endtask
+ 
+@@ -1710,8 +1737,7 @@
+       for (int p = 0; p < NUM_PORTS; p++)
+         port_period_ps[p] = 2800 + 150 * p;
+       #(2 * RESET_NS);
+-      core_reset_drive = 1'b1;
+-      core_in_reset = 0;
++      release_core_reset();
+       #(20.0);
+       port_reset_drive = 4'b1111;
+       wait_core_ready(2000);
+@@ -1850,8 +1876,7 @@
+       while ($realtime - start < length - real'(core_period_ps) / 1000.0)
+         @(core_tick);
+       #(length - ($realtime - start));
+-      core_reset_drive = 1'b1;
+-      core_in_reset = 0;
++      release_core_reset();
+       wait_core_ready(2000);
+       reg_expect(0, REG_STATUS, 32'h1, 32'h1, "STATUS after core reset");
+     endtask
+@@ -2129,8 +2154,7 @@
+           reg_access(node, 0, (node == 0) ? REG_CONTROL : REG_WORDS_OUT, '0, 1, value);
+         end
+       reg_expect(0, REG_ID, TOP_ID_VALUE, '1, "ID during core reset");
+-      core_reset_drive = 1'b1;
+-      core_in_reset = 0;
++      release_core_reset();
+       wait_core_ready(2000);
+       reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL after core reset");
+ 
+@@ -3013,6 +3037,152 @@
        check_heads(12, 13);
      endtask
  
