@@ -1,6 +1,253 @@
+--- a/tb/amq_tb_mac.sv
++++ b/tb/amq_tb_mac.sv
+@@ -136,8 +136,9 @@
+         current = null;
+     end
+ 
++    // A run holds the next message back while it reads what a port reset left
+     if (current == null && send_queue[PORT].size() > 0) begin
+-      if (port_rst_n || send_queue[PORT][0].ignore_credit) begin
++      if ((port_rst_n && !mac_hold[PORT]) || send_queue[PORT][0].ignore_credit) begin
+         current = send_queue[PORT].pop_front();
+         beat_index = 0;
+         gap = current.gap_before;
+--- a/tb/amq_tb_pkg.sv
++++ b/tb/amq_tb_pkg.sv
+@@ -94,6 +94,7 @@
+     int          ring;
+     int          other_ring;
+     bit          may_vanish;
++    bit          discarded;
+     bit          resolved;
+     bit          ignore_credit;
+     bit          overrun;
+@@ -110,6 +111,7 @@
+       other_ring = -1;
+       expected = EXPECT_NOTHING;
+       may_vanish = 0;
++      discarded = 0;
+       resolved = 0;
+       ignore_credit = 0;
+       overrun = 0;
+@@ -184,6 +186,7 @@
+   int         mac_credits [NUM_PORTS];
+   bit         mac_busy [NUM_PORTS];
+   bit         force_overrun [NUM_PORTS];
++  bit         mac_hold [NUM_PORTS] = '{default: 0};
+   int         overrun_beats [NUM_PORTS];
+   bit         line_window = 0;
+   realtime    port_beat_time [NUM_PORTS] = '{default: 0.0};
+@@ -628,6 +631,21 @@
+       low = (low > amount) ? low - amount : 0;
+     endfunction
+ 
++    // A count that is known not to have been made
++    function void remove(int amount);
++      low = (low > amount) ? low - amount : 0;
++      high = (high > amount) ? high - amount : 0;
++    endfunction
++
++    function bit exact();
++      return low == high && high < COUNTER_MAX;
++    endfunction
++
++    function void set(int value);
++      low = value;
++      high = value;
++    endfunction
++
+     function void compare(int value, string where);
+       check(value >= low && value <= high,
+             $sformatf("%s %s reads %0d, expected %0d%s", where, name, value, low,
+@@ -660,6 +678,18 @@
+     amq_message     all_messages [$];
+     int             source_ports [NUM_RINGS];
+ 
++    // Messages that passed the partition's checks, in the order in which
++    // they cross the word interface, from the oldest whose words may not all
++    // have crossed yet
++    amq_message     crossing [NUM_PORTS][$];
++    amq_message     at_reset [NUM_PORTS][$];
++    int             words_before_reset [NUM_PORTS];
++    realtime        port_reset_time [NUM_PORTS];
++    int             words_taken [NUM_PORTS];
++    longint         resets_judged;
++    longint         kept_whole;
++    longint         discarded;
++
+     amq_counter     msg_count [NUM_PORTS];
+     amq_counter     crc_err [NUM_PORTS];
+     amq_counter     hdr_err [NUM_PORTS];
+@@ -701,8 +731,15 @@
+         shadow[w] = '0;
+         shadow_known[w] = 0;
+       end
+-      for (int p = 0; p < NUM_PORTS; p++)
++      for (int p = 0; p < NUM_PORTS; p++) begin
+         vanish_before[p] = 0.0;
++        port_reset_time[p] = 0.0;
++        words_taken[p] = -1;
++        words_before_reset[p] = -1;
++      end
++      resets_judged = 0;
++      kept_whole = 0;
++      discarded = 0;
+       entry_changing = 0;
+       changing_handler = -1;
+       changing_old = '0;
+@@ -757,6 +794,7 @@
+       end
+       msg_count[message.port].add(1, certain);
+       words_out[message.port].add(message.words, certain);
++      crossing[message.port].push_back(message);
+       if (entry_changing && message.handler == changing_handler)
+         route_either(message, changing_old, changing_new);
+       else
+@@ -875,10 +913,21 @@
+       return -1;
+     endfunction
+ 
++    // A delivered message and every message before it from its port have
++    // crossed the word interface
+     function void take(amq_message message, int ring_index);
+       if (message.resolved)
+         fail($sformatf("%s delivered twice", message.text()));
++      if (message.discarded)
++        fail($sformatf("%s delivered, although a port reset came before its last word crossed the word interface",
++                       message.text()));
+       message.resolved = 1;
++      for (int i = 0; i < crossing[message.port].size(); i++)
++        if (crossing[message.port][i] == message) begin
++          repeat (i + 1)
++            void'(crossing[message.port].pop_front());
++          break;
++        end
+       hmap_check.message_taken(message.handler & 8'hFF);
+       committed_messages++;
+       committed_bytes += message.bytes;
+@@ -1082,15 +1131,105 @@
+       end
+       for (int w = 0; w < PAYLOAD_WORDS; w++)
+         shadow_known[w] = 0;
++      for (int p = 0; p < NUM_PORTS; p++)
++        crossing[p].delete();
+     endfunction
+ 
+-    // Port reset: its counters clear and its recent messages may be lost
++    // Port reset whose outcome the run does not read: its counters clear and
++    // its recent messages may be lost
+     function void port_reset(int port, realtime now, realtime window);
++      port_reset_start(port, now);
++      recent_may_vanish(port, now - window, 1);
++      crossing[port].delete();
++    endfunction
++
++    function void port_reset_start(int port, realtime now);
++      int total;
+       msg_count[port].clear();
+       crc_err[port].clear();
+       hdr_err[port].clear();
+       credit_err[port].clear();
+-      recent_may_vanish(port, now - window, 1);
++      port_reset_time[port] = now;
++      words_taken[port] = -1;
++      at_reset[port] = crossing[port];
++      total = 0;
++      foreach (at_reset[port][i])
++        total += at_reset[port][i].words;
++      words_before_reset[port] = words_out[port].exact() ? words_out[port].low - total : -1;
++    endfunction
++
++    // A message that a port reset cut off before its last word crossed the
++    // word interface. It is never counted at the top or delivered.
++    function void discard(amq_message message);
++      message.discarded = 1;
++      message.may_vanish = 1;
++      discarded++;
++      hmap_check.message_may_vanish(message.handler & 8'hFF);
++      if (message.expected == EXPECT_DROP_HANDLER)
++        drop_handler.remove(1);
++      if (message.expected == EXPECT_DROP_LENGTH)
++        drop_length.remove(1);
++      if (message.expected == EXPECT_COMMIT)
++        foreach (pending[message.port][message.ring][i])
++          if (pending[message.port][message.ring][i] == message) begin
++            pending[message.port][message.ring].delete(i);
++            break;
++          end
++      if (message.expected == EXPECT_COMMIT && message.other_ring >= 0)
++        foreach (pending[message.port][message.other_ring][i])
++          if (pending[message.port][message.other_ring][i] == message) begin
++            pending[message.port][message.other_ring].delete(i);
++            break;
++          end
++      message.expected = EXPECT_NOTHING;
++    endfunction
++
++    // Port reset judged by WORDS_OUT, read after the reset while the port's
++    // MAC holds back. The words that crossed the word interface are the
++    // first ones of the port's messages in order. A message whose last word
++    // crossed is kept and must be delivered, and every later one is lost.
++    // After a core reset or an unread port reset the count is not known
++    // exactly, so the recent messages may be lost as before.
++    function void port_reset_judged(int port, int value, realtime window);
++      int total;
++      int base;
++      int position;
++      resets_judged++;
++      total = 0;
++      foreach (at_reset[port][i])
++        total += at_reset[port][i].words;
++      base = words_before_reset[port];
++      if (base < 0 || value < base || value > base + total) begin
++        check(base < 0, $sformatf("port %0d WORDS_OUT reads %0d after its reset, expected %0d to %0d", port, value,
++                                  base, base + total));
++        recent_may_vanish(port, port_reset_time[port] - window, 1);
++        words_out[port].compare(value, "after a port reset");
++      end else begin
++        checks++;
++        words_taken[port] = value - base;
++        position = 0;
++        foreach (at_reset[port][i]) begin
++          amq_message message;
++          message = at_reset[port][i];
++          position += message.words;
++          if (position <= value - base) begin
++            kept_whole++;
++          end else if (message.resolved) begin
++            fail($sformatf("port %0d WORDS_OUT reads %0d after its reset, so %s did not cross whole, but it was delivered",
++                           port, value, message.text()));
++          end else begin
++            discard(message);
++          end
++        end
++      end
++      words_out[port].set(value);
++      crossing[port].delete();
++    endfunction
++
++    // Every message sent so far has crossed the word interface
++    function void ports_settled();
++      for (int p = 0; p < NUM_PORTS; p++)
++        crossing[p].delete();
+     endfunction
+ 
+     // ------------------------------------------------------------------------
 --- a/tb/amq_tb_runs_pkg.sv
 +++ b/tb/amq_tb_runs_pkg.sv
-@@ -32,6 +32,18 @@
+@@ -12,8 +12,9 @@
+   // Minimum asserted length of every reset
+   localparam realtime RESET_NS = 100.0;
+ 
+-  // Messages sent up to this long before a reset may still be inside the
+-  // port FIFO or the word interface, so they may be lost
++  // Messages sent up to this long before a core reset may still be inside
++  // the port FIFO or the word interface, so they may be lost. A port reset
++  // uses it only when WORDS_OUT is not read after it.
+   localparam realtime IN_FLIGHT_NS = 1500.0;
+ 
+   // Beat to doorbell without contention: 5 port_clk cycles in the partition
+@@ -32,6 +33,18 @@
    // Core reset held in test mode, above the 259 scan_clk cycles of a walk
    localparam realtime CAPTURE_HOLD_NS = 3000.0;
  
@@ -19,7 +266,7 @@
    class amq_tb_runs;
  
      int reset_rings = 8;
-@@ -150,6 +162,22 @@
+@@ -150,6 +163,22 @@
      // Resets
      // ========================================================================
  
@@ -42,7 +289,7 @@
      task automatic wait_core_ready(int timeout_cycles);
        int waited;
        waited = 0;
-@@ -191,8 +219,7 @@
+@@ -191,8 +220,7 @@
        core_in_reset = 1;
        #(length);
        ring_reset_drive = 1'b1;
@@ -52,7 +299,43 @@
        #(20.0);
        port_reset_drive = 4'b1111;
        wait_core_ready(2000);
-@@ -1521,6 +1548,7 @@
+@@ -248,6 +276,7 @@
+                                                     scoreboard.unresolved(), timeout_cycles));
+       check(cores_idle(), "batches or head returns still outstanding at the end of the drain");
+       wait_credits(400);
++      scoreboard.ports_settled();
+       hmap_check.checkpoint();
+     endtask
+ 
+@@ -295,6 +324,17 @@
+       check_top_counters();
+     endtask
+ 
++    // After a core reset WORDS_OUT is known only within a range. Read on a
++    // quiet block, it is known exactly again.
++    task automatic settle_words_out();
++      logic [31:0] value;
++      for (int p = 0; p < NUM_PORTS; p++) begin
++        reg_read(p + 1, REG_WORDS_OUT, value);
++        scoreboard.words_out[p].compare(int'(value), "on a quiet block");
++        scoreboard.words_out[p].set(int'(value));
++      end
++    endtask
++
+     // ========================================================================
+     // End of run
+     // ========================================================================
+@@ -307,6 +347,9 @@
+       $display("run %s: %0d messages committed in %0d batches read and %0d not read, %0d checks, %0d core cycles",
+                name, scoreboard.committed_messages, scoreboard.batches_checked, scoreboard.blind_batches, checks,
+                core_cycle);
++      if (scoreboard.resets_judged > 0)
++        $display("run %s: %0d port resets judged by WORDS_OUT, %0d messages taken whole and kept, %0d cut off",
++                 name, scoreboard.resets_judged, scoreboard.kept_whole, scoreboard.discarded);
+       if (errors == 0 && checks > 0) begin
+         $display("BENCH PASS");
+       end else begin
+@@ -1521,6 +1564,7 @@
        drain(20000);
  
        age_range();
@@ -60,7 +343,7 @@
  
        check_all_counters();
        check_heads(4, 14);
-@@ -1622,8 +1650,7 @@
+@@ -1622,8 +1666,7 @@
        core_reset_drive = 1'b0;
        scoreboard.core_reset($realtime, IN_FLIGHT_NS);
        #(RESET_NS);
@@ -70,7 +353,7 @@
        wait_core_ready(2000);
      endtask
  
-@@ -1710,8 +1737,7 @@
+@@ -1710,8 +1753,7 @@
        for (int p = 0; p < NUM_PORTS; p++)
          port_period_ps[p] = 2800 + 150 * p;
        #(2 * RESET_NS);
@@ -80,7 +363,65 @@
        #(20.0);
        port_reset_drive = 4'b1111;
        wait_core_ready(2000);
-@@ -1850,8 +1876,7 @@
+@@ -1739,9 +1781,6 @@
+     // Reset steps
+     // ========================================================================
+ 
+-    // Messages sent up to this long before a reset may still be inside the
+-    // port FIFO or the word interface, so they may be lost
+-
+     task automatic configure_reset_traffic(int rings);
+       reset_rings = rings;
+       set_tick_period(32);
+@@ -1761,13 +1800,24 @@
+ 
+     // Port reset of the given length. A whole message is sent while the port is
+     // in reset and must not be taken; a beat without a credit is sent in the
+-    // first cycle after the release.
++    // first cycle after the release. While a message of the port may still be
++    // on its way to the top, the MAC holds its next message back until
++    // WORDS_OUT has been read after the release. The count tells which
++    // messages crossed the word interface whole and must be delivered.
+     task automatic port_reset_pulse(int port, realtime length, bit in_reset_message, bit first_cycle_beat);
+       realtime start;
+       amq_message message;
+       amq_message during_reset;
++      logic [31:0] value;
++      bit judged;
+       start = $realtime;
+-      scoreboard.port_reset(port, start, IN_FLIGHT_NS);
++      judged = scoreboard.crossing[port].size() != 0 && !core_in_reset && !ring_reset_window;
++      if (judged) begin
++        mac_hold[port] = 1;
++        scoreboard.port_reset_start(port, start);
++      end else begin
++        scoreboard.port_reset(port, start, IN_FLIGHT_NS);
++      end
+       port_reset_drive[port] = 1'b0;
+       if (in_reset_message) begin
+         during_reset = new_message(port, 8'hC0, 1, 16);
+@@ -1788,6 +1838,11 @@
+       port_reset_drive[port] = 1'b1;
+       if (in_reset_message)
+         check(during_reset.in_reset, $sformatf("port %0d: the message for the reset was not sent during it", port));
++      if (judged) begin
++        reg_read(port + 1, REG_WORDS_OUT, value);
++        scoreboard.port_reset_judged(port, int'(value), IN_FLIGHT_NS);
++        mac_hold[port] = 0;
++      end
+     endtask
+ 
+     // Port reset alone after beat 1 or 2 of a three-beat message, asserted
+@@ -1828,6 +1883,8 @@
+         scoreboard.msg_count[p].compare(int'(value), "after a reset in mid-message");
+         reg_read(p + 1, REG_HDR_ERR, value);
+         scoreboard.hdr_err[p].compare(int'(value), "after a reset in mid-message");
++        reg_read(p + 1, REG_WORDS_OUT, value);
++        scoreboard.words_out[p].compare(int'(value), "after a reset in mid-message");
+       end
+     endtask
+ 
+@@ -1850,8 +1907,7 @@
        while ($realtime - start < length - real'(core_period_ps) / 1000.0)
          @(core_tick);
        #(length - ($realtime - start));
@@ -90,7 +431,7 @@
        wait_core_ready(2000);
        reg_expect(0, REG_STATUS, 32'h1, 32'h1, "STATUS after core reset");
      endtask
-@@ -2129,8 +2154,7 @@
+@@ -2129,8 +2185,7 @@
            reg_access(node, 0, (node == 0) ? REG_CONTROL : REG_WORDS_OUT, '0, 1, value);
          end
        reg_expect(0, REG_ID, TOP_ID_VALUE, '1, "ID during core reset");
@@ -100,7 +441,23 @@
        wait_core_ready(2000);
        reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL after core reset");
  
-@@ -3013,6 +3037,152 @@
+@@ -2212,10 +2267,14 @@
+       wait_sent(20000);
+       core_cycles(300);
+       check_all_counters();
++      drain(20000);
++      settle_words_out();
+       configure_reset_traffic(4);
+ 
+       // Port reset swept over the port FIFO crossing, one core cycle and a
+-      // fraction of a port cycle further each time
++      // fraction of a port cycle further each time. WORDS_OUT read after
++      // each reset tells whether the message crossed the word interface
++      // whole, and so whether it must be delivered.
+       for (int step = 0; step < 36; step++) begin
+         int port;
+         port = step % NUM_PORTS;
+@@ -3013,6 +3072,152 @@
        check_heads(12, 13);
      endtask
  
