@@ -441,7 +441,15 @@
        wait_core_ready(2000);
        reg_expect(0, REG_CONTROL, 32'(AGE_TICK_RESET), '1, "CONTROL after core reset");
  
-@@ -2212,10 +2267,14 @@
+@@ -2182,6 +2237,7 @@
+ 
+       check_all_counters();
+       check_heads(0, 7);
++      reset_keep();
+       capture_mode_access();
+     endtask
+ 
+@@ -2212,10 +2268,14 @@
        wait_sent(20000);
        core_cycles(300);
        check_all_counters();
@@ -457,10 +465,141 @@
        for (int step = 0; step < 36; step++) begin
          int port;
          port = step % NUM_PORTS;
-@@ -3013,6 +3072,152 @@
+@@ -3013,6 +3073,283 @@
        check_heads(12, 13);
      endtask
  
++    // ========================================================================
++    // reset_keep: a port reset keeps every message that the top took whole
++    // ========================================================================
++
++    // Once a message is lost the batches behind it no longer match, so the
++    // rest of the case is not waited for again
++    function automatic void give_up(amq_message message [$]);
++      foreach (message[i])
++        if (!message[i].resolved && !message[i].may_vanish) begin
++          message[i].may_vanish = 1;
++          hmap_check.message_may_vanish(message[i].handler & 8'hFF);
++        end
++    endfunction
++
++    // Port 1 sends one-word messages to ring 20, which has neither limit nor
++    // age seal, while the cores read its batches and return no head. The
++    // ring fills, the first message refused for room announces it, the next
++    // two wait in the port's assembly buffers and the third waits in the
++    // input register for a free buffer. A port reset keeps all three.
++    task automatic last_word_waiting();
++      localparam int PORT = 1;
++      localparam int RING = 20;
++      localparam int HANDLER = 8'h5A;
++      amq_message  message [$];
++      logic [31:0] words_before;
++      logic [31:0] taken;
++      int          batches;
++      doorbell_t   doorbell;
++
++      set_ring(RING, 0, 0, 0);
++      set_handler(HANDLER, make_entry(RING, 1 << PORT, 64));
++      hold_head[RING] = 1;
++      core_agent.doorbell_log.delete();
++      batches = scoreboard.ring[RING].batches;
++      reg_read(PORT + 1, REG_WORDS_OUT, words_before);
++      for (int n = 0; n < RING_WORDS + 40; n++) begin
++        message.push_back(new_message(PORT, HANDLER, 1, 16));
++        send(message[n]);
++      end
++      wait_batches(RING, batches + 1, 20000);
++      wait_mac_stalled(PORT, 20000);
++      core_cycles(100);
++      reg_read(PORT + 1, REG_WORDS_OUT, taken);
++      doorbell = ring_doorbell(RING, 0);
++      check(int'(16'(taken - words_before)) == RING_WORDS + 3 && doorbell.words == RING_WORDS &&
++            doorbell.reason == REASON_FULL && ring_doorbell(RING, 1).ring < 0,
++            $sformatf("word waiting for a buffer: port %0d passed %0d words before the reset, expected %0d, doorbells%s",
++                      PORT, 16'(taken - words_before), RING_WORDS + 3, doorbell_list()));
++
++      port_reset_pulse(PORT, 150.0, 0, 0);
++      check(scoreboard.words_taken[PORT] == 3,
++            $sformatf("word waiting for a buffer: %0d words of port %0d's unannounced messages crossed before its reset, expected 3",
++                      scoreboard.words_taken[PORT], PORT));
++      hold_head[RING] = 0;
++      flush_ring(RING);
++      for (int n = RING_WORDS; n < RING_WORDS + 3; n++)
++        check(message[n].resolved, $sformatf("word waiting for a buffer: %s, %s at the port reset, was lost",
++                                             message[n].text(), (n < RING_WORDS + 2) ? "in an assembly buffer" :
++                                             "a last word in the input register"));
++      give_up(message);
++      check_port_counters(PORT);
++      $display("reset_keep: waiting one-word message %0s after the port reset", message[RING_WORDS + 2].resolved ?
++               "delivered" : "lost");
++    endtask
++
++    // Port 2 sends lone four-word messages to ring 21 with count limit 1.
++    // Each is followed by a port reset whose start moves by a fraction of a
++    // core cycle from one point to the next, across the cycles in which its
++    // words cross the word interface. The word_ready output is a flop, so a
++    // word can still cross at the first edge of the reset. A message whose
++    // last word crossed is kept, whenever that was.
++    task automatic last_word_at_reset();
++      localparam int PORT = 2;
++      localparam int RING = 21;
++      localparam int HANDLER = 8'h5B;
++      int      crossed [5];
++      int      lost;
++      realtime offset;
++      realtime spacing;
++
++      offset = 13.0;
++      spacing = 0.16;
++      set_ring(RING, 1, 0, 0);
++      set_handler(HANDLER, make_entry(RING, 4'hF, 64));
++      for (int i = 0; i < 5; i++)
++        crossed[i] = 0;
++      lost = 0;
++      for (int point = 0; point < 64; point++) begin
++        amq_message message;
++        int waited;
++        message = new_message(PORT, HANDLER, 4, 64);
++        send(message);
++        while (message.last_beat_time == 0.0)
++          @(port_tick[PORT]);
++        #(message.last_beat_time + offset + spacing * real'(point) - $realtime);
++        port_reset_pulse(PORT, RESET_NS, 0, 0);
++        if (scoreboard.words_taken[PORT] >= 0)
++          crossed[scoreboard.words_taken[PORT]]++;
++        waited = 0;
++        while (!message.resolved && !message.discarded && waited < 400) begin
++          @(core_tick);
++          waited++;
++        end
++        if (!message.resolved && !message.discarded) begin
++          lost++;
++          fail($sformatf("last word at the reset, point %0d: all words of %s crossed the word interface, and it was lost",
++                         point, message.text()));
++          give_up('{message});
++        end
++        drain(4000);
++      end
++      check_port_counters(PORT);
++      check(crossed[3] > 0 && crossed[4] > 0,
++            $sformatf("last word at the reset: no reset point between the third and the last word (%0d and %0d points with 3 and 4 words)",
++                      crossed[3], crossed[4]));
++      $display("reset_keep: of 64 reset points, %0d came before the first word crossed, %0d, %0d and %0d after 1, 2 and 3 words, %0d after all 4, and %0d messages were lost",
++               crossed[0], crossed[1], crossed[2], crossed[3], crossed[4], lost);
++    endtask
++
++    task automatic reset_keep();
++      last_word_waiting();
++      last_word_at_reset();
++    endtask
++
++    task automatic run_reset_keep();
++      start_up();
++      set_tick_period(16);
++      reset_keep();
++      check_all_counters();
++    endtask
++
 +    // ========================================================================
 +    // age_expiry: a batch past its deadline stays expired until it closes
 +    // ========================================================================
@@ -612,10 +751,11 @@
  endpackage
 --- a/tb/arras_amq_tb.sv
 +++ b/tb/arras_amq_tb.sv
-@@ -384,6 +384,7 @@
+@@ -384,6 +384,8 @@
        "misconfigured": runs.run_misconfigured();
        "refusals":  runs.run_refusals();
        "counterexample": runs.run_counterexample();
++      "reset_keep": runs.run_reset_keep();
 +      "age_expiry": runs.run_age_expiry();
        default:     fail($sformatf("unknown run %s", test_name));
      endcase
