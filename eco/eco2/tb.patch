@@ -465,7 +465,7 @@
        for (int step = 0; step < 36; step++) begin
          int port;
          port = step % NUM_PORTS;
-@@ -3013,6 +3073,283 @@
+@@ -3013,6 +3073,274 @@
        check_heads(12, 13);
      endtask
  
@@ -611,26 +611,49 @@
 +        @(core_tick);
 +    endtask
 +
-+    // One tick per core cycle. Rings 25 and 26 (count limit 1) fill the
-+    // doorbell output register and its skid entry while db_ready is held low,
-+    // so the doorbell slot of ring 24 (age 10) stays full once its first batch
-+    // is sealed. Its second batch reaches its deadline behind the full slot
-+    // and is still waiting when the time base has run 32,768 ticks past it.
-+    task automatic expiry_behind_full_slot();
-+      localparam int RING = 24;
++    // One tick per core cycle, and three batches that pass their deadlines
++    // by more than 32,767 ticks before anything lets them close.
++    //
++    // Full slot: rings 25 and 26 (count limit 1) fill the doorbell output
++    // register and its skid entry while db_ready is held low, so the slot of
++    // ring 24 (age 10) stays full once its first batch is sealed. Its second
++    // batch reaches its deadline behind the full slot, and db_ready stays low
++    // for 33,000 cycles more.
++    //
++    // Age writes: ring 27 opens a batch under age 400, and its age limit is
++    // written 0 before the deadline and 400 again 33,500 ticks later. Ring 28
++    // opens a batch under age 0 and gets an age limit after 33,500 ticks.
++    //
++    // Each batch must be sealed at once when its slot empties or its age
++    // limit is written, and neither batch of rings 27 and 28 may close while
++    // its age limit is 0.
++    task automatic age_expiry();
++      localparam int SLOT_RING = 24;
++      localparam int WRITTEN_RING = 27;
++      localparam int OPENED_RING = 28;
++      amq_reg_request request;
 +      doorbell_t doorbell;
 +      longint    earlier;
 +      longint    emptied;
++      longint    written;
++      realtime   opened;
++      realtime   stopped;
 +      int        waited;
++      int        batches_written;
++      int        batches_opened;
 +
 +      set_tick_period(1);
-+      set_ring(RING, 0, 0, 10);
-+      set_ring(RING + 1, 1, 0, 0);
-+      set_ring(RING + 2, 1, 0, 0);
-+      for (int r = RING; r <= RING + 2; r++)
-+        set_handler(8'h90 + r - RING, make_entry(r, 4'hF, 64));
++      set_ring(SLOT_RING, 0, 0, 10);
++      set_ring(SLOT_RING + 1, 1, 0, 0);
++      set_ring(SLOT_RING + 2, 1, 0, 0);
++      set_ring(WRITTEN_RING, 0, 0, 400);
++      set_ring(OPENED_RING, 0, 0, 0);
++      for (int r = SLOT_RING; r <= OPENED_RING; r++)
++        set_handler(8'h90 + r - SLOT_RING, make_entry(r, 4'hF, 64));
 +      core_agent.doorbell_log.delete();
 +      earlier = doorbells_seen;
++      batches_written = scoreboard.ring[WRITTEN_RING].batches;
++      batches_opened = scoreboard.ring[OPENED_RING].batches;
 +
 +      db_hold = 1;
 +      send(new_message(0, 8'h91, 1, 16));
@@ -638,105 +661,73 @@
 +      wait_sent(2000);
 +      core_cycles(60);
 +      send(new_message(2, 8'h90, 1, 16));
++      send(new_message(0, 8'h93, 1, 16));
++      send(new_message(1, 8'h94, 3, 40));
 +      wait_sent(2000);
-+      core_cycles(300);
++      opened = $realtime;
++      set_age(WRITTEN_RING, 0);
++      stopped = $realtime;
++      core_cycles(60);
 +      send(new_message(3, 8'h90, 2, 20));
 +      wait_sent(2000);
 +      core_cycles(EXPIRY_HOLD_CYCLES);
 +      check(doorbells_seen == earlier, $sformatf("expiry behind a full slot: %0d doorbells left while db_ready was low",
 +                                                 doorbells_seen - earlier));
-+      db_hold = 0;
 +
++      // Full slot
++      db_hold = 0;
 +      wait_doorbells(earlier + 3, 100);
 +      emptied = core_cycle;
-+      wait_batch_after(RING, 1, emptied + EXPIRY_BOUND_CYCLES + EXPIRY_HOLD_CYCLES);
++      wait_batch_after(SLOT_RING, 1, emptied + EXPIRY_BOUND_CYCLES);
 +      waited = int'(core_cycle - emptied);
-+      doorbell = ring_doorbell(RING, 1);
-+      check(waited <= EXPIRY_BOUND_CYCLES && doorbell.messages == 1 && doorbell.words == 2 &&
++      doorbell = ring_doorbell(SLOT_RING, 1);
++      check(ring_doorbell(SLOT_RING, 0).messages == 1 && doorbell.messages == 1 && doorbell.words == 2 &&
 +            doorbell.reason == REASON_AGE,
-+            $sformatf("expiry behind a full slot: second batch of ring %0d sealed %0d core cycles after the slot's doorbell left, at most %0d allowed, doorbells%s",
-+                      RING, waited, EXPIRY_BOUND_CYCLES, doorbell_list()));
-+      $display("age_expiry: batch expired behind a full slot sealed %0d core cycles after its slot's doorbell left",
-+               waited);
-+      drain(EXPIRY_HOLD_CYCLES + 4000);
-+    endtask
++            $sformatf("expiry behind a full slot: no second batch of ring %0d within %0d core cycles of the slot's doorbell, doorbells%s",
++                      SLOT_RING, EXPIRY_BOUND_CYCLES, doorbell_list()));
++      if (doorbell.ring == SLOT_RING)
++        $display("age_expiry: batch expired behind a full slot sealed %0d core cycles after its slot's doorbell left",
++                 waited);
 +
-+    // One tick per core cycle. Ring 27 opens a batch under age 400, and its
-+    // age limit is written 0 before the deadline and 400 again 33,500 ticks
-+    // later. Ring 28 opens a batch under age 0 and gets an age limit 33,000
-+    // ticks later. Both batches are past their deadlines by more than
-+    // 32,767 ticks when the write lands, and each must be sealed at once.
-+    task automatic expiry_across_age_writes();
-+      localparam int RING_WRITTEN = 27;
-+      localparam int RING_OPENED = 28;
-+      amq_reg_request request;
-+      realtime   opened;
-+      realtime   stopped;
-+      longint    written;
-+      int        waited;
-+      int        batches;
-+      int        batches_written;
-+      int        batches_opened;
-+
-+      set_tick_period(1);
-+      set_ring(RING_WRITTEN, 0, 0, 400);
-+      set_ring(RING_OPENED, 0, 0, 0);
-+      set_handler(8'h93, make_entry(RING_WRITTEN, 4'hF, 64));
-+      set_handler(8'h94, make_entry(RING_OPENED, 4'hF, 64));
-+      core_agent.doorbell_log.delete();
-+      batches_written = scoreboard.ring[RING_WRITTEN].batches;
-+      batches_opened = scoreboard.ring[RING_OPENED].batches;
-+      send(new_message(0, 8'h93, 1, 16));
-+      send(new_message(1, 8'h94, 3, 40));
-+      wait_sent(2000);
-+      opened = $realtime;
-+      set_age(RING_WRITTEN, 0);
-+      stopped = $realtime;
-+
-+      // Age limit for the batch that opened with none. Until then neither
-+      // batch may close, although both are past their deadlines.
-+      while ($realtime - opened < real'(33000 * core_period_ps) / 1000.0)
++      // Age limit for the batch that opened with none
++      while ($realtime - opened < real'(33500 * core_period_ps) / 1000.0)
 +        @(core_tick);
-+      check(scoreboard.ring[RING_WRITTEN].batches == batches_written &&
-+            scoreboard.ring[RING_OPENED].batches == batches_opened,
++      check(scoreboard.ring[WRITTEN_RING].batches == batches_written &&
++            scoreboard.ring[OPENED_RING].batches == batches_opened,
 +            $sformatf("age writes: doorbells%s while the age limits were 0", doorbell_list()));
-+      batches = scoreboard.ring[RING_OPENED].batches;
 +      written = core_cycle;
-+      scoreboard.ring[RING_OPENED].age_limit = 200;
-+      ring_request({4'b1000, 4'd0}, reg_ring_age(RING_OPENED), 32'd200, 400, request);
++      scoreboard.ring[OPENED_RING].age_limit = 200;
++      ring_request({4'b1000, 4'd0}, reg_ring_age(OPENED_RING), 32'd200, 400, request);
 +      request.check_reply(0);
-+      wait_batch_after(RING_OPENED, batches, written + EXPIRY_WRITE_CYCLES);
++      wait_batch_after(OPENED_RING, batches_opened, written + EXPIRY_WRITE_CYCLES);
 +      waited = int'(core_cycle - written);
-+      check(scoreboard.ring[RING_OPENED].batches == batches + 1 && ring_doorbell(RING_OPENED, 0).reason == REASON_AGE,
-+            $sformatf("age written 33,000 ticks after a batch opened under age 0: no doorbell within %0d core cycles of the write, doorbells%s",
++      check(scoreboard.ring[OPENED_RING].batches == batches_opened + 1 &&
++            ring_doorbell(OPENED_RING, 0).reason == REASON_AGE,
++            $sformatf("age written 33,500 ticks after a batch opened under age 0: no doorbell within %0d core cycles of the write, doorbells%s",
 +                      EXPIRY_WRITE_CYCLES, doorbell_list()));
-+      if (scoreboard.ring[RING_OPENED].batches > batches)
++      if (scoreboard.ring[OPENED_RING].batches > batches_opened)
 +        $display("age_expiry: batch opened under age 0 sealed %0d core cycles after the age write began", waited);
 +
 +      // Age limit again for the batch whose age seal it stopped
 +      while ($realtime - stopped < real'(33500 * core_period_ps) / 1000.0)
 +        @(core_tick);
-+      check(scoreboard.ring[RING_WRITTEN].batches == batches_written,
-+            $sformatf("age writes: doorbells%s while the age limit of ring %0d was 0", doorbell_list(), RING_WRITTEN));
-+      batches = scoreboard.ring[RING_WRITTEN].batches;
++      check(scoreboard.ring[WRITTEN_RING].batches == batches_written,
++            $sformatf("age writes: doorbells%s while the age limit of ring %0d was 0", doorbell_list(), WRITTEN_RING));
 +      written = core_cycle;
-+      scoreboard.ring[RING_WRITTEN].age_limit = 400;
-+      ring_request({4'b1000, 4'd0}, reg_ring_age(RING_WRITTEN), 32'd400, 400, request);
++      scoreboard.ring[WRITTEN_RING].age_limit = 400;
++      ring_request({4'b1000, 4'd0}, reg_ring_age(WRITTEN_RING), 32'd400, 400, request);
 +      request.check_reply(0);
-+      wait_batch_after(RING_WRITTEN, batches, written + EXPIRY_WRITE_CYCLES);
++      wait_batch_after(WRITTEN_RING, batches_written, written + EXPIRY_WRITE_CYCLES);
 +      waited = int'(core_cycle - written);
-+      check(scoreboard.ring[RING_WRITTEN].batches == batches + 1 && ring_doorbell(RING_WRITTEN, 0).reason == REASON_AGE,
++      check(scoreboard.ring[WRITTEN_RING].batches == batches_written + 1 &&
++            ring_doorbell(WRITTEN_RING, 0).reason == REASON_AGE,
 +            $sformatf("age written 0 and 33,500 ticks later 400 again: no doorbell within %0d core cycles of the write, doorbells%s",
 +                      EXPIRY_WRITE_CYCLES, doorbell_list()));
-+      if (scoreboard.ring[RING_WRITTEN].batches > batches)
++      if (scoreboard.ring[WRITTEN_RING].batches > batches_written)
 +        $display("age_expiry: batch whose age seal was stopped sealed %0d core cycles after the second age write began",
 +                 waited);
-+      drain(40000);
-+    endtask
 +
-+    task automatic age_expiry();
-+      expiry_behind_full_slot();
-+      expiry_across_age_writes();
++      drain(40000);
 +      set_tick_period(20);
 +    endtask
 +
