@@ -465,7 +465,7 @@
        for (int step = 0; step < 36; step++) begin
          int port;
          port = step % NUM_PORTS;
-@@ -3013,6 +3073,274 @@
+@@ -3013,6 +3073,283 @@
        check_heads(12, 13);
      endtask
  
@@ -483,14 +483,14 @@
 +        end
 +    endfunction
 +
-+    // Port 1 sends one-word messages to ring 20, which has neither limit nor
++    // Port 1 sends one-word messages to ring 8, which has neither limit nor
 +    // age seal, while the cores read its batches and return no head. The
 +    // ring fills, the first message refused for room announces it, the next
 +    // two wait in the port's assembly buffers and the third waits in the
 +    // input register for a free buffer. A port reset keeps all three.
 +    task automatic last_word_waiting();
 +      localparam int PORT = 1;
-+      localparam int RING = 20;
++      localparam int RING = 8;
 +      localparam int HANDLER = 8'h5A;
 +      amq_message  message [$];
 +      logic [31:0] words_before;
@@ -534,7 +534,7 @@
 +               "delivered" : "lost");
 +    endtask
 +
-+    // Port 2 sends lone four-word messages to ring 21 with count limit 1.
++    // Port 2 sends lone four-word messages to ring 9 with count limit 1.
 +    // Each is followed by a port reset whose start moves by a fraction of a
 +    // core cycle from one point to the next, across the cycles in which its
 +    // words cross the word interface. The word_ready output is a flop, so a
@@ -542,7 +542,7 @@
 +    // last word crossed is kept, whenever that was.
 +    task automatic last_word_at_reset();
 +      localparam int PORT = 2;
-+      localparam int RING = 21;
++      localparam int RING = 9;
 +      localparam int HANDLER = 8'h5B;
 +      int      crossed [5];
 +      int      lost;
@@ -614,27 +614,28 @@
 +    // One tick per core cycle, and three batches that pass their deadlines
 +    // by more than 32,767 ticks before anything lets them close.
 +    //
-+    // Full slot: rings 25 and 26 (count limit 1) fill the doorbell output
++    // Full slot: rings 2 and 3 (count limit 1) fill the doorbell output
 +    // register and its skid entry while db_ready is held low, so the slot of
-+    // ring 24 (age 10) stays full once its first batch is sealed. Its second
++    // ring 1 (age 10) stays full once its first batch is sealed. Its second
 +    // batch reaches its deadline behind the full slot, and db_ready stays low
 +    // for 33,000 cycles more.
 +    //
-+    // Age writes: ring 27 opens a batch under age 400, and its age limit is
-+    // written 0 before the deadline and 400 again 33,500 ticks later. Ring 28
++    // Age writes: ring 9 opens a batch under age 400, and its age limit is
++    // written 0 before the deadline and 400 again 33,500 ticks later. Ring 15
 +    // opens a batch under age 0 and gets an age limit after 33,500 ticks.
 +    //
 +    // Each batch must be sealed at once when its slot empties or its age
-+    // limit is written, and neither batch of rings 27 and 28 may close while
++    // limit is written, and neither batch of rings 9 and 15 may close while
 +    // its age limit is 0.
 +    task automatic age_expiry();
-+      localparam int SLOT_RING = 24;
-+      localparam int WRITTEN_RING = 27;
-+      localparam int OPENED_RING = 28;
++      localparam int SLOT_RING = 1;
++      localparam int WRITTEN_RING = 9;
++      localparam int OPENED_RING = 15;
 +      amq_reg_request request;
 +      doorbell_t doorbell;
 +      longint    earlier;
 +      longint    emptied;
++      longint    sealed;
 +      longint    written;
 +      realtime   opened;
 +      realtime   stopped;
@@ -648,8 +649,10 @@
 +      set_ring(SLOT_RING + 2, 1, 0, 0);
 +      set_ring(WRITTEN_RING, 0, 0, 400);
 +      set_ring(OPENED_RING, 0, 0, 0);
-+      for (int r = SLOT_RING; r <= OPENED_RING; r++)
++      for (int r = SLOT_RING; r <= SLOT_RING + 2; r++)
 +        set_handler(8'h90 + r - SLOT_RING, make_entry(r, 4'hF, 64));
++      set_handler(8'h93, make_entry(WRITTEN_RING, 4'hF, 64));
++      set_handler(8'h94, make_entry(OPENED_RING, 4'hF, 64));
 +      core_agent.doorbell_log.delete();
 +      earlier = doorbells_seen;
 +      batches_written = scoreboard.ring[WRITTEN_RING].batches;
@@ -678,16 +681,19 @@
 +      db_hold = 0;
 +      wait_doorbells(earlier + 3, 100);
 +      emptied = core_cycle;
++      sealed = 0;
++      fork
++        begin
++          wait_batch_after(SLOT_RING, 1, emptied + 2 * EXPIRY_HOLD_CYCLES);
++          sealed = core_cycle;
++        end
++      join_none
 +      wait_batch_after(SLOT_RING, 1, emptied + EXPIRY_BOUND_CYCLES);
-+      waited = int'(core_cycle - emptied);
 +      doorbell = ring_doorbell(SLOT_RING, 1);
 +      check(ring_doorbell(SLOT_RING, 0).messages == 1 && doorbell.messages == 1 && doorbell.words == 2 &&
 +            doorbell.reason == REASON_AGE,
 +            $sformatf("expiry behind a full slot: no second batch of ring %0d within %0d core cycles of the slot's doorbell, doorbells%s",
 +                      SLOT_RING, EXPIRY_BOUND_CYCLES, doorbell_list()));
-+      if (doorbell.ring == SLOT_RING)
-+        $display("age_expiry: batch expired behind a full slot sealed %0d core cycles after its slot's doorbell left",
-+                 waited);
 +
 +      // Age limit for the batch that opened with none
 +      while ($realtime - opened < real'(33500 * core_period_ps) / 1000.0)
@@ -728,6 +734,9 @@
 +                 waited);
 +
 +      drain(40000);
++      if (sealed != 0)
++        $display("age_expiry: batch expired behind a full slot sealed %0d core cycles after its slot's doorbell left",
++                 sealed - emptied);
 +      set_tick_period(20);
 +    endtask
 +
