@@ -41,39 +41,29 @@
    // Batch due: limit reached, or age expired, while the doorbell slot was full
 --- a/rtl/top/amq_word_rx.sv
 +++ b/rtl/top/amq_word_rx.sv
-@@ -60,6 +60,7 @@
- 
-   logic                                          input_valid_next;
-   logic                                          input_first_next;
-+  logic                                          input_last_next;
-   logic [BUFFERS-1:0]                            buffer_full_next;
-   logic                                          fill_select_next;
- 
-@@ -75,8 +76,12 @@
+@@ -75,7 +75,11 @@
    assign write_index = input_first ? 2'd0 : word_index;
    assign complete    = write_word && input_last;
  
 -  assign input_valid_next = port_rst_n && (accept || (input_valid && !store));
-+  // The port's reset discards the word in the input register, and a word
-+  // taken at its first edge, unless it is a last word, which completes its
-+  // message.
++  // A word that waits through the port's reset is dropped, unless it is a
++  // last word, which completes its message. A word taken at the reset's
++  // first edge, while the registered ready is still high, is judged a cycle
++  // later, so that no word interface input feeds more than this register.
++  assign input_valid_next = accept || (input_valid && !store && (port_rst_n || input_last));
    assign input_first_next = accept ? word_first : input_first;
-+  assign input_last_next  = accept ? word_last  : input_last;
-+  assign input_valid_next = (accept || (input_valid && !store)) && (port_rst_n || input_last_next);
  
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -140,9 +145,11 @@
+@@ -140,9 +144,10 @@
      assign buffer_desc[buffer] = desc;
    end
  
 -  // Partial message dropped on port reset or on a new first word
-+  // Partial message dropped on port reset or on a new first word. A last
-+  // word kept in the input register through the port's reset still needs
-+  // its message's place.
++  // Partial message dropped on a new first word, and on the port's reset
++  // once no word can cross and no last word waits to complete it
    always_ff @(posedge clk) begin
 -    if (!rst_n || !port_rst_n) begin
-+    if (!rst_n || (!port_rst_n && !input_valid_next)) begin
++    if (!rst_n || (!port_rst_n && !word_ready && !(input_valid && input_last))) begin
        filling    <= 1'b0;
        word_index <= 2'd0;
      end else if (write_word) begin
