@@ -85,9 +85,13 @@ set partition_insertion {SS 169.2 TT 125.3 FF 101.0}
 # registers. A netlist of both levels shows them to at_mean_arrival. Where
 # the partition is its timing view, a virtual clock stands for them, whose
 # source latency is the arrival at the partition's clock pin plus the
-# insertion above. A session of several corners takes the least and the
-# greatest sum as early and late latency, which is pessimistic at the other
-# corners.
+# insertion above. A session of several corners (the flow's) takes the
+# least sum, the fast corner's, at every corner, since the credits' hold binds
+# there. Taking the greatest sum as late latency showed the flow's repair
+# false hold misses of 14 ps on the credits at the fast corner, which it met
+# with thousands of buffers. The slow corner is then read up to about 120 ps
+# early, on port paths with several hundred ps to spare, and sign-off reads
+# each corner alone.
 set view_corners {}
 foreach library [get_libs -quiet amq_port_*] {
   lappend view_corners [string range [get_name $library] end-1 end]
@@ -139,8 +143,7 @@ foreach port {0 1 2 3} {
     set arrival [lsort -real [partition_pin_arrivals [get_pins u_port$port/port_clk] $clock]]
     set registers ${clock}_registers
     create_clock -name $registers -period $port_period
-    set_clock_latency -source -early [expr {[lindex $arrival 0] + [lindex $insertion 0]}] [get_clocks $registers]
-    set_clock_latency -source -late [expr {[lindex $arrival end] + [lindex $insertion end]}] [get_clocks $registers]
+    set_clock_latency -source [expr {[lindex $arrival 0] + [lindex $insertion 0]}] [get_clocks $registers]
     set_clock_uncertainty -setup 120 [get_clocks $registers]
     set_clock_uncertainty -hold  10  [get_clocks $registers]
     set outside [list -clock $registers]
