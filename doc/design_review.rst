@@ -12,7 +12,9 @@ floorplan of release 1.1, given only the requirements, the specification and the
 R39 to R43 come from the review of the top's clock structure of release 1.2, given only the requirements and the
 specification with its new section 17.5, and R44 to R51 were found in the runs and tests of that release. R52 to R59 come
 from the review of ECO 1, given only the requirements, the specification and the change, with worked cases, and R60 is
-the hazard that ECO 1 removes, shown by the protocol models and the bench.
+the hazard that ECO 1 removes, shown by the protocol models and the bench. R61 to R64 are the faults that ECO 2 mends,
+found on release 1.3 by worked cases against the specification, and R65 to R67 were found in ECO 2's layout runs and
+tests.
 Each finding is listed with its failing case, severity, fix and the run that covers it. Testbench runs are named by
 their plusarg (test=NAME), flow runs by their stage or their run record's title, and the protocol models and the capture
 mask by their make targets. Section numbers refer to the ARRAS-AMQ specification.
@@ -262,4 +264,29 @@ R60  high      On release 1.2's rules a ring with no limit and no age seal  ECO 
                stops its ports: the models' stall runs and the bench's      (section 8.4).                              on release 1.2's rule, eco1 runs
                misconfigured run fail there, as the change intends.                                                     pass); tb test=misconfigured and
                                                                                                                         counterexample
+R61  high      A port reset loses a message whose last word the top has     The input register keeps a last word        tb test=resets (reset_keep: a
+               taken: a one-word message waiting in the input register, or  through the port's reset, and a word taken  waiting last word, and 64 reset
+               a last word taken at the reset's first edge while the        at its first edge is judged a cycle later   points across a 4-word message),
+               registered word_ready is still high (section 6.2).           (ECO 2).                                    WORDS_OUT compared after resets
+R62  high      A batch whose deadline lies more than 32,767 ticks behind    A reached flag per ring holds the expiry    tb test=seals (age_expiry: full
+               the time base reads as not expired until the time base       until the batch closes, and the seal        slot for 33,000 cycles, age 0
+               wraps: behind a long full slot, while the age limit is 0,    request reads the flag (section 10, ECO     written meanwhile, batch opened
+               or for a batch opened with age 0 (section 10).               2).                                         with age 0)
+R63  medium    The top timed the port stream and credit budgets from the    ECO 2's constraints time them from the      sign-off of ECO 2 (slack, sdc);
+               partition's clock pin, about 170 ps ahead of the             mean arrival at the partition's port        flat timing (check-flat-timing)
+               partition's port registers at SS, so two of the four checks  registers, by a virtual clock at the
+               were easier than the interface document's budgets.           partition's insertion.
+R64  low       ring_clk skew in a partition was reported but not judged,    The clock tree check judges it against 80   check-clock-tree
+               though the requirements limit every domain to 80 ps.         ps (section 2.1).
+R65  high      The first form of R61's mend read word_last ahead of the     The reset's discard reads only the          ECO 2 layout runs (run record
+               input register. Its path from the partition's output pin     registered word and ready (section 6.2).    'ECO 2'); sign-off slack
+               missed setup by 465 ps before repair, against the top's
+               share of 601 ps (section 6.3).
+R66  medium    With the reached flag beside the compare, the seal request   The request reads the flag alone, one       ECO 2 layout runs; tb test=seals
+               took the compare and four more gates: -411.5 ps before       cycle later, within the bound of A x P + 8
+               repair and -143.1 ps after it.                               cycles (section 10).
+R67  medium    With three corners in one session, the port constraints'     The flow's sessions take the fast corner's  ECO 2 layout runs; sign-off
+               latency ran from the fast to the slow corner's sum, and the  sum at every corner, and sign-off reads     slack at each corner
+               repair met false hold misses of 14 ps on three credits with  each corner alone.
+               4,447 buffers.
 ===  ========  ===========================================================  ==========================================  ================================
