@@ -89,9 +89,9 @@ set partition_insertion {SS 169.2 TT 125.3 FF 101.0}
 # least sum, the fast corner's, at every corner, since the credits' hold binds
 # there. Taking the greatest sum as late latency showed the flow's repair
 # false hold misses of 14 ps on the credits at the fast corner, which it met
-# with thousands of buffers. The slow corner is then read up to about 120 ps
-# early, on port paths with several hundred ps to spare, and sign-off reads
-# each corner alone.
+# with thousands of buffers. The slow corner is then read about 100 ps early,
+# on port paths with more than 2 ns to spare, and sign-off reads each corner
+# alone.
 set view_corners {}
 foreach library [get_libs -quiet amq_port_*] {
   lappend view_corners [string range [get_name $library] end-1 end]
