@@ -5,8 +5,9 @@
 """Draw where an ECO placed its new cells and which standing cells it removed.
 
 The die, its macros and partitions are drawn from the final DEF and the LEFs,
-the new cells (by name prefix) as red squares, and the start DEF's cells that
-the final DEF lacks as blue squares. ImageMagick's convert renders the picture.
+the final DEF's cells that the start DEF lacks (the patch's cells, its new
+flops and the repair's buffers) as red squares, and the start DEF's cells that
+the final DEF lacks as blue squares. Fill, decap and tap cells are left out. ImageMagick's convert renders the picture.
 """
 
 import argparse
@@ -46,7 +47,6 @@ def main():
     parser.add_argument("--start", required=True, help="DEF the ECO starts from")
     parser.add_argument("--final", required=True, help="DEF the ECO ends with")
     parser.add_argument("--lef", nargs="+", required=True, help="macro and partition LEFs")
-    parser.add_argument("--prefix", default="eco1_", help="name prefix of the ECO's new cells")
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -66,9 +66,11 @@ def main():
         if master in sizes:
             w, h = sizes[master]
             draw.append(f"rectangle {box(x, y, x + w, y + h)}")
-    new = [(x, y) for name, (master, x, y) in final.items() if name.startswith(args.prefix)]
+    physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+    new = [(x, y) for name, (master, x, y) in final.items()
+           if name not in start and not physical.match(name) and not physical.match(master)]
     removed = [(x, y) for name, (master, x, y) in start.items()
-               if name not in final and not re.match(r"FILLER|DECAP|TAPCELL", name + master)]
+               if name not in final and not physical.match(name) and not physical.match(master)]
     draw.append("stroke none fill blue")
     for x, y in removed:
         draw.append(f"rectangle {box(x, y, x + 0.8, y + 0.8)}")
@@ -76,7 +78,7 @@ def main():
     for x, y in new:
         draw.append(f"rectangle {box(x, y, x + 0.8, y + 0.8)}")
     if not new:
-        raise SystemExit(f"eco_picture: no cell named {args.prefix}* in {args.final}")
+        raise SystemExit(f"eco_picture: {args.final} holds no cell that {args.start} lacks")
     command = ["convert", "-size", f"{width}x{height}", "xc:white", "-draw", " ".join(draw), args.out]
     subprocess.run(command, check=True)
     print(f"eco_picture: {len(new)} new cells (red) and {len(removed)} removed cells (blue) in {args.out}")
