@@ -115,15 +115,16 @@ $(HANDOFF_OUT)/amq_port/amq_port_%.lib: $(HANDOFF_OUT)/stamps/amq_port.md5
 	@mkdir -p $(@D)
 	cp $(filter %_$*.lib,$(arras_amq_PORT_LIBS)) $@
 
-# The top's views, one corner a session, from the top's functional
-# constraints without their port drivers and with the hand-off's parasitics.
+# The top's views, one corner a session, from the functional constraints
+# handed on, without their port drivers, and with the hand-off's parasitics.
 # The slow session also writes the abstract.
 $(HANDOFF_OUT)/arras_amq/arras_amq_%.lib: $(HANDOFF_OUT)/stamps/arras_amq.md5 $(HANDOFF_OUT)/arras_amq/arras_amq_%.spef \
-                                          scripts/handoff_views.tcl $(FLOW_SETUP)
+                                          $(HANDOFF_OUT)/arras_amq/arras_amq.func.sdc scripts/handoff_views.tcl $(FLOW_SETUP)
 	@mkdir -p $(@D) $(HANDOFF_OUT)/logs
 	@echo "arras_amq: views $*"
 	@DESIGN=arras_amq STAGE=views_$* STAGE_INPUT=$(TOP_FINAL).odb VIEW_CORNER=$* VIEWS_DIR=$(@D) \
 	  VIEW_SPEF=$(HANDOFF_OUT)/arras_amq/arras_amq_$*.spef RESULTS_DIR=$(HANDOFF_OUT)/work/arras_amq $(arras_amq_ENV) \
+	  SDC_FILE=$(HANDOFF_OUT)/arras_amq/arras_amq.func.sdc \
 	  $(PNR_RUN) scripts/handoff_views.tcl > $(HANDOFF_OUT)/logs/arras_amq_views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_OUT)/logs/arras_amq_views_$*.log; echo "arras_amq views $* failed"; exit 1; }
 	@test -s $@ || { echo "arras_amq views $* wrote no Liberty"; exit 1; }
