@@ -143,11 +143,11 @@ foreach clock [lsort [dict keys $arrivals]] {
         $early $late $skew [verdict $skew $skew_limit] $late [verdict $late $insertion_limit]]
       if {$skew_limit ne "" && $skew > $skew_limit} {
         set ranked [lsort -real -stride 2 -index 1 $group_pins]
-        judge 0 [format "%s skew %.1f ps in %s at %s, most %.0f ps (earliest %s, latest %s)" $clock $skew $name $scene \
+        judge 0 [format "%s skew %.1f ps in %s at %s, most %g ps (earliest %s, latest %s)" $clock $skew $name $scene \
           $skew_limit [lindex $ranked 0] [lindex $ranked end-1]]
       }
       if {$insertion_limit ne "" && $late > $insertion_limit} {
-        judge 0 [format "%s insertion %.1f ps in %s at %s, most %.0f ps" $clock $late $name $scene $insertion_limit]
+        judge 0 [format "%s insertion %.1f ps in %s at %s, most %g ps" $clock $late $name $scene $insertion_limit]
       }
     }
   }
