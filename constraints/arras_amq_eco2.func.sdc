@@ -98,9 +98,9 @@ foreach library [get_libs -quiet amq_port_*] {
 }
 
 # Arrival of a clock's rising edge at a pin in each scene, midway between
-# early and late; 0 before the tree
+# early and late; 0 while the clock is ideal, as the registers then see it
 proc partition_pin_arrivals {pin clock} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![[lindex [get_clocks $clock] 0] is_propagated]} {
     return 0.0
   }
   set head "($clock ^) r "
