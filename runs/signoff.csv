@@ -50,3 +50,20 @@ arras_amq-eco1,setup_slack_ns,0.040952
 arras_amq-eco1,synth_cells,41588
 arras_amq-eco1,timed_endpoints,51903
 arras_amq-eco1,wire_length_um,1.04581e+06
+arras_amq-eco2,bench_cycles,44050
+arras_amq-eco2,bench_doorbell_latency_ns,27.4
+arras_amq-eco2,bench_ingest_gbps,460.8
+arras_amq-eco2,bench_line_gbps,200
+arras_amq-eco2,cell_area_um2,10272.3
+arras_amq-eco2,core_area_um2,62670
+arras_amq-eco2,die_area_um2,63265.5
+arras_amq-eco2,excepted_endpoints,15672
+arras_amq-eco2,exceptions,19
+arras_amq-eco2,hold_slack_ns,0.001616
+arras_amq-eco2,max_delays_ns,16.231
+arras_amq-eco2,period_ns,1.111
+arras_amq-eco2,power_mw,107.151
+arras_amq-eco2,setup_slack_ns,0.034711
+arras_amq-eco2,synth_cells,40645
+arras_amq-eco2,timed_endpoints,52095
+arras_amq-eco2,wire_length_um,1.07601e+06
