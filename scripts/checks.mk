@@ -85,7 +85,7 @@ capture-mask-$(1): $(2)/scan/capture_mask.txt
 endef
 
 $(eval $(call capture_rules,amq_port,$(BUILD)/amq_port,$(amq_port_LAST),))
-$(eval $(call capture_rules,arras_amq,$(TOP_DIR),$(TOP_CHECK_DB),$(arras_amq_MEM_LIBS)))
+$(eval $(call capture_rules,arras_amq,$(TOP_DIR),$(TOP_CHECK_DB),$(arras_amq_MEM_LIBS) $(TOP_CAPTURE_LIBS)))
 
 .PHONY: capture-mask
 capture-mask: $(addprefix capture-mask-,$(CHECK_LEVELS))

@@ -377,8 +377,8 @@ HANDOFF_MASKS := $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call layout_dir,$(
 
 .PHONY: integration-tables
 integration-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/stamps/$(level).md5) $(HANDOFF_HOLD_TABLES)
-	@for level in $(HANDOFF_LEVELS); do \
-	  test -s $(BUILD)/$$level/scan/chains.txt || { echo "$(BUILD)/$$level/scan/chains.txt is missing"; exit 1; }; \
+	@for chains in $(foreach level,$(HANDOFF_LEVELS),$(call chains_of,$(level))); do \
+	  test -s $$chains || { echo "$$chains is missing"; exit 1; }; \
 	done
 	@for pair in $(foreach level,$(HANDOFF_LEVELS),$(call check_db,$(level)).odb=$(call layout_dir,$(level))/scan/capture_mask.txt); do \
 	  layout=$${pair%%=*}; mask=$${pair#*=}; \
@@ -389,5 +389,5 @@ integration-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/stamps/$(le
 	  --supplies $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call layout_dir,$(level))/final.def) \
 	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call signoff_dir,$(level))) \
 	  --clocks $(HANDOFF_HOLD) \
-	  --chains $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/scan/chains.txt) \
+	  --chains $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call chains_of,$(level))) \
 	  --masks $(HANDOFF_MASKS)

@@ -58,7 +58,8 @@ OWN_SUFFIX       := _$(ECO_NAME)
 # ----------------------------------------------------------------------------
 
 # As for ECO 1. ECO 2 adds flops to the chains, so its first stage writes
-# the chain report, and its functional mode has constraints of its own.
+# the chain report, and its functional mode has constraints of its own,
+# which need the partition's timing view wherever they are read.
 else ifeq ($(TOP_ECO),$(ECO2_NAME))
 
 TOP_DIR          := $(ECO2_TOP)
@@ -72,6 +73,7 @@ TOP_SOURCE_ROOT  := $(ECO2_SRC)/
 TOP_SOURCE_STAMP := $(ECO2_SRC)/applied.md5
 TOP_CHAINS       := $(ECO2_TOP)/scan/chains.txt
 TOP_FUNC_SDC     := $(ECO2_SDC)
+TOP_CAPTURE_LIBS  = $(filter %_SS.lib,$(arras_amq_PORT_LIBS))
 OWN_SUFFIX       := _$(ECO2_NAME)
 
 else
