@@ -24,7 +24,8 @@ partition  amq_port    u_port0, u_port1, u_port2,   13,187      5,715      none
                        u_port3
 =========  ==========  ===========================  ==========  =========  ======
 
-After layout the partition holds 15,854 cells of 3,327.8 um2 (the run record 'amq_port to GDS and sign-off').
+After layout the partition holds 15,854 cells of 3,327.8 um2 (the run record 'amq_port to GDS and sign-off'). ECO 2
+adds 64 registers to the top, one reached flag a ring (section 10).
 
 1.1 Data flow
 ~~~~~~~~~~~~~
@@ -88,7 +89,8 @@ are therefore multiples of 8 words, a message never puts two words into one bank
 The ring count was chosen after the first synthesis so that four partitions and the top come nearest to the planned
 114,000 placed cells. At 32 rings they gave 92,480 (the run record 'first synthesis and place'). Only the per-ring
 registers (limits, head, closed end, deadline, flags and doorbell slot) grow with the count, by about 129 flops a ring
-at the top (15,230 registers at 64 rings against 11,104 at 32), so 64 rings comes nearest.
+at the top (15,230 registers at 64 rings against 11,104 at 32, before ECO 2's reached flags), so 64 rings comes
+nearest.
 
 2 Clocks, resets and modes
 ==========================
