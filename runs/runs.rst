@@ -38,6 +38,10 @@ arras_amq   final      +90.5      0       +5.0     7,911     0       10,216.0   
 arras_amq   eco        -241 (e)   -       -        -         0       -             eco_1.rst
 arras_amq   final      +37.6      0       +5.0     -         0       10,229        eco_1.rst
 arras_amq   final      +41.0      0       +5.0     -         0       10,229.4      eco_1.rst
+arras_amq   final      -143 (e)   -       -        -         0       -             eco_2.rst
+arras_amq   final      +9.4 (e)   0       +6.3     -         0       -             eco_2.rst
+arras_amq   final      +18.9 (e)  0       +9.3     -         0       -             eco_2.rst
+arras_amq   final      +34.7      0       +1.6     -         0       10,272.3      eco_2.rst
 ==========  =========  =========  ======  =======  ========  ======  ============  ========================
 
 (a) Cells and macros of the top at 32 rings, partitions excluded. (b) With the serpentine chains
@@ -55,4 +59,6 @@ release_1_2.rst are the clock structure's trials 1, 2 and 4 and release 1.2 itse
 and gives its clock tree stage's setup. From release 1.2 the overflow column counts the gcell edges over the adjusted
 capacity after the route stage's repair, which detailed routing then cleared. The three rows from eco_1.rst are ECO
 1's first and second patch trials and ECO 1 itself, each an ECO on release 1.2's routed top. The first gives its ECO
-stage's setup before repair, and the second failed sign-off's equivalence check.
+stage's setup before repair, and the second failed sign-off's equivalence check. The four rows from eco_2.rst are ECO
+2's layout runs 1 to 4 on release 1.3's routed top: the first two RTL forms, which were dropped, the final RTL with the
+flow's early and late port latency, and ECO 2 itself.
