@@ -445,7 +445,9 @@ corner is listed in section 6.1.
 ========
 
 The block's port budgets count from the mean clock arrival at its registers. The chip's timing must therefore add the
-block's own insertion at each corner (section 6.1) to the clock's arrival at the block's pin. The insertion and skew
+block's own insertion at each corner (section 6.1) to the clock's arrival at the block's pin. For the port streams and
+credits that insertion is the port_clkN row of section 6.1, which runs through the top's tree into the partition's
+port registers. The insertion and skew
 that the block meets are listed below.
 
 =============  ============================  ========================================================

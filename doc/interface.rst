@@ -6,8 +6,9 @@ The top level arras_amq connects to four port MACs, the handler cores and a regi
 copies of the port partition amq_port. Field layouts of messages, doorbells, head returns and handler map entries are
 given in the ARRAS-AMQ specification, which is cited below by section number.
 
-All budgets are in func mode, in ps, and count from the mean clock arrival at the registers behind the port. The
-figure is the maximum input or output delay. The minimum is 0 unless a second figure follows after a slash. The reset
+All budgets are in func mode, in ps, and count from the mean clock arrival at the registers behind the port. For the
+port streams and credits these are the port_clkN registers inside partition u_portN, behind the partition's own clock
+tree. The figure is the maximum input or output delay. The minimum is 0 unless a second figure follows after a slash. The reset
 value of an output is the value it takes at the first edge of its clock after its domain's reset is asserted, and holds
 until that reset has been released through its synchronizer. A data output whose reset value is given as - is not
 reset, and its value counts only while its valid signal is high.
