@@ -218,8 +218,8 @@ pins' routed arrivals on sign-off's extraction of the ECO are within 0.1 ps of r
 ==============================
 
 The bench on the patched RTL has three new runs and keeps the nine of release 1.2, all twelve passing in the sign-off
-run above (21 of 21 bench items). Each new run was written from the specification and the change text, by an engineer
-who did not write the RTL patch.
+run above (21 of 21 bench items). Each new run was written from the specification and the change text, apart from the
+RTL patch.
 
 ==============  ========================================================================================================
 Run             What it checks

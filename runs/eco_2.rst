@@ -54,7 +54,8 @@ amq_word_rx keeps a last word through the port's reset. The input register takes
 interface, the reset's first edge included, and a word that waits in it while the synchronized port reset is low is
 dropped unless it is a last word. The partly assembled message is dropped once word_ready is low and no last word
 waits, so a last word taken at the reset's first edge still finds its message's fill position. Only registered
-signals decide, so no word interface input reaches further than the input register (specification, section 6.3).
+signals decide, so the word interface inputs reach no further into the top than in release 1.3 (specification,
+section 6.3).
 
 amq_seal_timers gets a reached flag per ring (64 flops). It is set at the end of the first cycle in which an open
 batch's deadline is reached, whatever the doorbell slot and the age limit do, and cleared by the I4 that opens or
@@ -288,9 +289,9 @@ sign-off's extraction. The checks ran from 04:37 to 05:37 UTC beside the final s
 6 Testbench
 ===========
 
-The bench on ECO 2's sources keeps its twelve runs, since the design description allows no more, and two directed
+The bench on ECO 2's sources keeps its twelve runs, since sign-off's design check allows no more, and two directed
 runs enter them: reset_keep runs within resets and age_expiry within seals, and each also runs alone (+test=NAME). Both
-were written from the specification and the fault reports by an engineer who did not write the RTL patch.
+were written from the specification and the fault reports, apart from the RTL patch and without reading it.
 
 =============  ========================================================================================================
 Run            What it checks
@@ -347,7 +348,10 @@ The sign-off record of ECO 2, 17 figures under the name arras_amq-eco2 in runs/s
 run of section 1, and the final run's record check compared its figures with them (19 of 19). The rows of release 1.2
 and ECO 1 stay as they were.
 
-CI now runs ECO 2's design and bench checks in place of ECO 1's (``make signoff-bench-eco2``, about a minute). CI_TEXT
+CI now runs ECO 2's design and bench checks in place of ECO 1's (``make signoff-bench-eco2``, about a minute). On a
+clean clone of 846b3ce with an empty HOME, .ci/run passed all 12 steps in 1,086 s (05:47 to 06:05 UTC) on an otherwise
+idle machine, against 782 to 862 s for release 1.3. The bench's runs took 48 s against 40 s, since the resets and seals
+runs carry the new cases, and the mutants repeat them.
 
 8 What failed or went unchecked
 ===============================
